@@ -1,0 +1,18 @@
+# A/B line arbiter: build, checks and hand-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+ROOT := $(abspath .)
+BUILD := build
+SIGNOFF_THREADS ?= 4
+
+export TMPDIR ?= /tmp
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "make ci          what CI runs (bench, mutants, partition placement, early sign-off, floorplan checks)"
+	@echo "make bench       the testbench on the RTL"
+	@echo "make model       the Murphi protocol models (outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"

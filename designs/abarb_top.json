@@ -1,0 +1,25 @@
+{
+  "top": "abarb_top",
+  "files": ["rtl/abarb_pkg.sv", "rtl/common/*.sv", "rtl/part/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "macros": ["fakeregfile_64x64", "fakeram_256x128"],
+  "bench": {
+    "top": "abarb_tb",
+    "files": ["model/abarb_ref_pkg.sv", "tb/abarb_tb.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/abarb_ref_pkg.sv",
+  "platform": "asap7",
+  "flow": {"config": "flow/abarb_top/config.mk", "sdc": ["flow/abarb_top/func.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
