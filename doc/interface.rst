@@ -121,16 +121,20 @@ drop counter. Every other record is sent to the partition that owns its unit
 Capture bus
 -----------
 
-``cap_out_valid`` and ``cap_out_data`` equal ``cap_in_valid`` and
-``cap_in_data`` exactly three ``core_clk`` edges earlier. The capture pipe has
-no reset, so a core reset neither drops nor delays a capture transfer.
+``cap_out_valid`` equals ``cap_in_valid`` exactly three ``core_clk`` edges
+earlier, and whenever it is 1, ``cap_out_data`` equals ``cap_in_data`` of that
+same edge. With ``cap_out_valid`` at 0 the data holds an older word. The
+capture pipe has no reset, so a core reset neither drops nor delays a capture
+transfer. ``cap_in_valid`` must be driven from power-up, and ``cap_out_valid``
+is known three edges after it.
 
 Ordering rules
 --------------
 
 Each unit keeps an expected sequence number ``E``, four reorder slots for the
 numbers ``E+1`` to ``E+4`` (the slot of ``n`` is ``n mod 4``), a gap timer, an
-overflow mark (the highest overflowed number) and a resynchronization flag.
+overflow mark (the highest overflowed number) with its saturated flag, and a
+resynchronization flag.
 For each record the unit computes ``d = seq - E`` modulo 2^32, read as a signed
 number.
 
@@ -154,11 +158,12 @@ number.
    * - ``d`` above 0, resynchronization pending
      - gap report for ``E`` to ``seq-1``, then pass, ``E = seq + 1``
 
-A unit has a gap while it holds a record or has an overflow mark. The gap
-timer starts when the gap starts, and restarts on every advance of ``E`` while
-a gap remains. The overflow mark is cleared once ``E`` passes the highest
-overflowed number. The mark counts up to 2,046 numbers beyond ``E``. A larger
-distance saturates and no longer moves with ``E``.
+A unit has a gap while it holds a record, has an overflow mark or has the
+saturated flag set. The gap timer starts when the gap starts, and restarts on
+every advance of ``E`` while a gap remains. The mark holds overflowed numbers up to ``E+1022``. An
+overflow at ``E+1023`` or beyond sets the mark to ``E+1022`` and sets its
+saturated flag. The mark is cleared once ``E`` passes it. The saturated flag
+stays until the timer expires, and a unit with the flag set has a gap.
 
 When the timer passes the partition's timeout:
 
@@ -166,9 +171,9 @@ When the timer passes the partition's timeout:
   held record, sets ``E`` to that record, and releases it and every held
   record that follows in sequence.
 * If nothing is held, the unit reports the numbers from ``E`` through the
-  highest overflowed number and sets ``E`` after it. With a saturated mark the
-  report covers 2,046 numbers, ``E`` moves past them, and resynchronization is
-  set. The next record with ``d`` above 0 then reports the rest and passes.
+  mark, if it has one, and sets ``E`` after it. If the saturated flag is set,
+  the unit clears it and sets resynchronization. The next record with ``d``
+  above 0 then reports the rest and passes.
 
 Resynchronization is cleared by a record with ``d = 0`` too, which passes
 without a report. A record with ``d < 0`` stays a duplicate.
@@ -181,16 +186,17 @@ Gap time base
 -------------
 
 Gap time counts in ticks. A tick is ``PRESCALE+1`` cycles of ``core_clk``. Time
-stops in every partition while the merged output is blocked
-(``merge_valid`` high and ``merge_ready`` low) and while any accepted line
-record waits at the top for room in its partition. A partition's time also
-stops while a record waits in its own input and cannot be issued. So a record
-that was accepted before its unit's gap reached the timeout, less 16 ticks, is
-always judged before the timer expires.
+and the prescaler stop in every partition while the merged output is blocked
+(``merge_valid`` high and ``merge_ready`` low). A partition's time also stops
+in a cycle in which a record waits at the head of one of its input FIFOs and
+the partition issues no record. So a record that was accepted before its
+unit's gap reached the timeout, less 24 ticks, is always judged before the
+timer expires.
 
-Every unit is visited by the timeout scanner at least once every 2,048 cycles
-under full load, so a gap is reported at most 2,048 cycles after its timer
-passes the timeout.
+While a partition can issue, the timeout scanner visits each of its units at
+least once every 2,048 cycles, so a gap is reported at most 2,048 cycles after
+its timer passes the timeout. ``TIMEOUT`` has 15 bits, so a gap age never
+steps past the 16-bit time base between two visits.
 
 Throughput and latency
 ----------------------
@@ -303,7 +309,7 @@ Partition registers (node ``p+1``)
      - ``TIMEOUT``
      - read, write
      - 1000
-     - Gap timeout in ticks, bits 15:0
+     - Gap timeout in ticks, bits 14:0
    * - 0x02
      - ``PRESCALE``
      - read, write
