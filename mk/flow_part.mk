@@ -1,0 +1,134 @@
+# Kit set-up and the abarb_part flow through placement
+#
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds the checksum of those files and settings and is rewritten only when
+# that differs, so a touched file with the same content starts nothing.
+PART_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PART_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+PART_PLATFORM_DIR := $(PART_FLOW_HOME)/platforms/asap7
+PART_KIT_DIR ?= $(PART_ROOT)/build/kit
+PART_WORK ?= $(PART_ROOT)/build/part
+PART_CONFIG := $(PART_ROOT)/flow/abarb_part/config.mk
+PART_CORES ?= 6
+PART_VT := $(shell sed -n 's/^export ASAP7_USE_VT = //p' $(PART_CONFIG))
+
+PART_RESULTS := $(PART_WORK)/results/asap7/abarb_part/base
+PART_LOGS := $(PART_WORK)/logs/asap7/abarb_part/base
+PART_REPORTS := $(PART_WORK)/reports/asap7/abarb_part/base
+PART_STAMPS := $(PART_WORK)/stamps
+
+.PHONY: kit part-synth part-floorplan part-place ci-part-place part-check-faults part-clean PART_FORCE
+
+# $(call part_stamp,NAME,FILES,SETTINGS)
+define part_stamp
+$(PART_STAMPS)/$(1).sum: PART_FORCE $(2)
+	@mkdir -p $(PART_STAMPS)
+	@{ cat $(2) | sha256sum; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Kit
+# Each script reads the installed kit and writes one file under build/kit.
+PART_KIT_ENV := PLATFORM_DIR=$(PART_PLATFORM_DIR) KIT_DIR=$(PART_KIT_DIR) ASAP7_USE_VT="$(PART_VT)"
+PART_KIT_FILES := $(PART_KIT_DIR)/dont_use.mk $(PART_KIT_DIR)/clock_cells.mk \
+  $(PART_KIT_DIR)/layer_rc.tcl $(PART_KIT_DIR)/stage_margins.mk
+
+$(eval $(call part_stamp,kit,$(wildcard $(PART_ROOT)/flow/common/kit_*.tcl) $(PART_PLATFORM_DIR)/config.mk \
+  $(PART_PLATFORM_DIR)/setRC.tcl $(PART_PLATFORM_DIR)/rcx_patterns.rules,$(PART_VT)))
+
+$(PART_KIT_DIR)/dont_use.mk: $(PART_STAMPS)/kit.sum
+	@mkdir -p $(PART_KIT_DIR)
+	$(PART_KIT_ENV) tclsh $(PART_ROOT)/flow/common/kit_dont_use.tcl
+	$(PART_KIT_ENV) tclsh $(PART_ROOT)/flow/common/kit_clock_cells.tcl
+	$(PART_KIT_ENV) tclsh $(PART_ROOT)/flow/common/kit_layer_rc.tcl
+	$(PART_KIT_ENV) sta -no_init -no_splash -exit $(PART_ROOT)/flow/common/kit_stage_margins.tcl > $(PART_KIT_DIR)/stage_margins.log
+	@tail -n 5 $(PART_KIT_DIR)/stage_margins.log
+
+$(filter-out $(PART_KIT_DIR)/dont_use.mk,$(PART_KIT_FILES)): $(PART_KIT_DIR)/dont_use.mk
+
+kit: $(PART_KIT_FILES)
+
+-include $(filter %.mk,$(PART_KIT_FILES))
+
+# ORFS with the partition's settings
+# DONT_USE_CELLS goes on the command line because the platform assigns it
+# after the design's config. Synthesis also bars SLVT, which only timing
+# repair may bring in.
+PART_ORFS := $(MAKE) --no-print-directory -f $(PART_FLOW_HOME)/Makefile -C $(PART_FLOW_HOME) \
+  DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) KIT_DIR=$(PART_KIT_DIR) \
+  NUM_CORES=$(PART_CORES) CTS_BUF_LIST="$(KIT_CTS_BUF_LIST)"
+PART_DONT_USE := $(KIT_DONT_USE_CELLS)
+PART_SYNTH_DONT_USE := $(KIT_DONT_USE_CELLS) *_ASAP7_75t_SL
+
+# Synthesis
+PART_RTL := $(PART_ROOT)/rtl/abarb_pkg.sv $(sort $(wildcard $(PART_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(PART_ROOT)/rtl/part/*.sv))
+$(eval $(call part_stamp,synth,$(PART_RTL) $(PART_CONFIG) $(PART_KIT_DIR)/dont_use.mk,$(PART_SYNTH_DONT_USE)))
+
+$(PART_WORK)/1_synth.odb: $(PART_STAMPS)/synth.sum
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_SYNTH_DONT_USE)" clean_synth synth
+	grep -E "Chip area|cells$$" $(PART_REPORTS)/synth_stat.txt | tail -n 3
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART_WORK)/1_synth.v
+	cp $(PART_RESULTS)/1_synth.odb $@
+
+part-synth: $(PART_WORK)/1_synth.odb
+
+# Floorplan, macros, taps, power grid and scan swap
+# The constraints enter here: the synthesized netlist is read again with the
+# current SDC, which takes seconds where synthesis takes a minute.
+PART_FLOORPLAN_SCRIPTS := $(addprefix $(PART_ROOT)/flow/abarb_part/,func.sdc floorplan.tcl pins.tcl \
+  scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+$(eval $(call part_stamp,floorplan,$(PART_STAMPS)/synth.sum $(PART_CONFIG) $(PART_FLOORPLAN_SCRIPTS) \
+  $(PART_KIT_FILES),$(PART_DONT_USE) $(KIT_SETUP_MARGIN_FLOORPLAN)))
+
+$(PART_WORK)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sum $(PART_WORK)/1_synth.odb
+	cp $(PART_ROOT)/flow/abarb_part/func.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-1_synth
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_FLOORPLAN) do-floorplan
+	cp $(PART_RESULTS)/2_floorplan.odb $@
+
+part-floorplan: $(PART_WORK)/2_floorplan.odb
+
+# Placement and its setup repair
+$(eval $(call part_stamp,place,$(PART_STAMPS)/floorplan.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,global_place.tcl place_repair.tcl),$(KIT_SETUP_MARGIN_PLACE)))
+
+$(PART_WORK)/3_place.odb: $(PART_STAMPS)/place.sum $(PART_WORK)/2_floorplan.odb
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" PART_SETUP_MARGIN=$(KIT_SETUP_MARGIN_PLACE) do-place
+	cp $(PART_RESULTS)/3_place.odb $@
+	cp $(PART_RESULTS)/3_place.sdc $(PART_WORK)/3_place.sdc
+
+part-place: $(PART_WORK)/3_place.odb
+
+# CI: the flow through global placement, its logs and the floorplan check
+# A constraint that matches nothing, an unconstrained endpoint or a failed
+# macro placement shows in the stage logs; the check reads the supply
+# connections, macros, pins and scan flops from the database.
+PART_CI_FAULTS := \[WARNING STA-[0-9]+\] .* not found|unconstrained endpoint|missing set_(input|output)_delay|unclocked|\[ERROR |MPL-[0-9]+\] .*(fail|overlap|outside)
+
+$(PART_WORK)/3_3_place_gp.odb: $(PART_STAMPS)/place.sum $(PART_WORK)/2_floorplan.odb
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(PART_RESULTS)/3_3_place_gp.odb $@
+
+ci-part-place: $(PART_WORK)/3_3_place_gp.odb
+	@if grep -E -i "$(PART_CI_FAULTS)" $(PART_LOGS)/1_*.log $(PART_LOGS)/2_*.log $(PART_LOGS)/3_1_*.log $(PART_LOGS)/3_2_*.log $(PART_LOGS)/3_3_*.log; then \
+	  echo "ci-part-place: the flow logs above show a fault"; exit 1; fi
+	CHECK_ODB=$(PART_WORK)/3_3_place_gp.odb CHECK_CONFIG=$(PART_CONFIG) \
+	  openroad -no_init -no_splash -exit $(PART_ROOT)/scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory part-check-faults PART_WORK=$(PART_WORK) PART_KIT_DIR=$(PART_KIT_DIR)
+
+# The floorplan check must fail on a database with one fault of each kind
+PART_FAULTS := $(PART_WORK)/tests/floorplan_faults
+part-check-faults: $(PART_WORK)/3_3_place_gp.odb
+	@mkdir -p $(dir $(PART_FAULTS))
+	CASE_INPUT=$< CASE_OUTPUT=$(PART_FAULTS).odb \
+	  openroad -no_init -no_splash -exit $(PART_ROOT)/tests/cases/floorplan_faults.tcl > $(PART_FAULTS).log 2>&1
+	@if CHECK_ODB=$(PART_FAULTS).odb CHECK_CONFIG=$(PART_ROOT)/tests/cases/floorplan_faults.mk \
+	  openroad -no_init -no_splash -exit $(PART_ROOT)/scripts/check_floorplan.tcl > $(PART_FAULTS).check 2>&1; then \
+	  echo "part-check-faults: check_floorplan passed a faulted database"; exit 1; fi
+	@for fault in "MAX_ROUTING_LAYER is M7" "pins: out_valid is on M4" "pins: out_valid is not on the south edge" \
+	  "pool: 1 pairs" "keep-out:" "scan: 1 flops"; do \
+	  grep -q "FAIL .*$$fault" $(PART_FAULTS).check || { echo "part-check-faults: no failure for '$$fault'"; exit 1; }; done
+	@grep FAIL $(PART_FAULTS).check
+
+part-clean:
+	rm -rf $(PART_WORK)
