@@ -1,0 +1,80 @@
+# abarb_top on ASAP7, with abarb_part hardened
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/abarb_top
+PART_VIEWS ?= $(PROJECT_ROOT)/build/part_views
+KIT_DIR ?= $(PROJECT_ROOT)/build/kit
+
+export DESIGN_NAME = abarb_top
+export DESIGN_NICKNAME = abarb_top
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT SLVT
+export LAYER_PARASITICS_FILE = $(KIT_DIR)/layer_rc.tcl
+
+# Synthesis
+# The partition is a black box: slang elaborates it for its ports, and the
+# netlist keeps one instance of its abstract per copy. Its memories' Liberty
+# is read only so that slang knows the macros inside it.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/abarb_pkg.sv \
+                       $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+export SYNTH_BLACKBOXES = abarb_part
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SDC_FILE = $(TOP_FLOW)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CORNER = WC
+export ADDER_MAP_FILE :=
+export SYNTH_HIERARCHICAL = 0
+
+# Partition abstract
+# Its Liberty stays out of synthesis, where the RTL's port list serves, and
+# is read by OpenROAD at both corners.
+export ADDITIONAL_LEFS = $(PART_VIEWS)/abarb_part.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/abarb_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/abarb_part_fast.lib
+
+# Floorplan
+# Two rows of partitions with the spine between them and plain channels
+# around them. The die is sized from the partition's abstract, rounded up to
+# whole rows and sites, and the floorplan script shares out what is left.
+export PART_COLUMNS = 4
+export PART_CHANNEL = 10
+export SPINE_HEIGHT = 60
+CORE_INSET = 1.08
+PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_VIEWS)/abarb_part.lef 2>/dev/null)
+DIE_SIZE := $(shell echo $(PART_SIZE) | awk '{ \
+  width = $(PART_COLUMNS) * $$1 + ($(PART_COLUMNS) + 1) * $(PART_CHANNEL); \
+  height = 2 * $$2 + $(SPINE_HEIGHT) + 2 * $(PART_CHANNEL); \
+  printf "%.3f %.3f", int(width / 0.216 + 0.999) * 0.216, int(height / 0.54 + 0.999) * 0.54 }')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) $(shell echo $(DIE_SIZE) | awk '{ printf "%.3f %.3f", $$1 - $(CORE_INSET), $$2 - $(CORE_INSET) }')
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Routing layers
+# M6 and M7 cross the partitions, M8 and M9 carry only the grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+# Routability-driven placement diverged (GPL-0307) with the spine's regions,
+# at 8% utilization outside them.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The detailed placement optimizer moves cells out of their regions
+# (DPL-0008), so only the legalizer runs.
+export ENABLE_DPO = 0

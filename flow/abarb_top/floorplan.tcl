@@ -1,0 +1,132 @@
+# Partitions around the spine
+#
+# The partitions follow the ring: the south row from west to east, then the
+# north row from east to west. The north row is placed R0 and the south row
+# MX, so every partition's pin edge (its south edge) faces the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "abarb_part"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set columns [expr {([llength $partitions] + 1) / 2}]
+if {$columns != $::env(PART_COLUMNS)} {
+  error "floorplan: [llength $partitions] partitions need $columns columns, the die was sized for $::env(PART_COLUMNS)"
+}
+
+set part_master [[ord::get_db] findMaster abarb_part]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+set column_channel [expr {($die_width - $columns * $part_width) / ($columns + 1)}]
+set row_channel [expr {($die_height - 2 * $part_height - $::env(SPINE_HEIGHT)) / 2}]
+set spine_bottom [expr {$row_channel + $part_height}]
+set spine_top [expr {$spine_bottom + $::env(SPINE_HEIGHT)}]
+
+proc column_left {column} {
+  return [expr {$::column_channel + $column * ($::part_width + $::column_channel)}]
+}
+
+foreach name $partitions {
+  regexp {(\d+)} $name -> index
+  if {$index < $columns} {
+    set column $index
+    set y $row_channel
+    set orientation MX
+  } else {
+    set column [expr {2 * $columns - 1 - $index}]
+    set y $spine_top
+    set orientation R0
+  }
+  place_macro -macro_name $name -location [list [column_left $column] $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+puts [format "floorplan: die %.3f x %.3f um, column channels %.3f um, edge channels %.3f um, spine %.3f to %.3f um" \
+  $die_width $die_height $column_channel $row_channel $spine_bottom $spine_top]
+
+# Spine registers
+#
+# The merge buffers sit in strips along both edges of the spine, under their
+# partitions' pin edges. The capture banks (west, middle and east) stand at
+# the north edge, under the M6 tracks over the north row. Along the middle
+# run the lines, from their inputs at the west end through the broadcast
+# register, and the AND-OR bus to the output register at the east end. The
+# regions leave rows free between them, since cells outside a region are
+# never legalized into it.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set middle [expr {$die_width / 2}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set strip 10.0
+set north_strip [list [expr {$spine_top - $strip}] $spine_top]
+set south_strip [list $spine_bottom [expr {$spine_bottom + $strip}]]
+set line_strip [list [expr {$spine_middle - 6}] [expr {$spine_middle + 6}]]
+set output_strip [list [expr {$spine_middle - 4}] [expr {$spine_middle + 4}]]
+set bank_strip [list [expr {$spine_top - 20}] $spine_top]
+set buffer_width 80.0
+set bank_width 16.0
+
+proc named {pattern} {
+  return [lmap inst [$::block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+    set inst
+  }]
+}
+
+# Registers on the clock that a gate drives
+proc gated_by {gate} {
+  set icg [$::block findInst [string map {[ \\[ ] \\]} $gate]]
+  if {$icg eq "NULL"} { error "floorplan: no clock gate $gate" }
+  set registers {}
+  foreach iterm [[[$icg findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $icg} { lappend registers $inst }
+  }
+  return $registers
+}
+
+proc region {name x_low x_high y_range members} {
+  if {![llength $members]} { error "floorplan: region $name has no members" }
+  set dbu $::dbu
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round([lindex $y_range 0] * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round([lindex $y_range 1] * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s, %d instances, x %.1f to %.1f, y %.1f to %.1f" $name [llength $members] \
+    $x_low $x_high {*}$y_range]
+}
+
+# Line inputs and broadcast
+region line_inputs [expr {$core_left + $bank_width}] [expr {$core_left + 76}] $line_strip [concat [named u_line_a.*] [named u_line_b.*]]
+region broadcast [expr {$core_left + 76}] [expr {$core_left + 126}] $output_strip [named u_broadcast.*]
+
+# Merge buffers under their partitions
+foreach name $partitions {
+  regexp {(\d+)} $name -> index
+  set inst [$block findInst $name]
+  set center [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+  set y_range [expr {$index < $columns ? $south_strip : $north_strip}]
+  region merge_buffer_$index [expr {$center - $buffer_width / 2}] [expr {$center + $buffer_width / 2}] $y_range \
+    [named "u_merge.g_buffer\\\[$index\\\].*"]
+}
+
+# Output register and skid entry
+region merge_output [expr {$core_right - $bank_width - 40}] [expr {$core_right - $bank_width}] $output_strip \
+  [concat [gated_by u_merge.u_output_gate.u_icg] [gated_by u_merge.u_skid_gate.u_icg]]
+
+# Capture banks
+region capture_west $core_left [expr {$core_left + $bank_width}] $bank_strip [gated_by u_capture.g_stage\[1\].u_gate.u_icg]
+region capture_middle [expr {$middle - $bank_width / 2}] [expr {$middle + $bank_width / 2}] $bank_strip \
+  [gated_by u_capture.g_stage\[2\].u_gate.u_icg]
+region capture_east [expr {$core_right - $bank_width}] $core_right $bank_strip [gated_by u_capture.g_stage\[3\].u_gate.u_icg]

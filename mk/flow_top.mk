@@ -1,0 +1,122 @@
+# Implementation of abarb_top through placement, with abarb_part as an abstract
+#
+# Each stage runs when the content of its inputs changes: a stage's stamp is
+# the list of its inputs' checksums, rewritten only when one differs, so a
+# touched file with the same content starts nothing.
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(PROJECT_ROOT)/build
+TOP_BUILD := $(BUILD)/top
+TOP_FLOW := $(PROJECT_ROOT)/flow/abarb_top
+PART_VIEWS ?= $(BUILD)/part_views
+PART_DATABASE ?= $(BUILD)/part/3_place.odb
+PART_SDC ?= $(PROJECT_ROOT)/flow/abarb_part/func.sdc
+KIT_DIR ?= $(BUILD)/kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES := 4
+
+-include $(KIT_DIR)/dont_use.mk
+
+STAMPS := $(TOP_BUILD)/stamps
+RESULTS := $(TOP_BUILD)/results
+REPORTS := $(TOP_BUILD)/reports
+
+# ORFS with the project's settings
+# DONT_USE_CELLS goes on the command line because the platform assigns it
+# after the design's config.
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+  PART_VIEWS=$(PART_VIEWS) KIT_DIR=$(KIT_DIR) \
+  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)"
+
+.PHONY: part-abstract top-synth top-floorplan top-place top-floorplan-case FORCE
+.DELETE_ON_ERROR:
+
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Partition abstract
+PART_CORNERS := slow typical fast
+PART_VT := LVT SLVT
+part_libs = $(filter-out %FAKE.lib,$(foreach vt,$(PART_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)))
+PART_LIB_slow := $(call part_libs,SS)
+PART_LIB_typical := $(call part_libs,TT)
+PART_LIB_fast := $(call part_libs,FF)
+PART_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+PART_VIEW_FILES := $(PART_VIEWS)/abarb_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib)
+
+$(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS)))
+
+# One session per corner, the slow one writes the LEF too
+$(PART_VIEWS)/abarb_part_%.lib: $(STAMPS)/part_views.sum
+	@mkdir -p $(PART_VIEWS) $(TOP_BUILD)/logs
+	PART_CORNER=$* PART_VIEWS_DIR=$(PART_VIEWS) PART_DATABASE=$(PART_DATABASE) PART_SDC=$(PART_SDC) \
+	PART_LIB_FILES="$(PART_LIB_$*) $(PART_MACRO_LIBS)" KIT_DIR=$(KIT_DIR) \
+	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_FLOW)/part_views.tcl > $(TOP_BUILD)/logs/part_views_$*.log 2>&1
+
+$(PART_VIEWS)/abarb_part.lef: $(PART_VIEWS)/abarb_part_slow.lib
+
+part-abstract: $(PART_VIEW_FILES)
+
+# Synthesis
+SYNTH_INPUTS := $(PROJECT_ROOT)/rtl/abarb_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv) $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv) \
+  $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc $(TOP_FLOW)/synth_blackbox.tcl \
+  $(PART_VIEW_FILES) $(KIT_DIR)/dont_use.mk
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(NUM_CORES)))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-synth: $(RESULTS)/1_synth.odb
+
+# Floorplan, partitions, pins and grid
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.tcl \
+  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/scan_swap.tcl $(PART_VIEW_FILES) $(KIT_DIR)/layer_rc.tcl \
+  $(PROJECT_ROOT)/scripts/check_top_floorplan
+
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NUM_CORES)))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+	$(PROJECT_ROOT)/scripts/check_top_floorplan $@ $(TOP_FLOW)/config.mk > $(REPORTS)/check_top_floorplan.log 2>&1 \
+	  || { cat $(REPORTS)/check_top_floorplan.log; rm -f $@; exit 1; }
+
+top-floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc \
+  $(TOP_FLOW)/report_place.tcl $(PART_VIEW_FILES)
+
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(NUM_CORES)))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	PLACE_DATABASE=$@ PART_VIEWS=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
+	SDC_FILE=$(TOP_FLOW)/func.sdc REPORT_DIR=$(REPORTS) \
+	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_FLOW)/report_place.tcl > $(TOP_BUILD)/logs/report_place.log 2>&1
+	@cat $(REPORTS)/place_timing_slow.rpt
+
+top-place: $(RESULTS)/3_place.odb
+
+# The floorplan check must reject the bad floorplan kept as a test case
+FLOORPLAN_CASE_FAULTS := channels: orientation: 'pin edge: g_part' 'pin edge: port' 'layers: port'
+
+top-floorplan-case: $(PART_VIEWS)/abarb_part.lef
+	@mkdir -p $(REPORTS)
+	@CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PART_VIEWS)/abarb_part.lef" \
+	  $(PROJECT_ROOT)/scripts/check_top_floorplan $(PROJECT_ROOT)/tests/cases/top_floorplan_bad.def $(TOP_FLOW)/config.mk \
+	  > $(REPORTS)/check_top_floorplan_case.log 2>&1; \
+	  if [ $$? -ne 1 ]; then echo "check_top_floorplan passed or crashed on the bad case"; exit 1; fi
+	@for fault in $(FLOORPLAN_CASE_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(REPORTS)/check_top_floorplan_case.log || { echo "check_top_floorplan missed '$$fault'"; exit 1; }; \
+	done
+	@echo "check_top_floorplan rejects tests/cases/top_floorplan_bad.def"

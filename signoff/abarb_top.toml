@@ -1,0 +1,134 @@
+include = "signoff/abarb_top.limits.toml"
+design = "designs/abarb_top.json"
+patience = 3
+
+[vars]
+part_views = "build/part_views"
+
+[files]
+synth = "build/top/results/1_2_yosys.v"
+odb = "build/top/results/6_final.odb"
+gds = "build/top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/abarb_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/abarb_top/shift.sdc"]
+
+# Hardened partition, placed eight times
+[[macro]]
+name = "abarb_part"
+lef = "$part_views/abarb_part.lef"
+lib = { slow = "$part_views/abarb_part_slow.lib", typical = "$part_views/abarb_part_typical.lib", fast = "$part_views/abarb_part_fast.lib" }
+
+# Memories inside the partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains through the top's flops and the partitions are stitched after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages take scan data, and the tester holds both resets inactive"
+
+# Ring node 0
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.u_node.request_toggle", "u_ring_head.u_node.acknowledge_toggle", "u_ring_reset.stage[2]"]
+reason = "request and acknowledge toggles of the ring handshake, and the ring reset brought into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.u_node.frame", "u_ring_head.u_node.captured_data", "u_ring_head.u_node.captured_error"]
+reason = "the frame holds while its request is pending, and the captured result holds until the acknowledge has crossed back"
+
+# Ports that the limits leave to the project
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3528]
+output_ns = [0.0, 0.3528]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Functional ports in shift keep their functional budgets
+[[timing.port]]
+name = "line_a_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "line_b_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "merge_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cap_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cap_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.590]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
