@@ -8,7 +8,7 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "macros": ["fakeregfile_64x64", "fakeram_256x128"],
+  "macros": ["abarb_part", "fakeregfile_64x64", "fakeram_256x128"],
   "bench": {
     "top": "abarb_tb",
     "files": ["model/abarb_ref_pkg.sv", "tb/abarb_tb.sv"],

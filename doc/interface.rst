@@ -388,9 +388,13 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A and B records of one unit in the same cycle
-     - Judged one after the other. Which line goes first is free, so for
-       equal sequence numbers either copy may pass, with its own arrival time.
+   * - A and B records of one unit, in the same cycle or a few cycles apart
+     - Judged one after the other. The two lines take separate paths to the
+       partition, so the order between them is free, whatever the cycles in
+       which they were accepted. For equal sequence numbers either copy may
+       pass, with its own arrival time, and the counters follow the order in
+       which the records were judged. Records of one line are judged in the
+       order taken.
    * - A record two cycles behind another of its unit
      - Judged against the state that the first one left.
    * - Pool write and release of one slot
