@@ -1,10 +1,11 @@
 A/B line arbiter: design review
 ===============================
 
-This table lists the faults found in the plan, each with the case that shows
-it, its severity, the fix or the reason why there is none yet, and the bench
-run or flow stage that covers it. Bench runs are named by their ``+test``
-plusarg.
+This table lists the faults found in the plan and in later changes to it, each
+with the case that shows it, its severity, the fix or the reason why there is
+none yet, and what covers it. Bench runs are named by their ``+test`` plusarg
+(``mk/bench.mk``) and flow runs by their name in the runs table. Murphi
+variants are run by ``make model`` (protocol models page).
 
 .. list-table::
    :header-rows: 1
@@ -18,178 +19,170 @@ plusarg.
        With ``E`` = 10 and 10 to 14 lost, record 15 overflowed, nothing was
        held, no timer started, and every later record overflowed as well.
      - high
-     - An overflow starts the gap timer as a hold does, and an expiry with
-       nothing held lets the unit move on (refined by the overflow-mark rows
-       below).
-     - ``corner``, ``overflow`` (burst loss, overflow during a pending
-       timeout)
-   * - One merge register per column could not serve two partitions. A lone
-       record could wait for the other partition, and with a registered credit
-       a column gave one record in four cycles, so the stream carried at most
-       750 records per 1,000 cycles.
+     - An overflow starts the gap timer as a hold does. The expiry with
+       nothing held is refined in the rows below.
+     - ``overflow``, ``corner``
+   * - One merge register per column could not serve two partitions. With a
+       registered credit a column gave one record in four cycles, so the
+       stream carried at most 750 records per 1,000 cycles.
      - high
-     - A buffer per partition in the spine with its own credits, a
-       round-robin grant over all buffers in every cycle, and one AND-OR bus
-       to the output register.
-     - ``workload`` (``line_rate_permille`` of 1,000), ``same_unit``,
+     - A buffer per partition in the spine with its own credits and a
+       round-robin grant over all buffers in every cycle.
+     - ``workload`` (``line_rate_permille`` 1,000), ``same_unit``,
        ``latency``
    * - A registered ``merge_ready`` halved the output. The output register
-       learned one cycle late that its record was taken, so ``merge_valid``
-       fell every other cycle, 500 records per 1,000 cycles.
+       learned a cycle late that its record was taken, so ``merge_valid`` fell
+       every other cycle.
      - high
      - ``merge_ready`` drives only the enables of the output register and its
        skid entry, through a buffer tree.
      - ``workload``, ``backpressure`` (``merge_ready`` toggling every cycle)
-   * - S1 did not fit the period. The bank read (240 ps with derate), the
-       forward mux, a 32-bit subtract, its decode and the update came to
-       about 1,170 ps of 1,176 with setup and uncertainty, before any wire.
+   * - S1 did not fit the period. The bank read, forward mux, 32-bit subtract,
+       decode and update came to about 1,170 ps of 1,176 before any wire.
      - high
-     - S0 registers ``seq-1`` to ``seq-4`` and S1 compares them for equality
-       with the bank's and the forwarded ``E`` at once. The sign of
-       ``seq - E`` only splits a duplicate from an overflow.
-     - first partition placement (S1 paths at SS), ``same_unit`` (forward
-       path)
+     - S0 prepares ``seq-1`` to ``seq-4`` and S1 compares for equality with
+       the bank's and the forwarded ``E`` at once.
+     - part-place-1, part-place-2 (S1 paths at SS), ``same_unit``, ``corner``
    * - A core reset dropped capture transfers. The capture pipe had the core
-       reset, but ``cap_in`` has no ready, so the three transfers in flight and
-       every transfer during the reset were lost.
+       reset, but ``cap_in`` has no ready.
      - high
      - The capture pipe has no reset.
-     - ``capture`` (core reset during traffic, every word, latency 3),
-       four-state simulation (``cap_out_valid`` after reset)
-   * - Ports took transfers as reset took effect. ``line_a_ready`` and the
-       buffer behind it were cleared on the same edge, so a record taken on
-       that edge was lost, and a partition FIFO still in reset at release
-       could lose the first record and leave the top a credit short.
+     - ``capture`` (core resets during traffic, every word, latency 3). The
+       four-state simulation is not written yet.
+   * - Ports took transfers as reset took effect. A record taken on the edge
+       that cleared the buffer behind ``line_a_ready`` was lost.
      - medium
      - A ready falls one edge before the logic behind it is cleared and rises
        only after the deepest stage behind it has left reset.
-     - ``reset`` (each reset in every cycle of a transfer, access in the
-       first cycle after it)
-   * - A core reset corrupted a ring read in flight. A read and clear had
-       loaded its data and raised the acknowledge when a core reset cleared
-       both, so the ring sampled changing data and the count was lost.
+     - ``reset``
+   * - A core reset corrupted a ring read in flight. It cleared the captured
+       data and the acknowledge while the ring was sampling them.
      - medium
      - The core side of each node's handshake is reset by the ring reset,
        brought into ``core_clk`` inside the node.
      - ``reset`` (core reset in each cycle of a ring access), ``ring``
    * - Clock gates blocked the synchronous reset. A counter gated by
-       "increment or clear" saw no clock edge while reset was held without
-       traffic, so its first read returned X.
+       "increment or clear" saw no edge during reset, so its first read
+       returned X.
      - medium
      - Every gate's enable is "load or reset".
-     - four-state simulation (every register read after a reset without
-       traffic)
+     - ``reset`` (registers read after a reset without traffic). The bench is
+       two-state, and the four-state simulation is not written yet.
    * - The spine and the partition's pin edge were short of tracks. Four
-       column buses to the east end put about 1,950 nets through the last cut
-       against about 1,285 usable tracks of a 50 um spine, and the 97 um edge
-       had 1,078 pins against 940 places on M5.
+       column buses put about 1,950 nets through the last cut of a 50 um
+       spine, and the partition edge had 1,078 pins against 940 places on M5.
      - medium
-     - One 296-bit AND-OR bus, the capture bus on M6 over the north row, a
-       60 um spine, partition pins on M3 and M5, and no unit bits that the top
-       has checked.
-     - first global route of both levels, floorplan check in CI (pin sides
-       and layers)
+     - One merge bus, the capture bus on M6 over the north row, a 60 um
+       spine, partition pins on M3 and M5, and no unit bits that the top has
+       checked.
+     - part-grt-1 (no overflow at the pin edge), floorplan check in CI, and
+       the next row for the spine
    * - Macro hold repair was missing from the size. Each of the 836 macro
-       inputs is about 27 ps short of the 58 ps that hold at FF needs, which
-       takes three to five buffers, 12 to 20% over the 21,000 instances that
-       synthesis shows.
+       inputs needs three to five buffers, 12 to 20% over the 21,000
+       instances that synthesis shows.
      - medium
-     - About 4,000 hold buffers a partition in the budget, unused
-       register-file inputs tied off, macro clock pins on the register tree,
-       and ``PARTITIONS`` chosen from the first placement.
-     - first partition placement (placed count), first partition clock tree
-       (hold at FF)
-   * - The overflow timer ran on while the unit progressed. With ``E`` = 10,
-       record 20 overflowed and started the timer. Records 10 to 13 passed
-       one by one and 15 was held, the timer expired before 14 arrived, so 14
-       was reported missing and then dropped as a duplicate.
+     - About 4,000 hold buffers a partition in the area budget, unused
+       register-file inputs tied off, and ``PARTITIONS`` set from the first
+       placement (6).
+     - part-place-1, top-place-1 (placed counts). Hold at FF waits for the
+       first clock tree.
+   * - The flattened merge bus overflowed the spine. With 8 partitions,
+       synthesis built the AND-OR bus as a tree, and about 4,800 nets crossed
+       the die's centre line against about 2,700 usable tracks.
      - high
-     - The timer restarts on every advance of ``E``. The highest overflowed
-       number is kept as a count from ``E`` in the bank's spare bits and is
-       cleared when ``E`` passes it.
-     - ``overflow``, ``timeout``, ``corner`` (a record around its gap's
-       timeout)
+     - The bus is a chain of one stage a column along the spine, each stage
+       kept through synthesis and placed at its column, so a cut carries one
+       299-bit word.
+     - top-place-1 (failing case). The top's global route with the chain has
+       not been run yet.
+   * - The partition's global route overflowed over the pool. The macros
+       block M1 to M4, and nets from the two middle macros' pins tried to
+       cross them east to west (1,105 overflows).
+     - medium
+     - Open, for the routing milestone. Candidates are turning the middle
+       macros so that every pin edge faces a channel reachable from the
+       south, or routing round the pool on M5.
+     - part-grt-1
+   * - The overflow timer ran on while the unit progressed. With ``E`` = 10,
+       record 20 overflowed, 10 to 13 passed and 15 was held, and the timer
+       expired before 14 arrived, so 14 was reported and then dropped.
+     - high
+     - The timer restarts on every advance of ``E``. The overflow mark is
+       kept in the bank and cleared when ``E`` passes it.
+     - ``overflow``, ``timeout``, ``corner``
    * - Resynchronization took an old duplicate. After an expiry with nothing
-       held, a late copy of a number already passed resynchronized the unit
-       and moved ``E`` backwards, so passed numbers were passed again.
+       held, a late copy of a passed number resynchronized the unit and moved
+       ``E`` backwards.
      - high
      - Only a record with ``d`` above 0 resynchronizes. A record with ``d``
-       below 0 stays a duplicate, and ``d`` = 0 clears the flag and passes
-       without a report.
-     - ``overflow`` (resynchronization), ``corner``
-   * - Output backpressure timed out a gap whose record was already taken.
-       With ``merge_ready`` low for longer than the timeout, the missing record
-       waited in an input FIFO while the timer expired, the gap was reported,
-       and the record was then dropped as a duplicate.
+       below 0 stays a duplicate.
+     - ``overflow``, ``timeout`` (late copies of reported numbers)
+   * - Output backpressure timed out an accepted record. With ``merge_ready``
+       low for longer than the timeout, the missing record waited in an input
+       FIFO, the gap was reported, and the record was dropped as a duplicate.
      - high
-     - Gap time stops while the merged output is blocked, while a taken
-       record waits at the top for a credit, and while a record waits in a
-       partition's input (``time_hold``).
-     - ``backpressure`` (long stalls, missing record taken before a stall)
+     - Gap time stops in a cycle without a record issued while the output is
+       blocked or a record for the partition waits (Gap time base).
+     - ``backpressure`` (long stalls with the missing record accepted),
+       ``overflow``
    * - A gap seen only through overflows was not reported at expiry. With
-       ``E`` = 10, records 10 to 14 lost and 15 to 30 overflowed, the timer
-       expired with nothing held and nothing was reported until the unit's
-       next record, which might never come.
+       10 to 14 lost and 15 to 30 overflowed, nothing was reported until the
+       unit's next record, which might never come.
      - medium
-     - At expiry with nothing held the unit reports through the highest
-       overflowed number. A saturated mark reports 2,046 numbers and leaves
-       the rest to the next record (resynchronization).
-     - ``overflow`` (loss beyond the window, quiet unit), ``timeout``
+     - At expiry with nothing held the unit reports through the mark.
+     - ``overflow`` (a unit that goes quiet after overflows), ``timeout``
    * - A ring write during a core reset was acknowledged and lost. The node
-       executed the write while the register block was held in reset and
-       returned it as done.
+       executed it while the register block was held in reset.
      - medium
-     - A frame that reaches a node whose core domain is in reset waits there
-       and is executed after the reset.
-     - ``ring``, ``reset``
+     - The frame waits in the node and is executed after the reset.
+     - ``reset`` (ring writes during a core reset), ``ring``
+   * - A saturated overflow mark stood still while ``E`` moved. With
+       ``E`` = 101, 102 and 103 held and 2,147 overflowed, the mark saturated
+       at 2,046 numbers. Once the holds were released ``E`` was 104, and the
+       expiry reported 104 to 2,149, although 2,148 and 2,149 had not been
+       sent. They were dropped as duplicates when they came.
+     - high
+     - The field is a saturated flag and a 10-bit count through at most
+       ``E+1022``, and the count falls with ``E`` for a saturated mark too.
+       At expiry the flag sets resynchronization. This also retires the
+       reference model's one-number disagreement about the old 11-bit limit.
+     - ``messages_saturated_mark_fixed`` (Murphi), ``overflow`` (saturated
+       mark and resynchronization)
+   * - A long ``TIMEOUT`` could be stepped over. The gap age is kept in 16
+       bits and a unit is visited every 2,048 cycles, so with ``PRESCALE`` 0
+       a ``TIMEOUT`` of 65,535 never expired and the unit dropped every later
+       record as an overflow.
+     - medium
+     - ``TIMEOUT`` has 15 bits. The age a visit sees is at most 32,767 +
+       2,048 ticks.
+     - ``ring``, ``timeout`` (``TIMEOUT`` keeps bits 14:0). No run waits out
+       the largest ``TIMEOUT``.
+   * - One busy partition stopped every gap timer. With both lines carrying
+       only P0's units, each line waited for P0's credit about every other
+       cycle, and the shared hold stopped time in every partition.
+     - medium
+     - ``time_hold`` is per partition, and time stops only in a cycle in which
+       the partition issues no record. The margin grew from 16 to 24 ticks.
+     - ``timeout``, ``backpressure``. No run yet keeps one partition full
+       during a gap.
+   * - The 24-tick margin fails behind another partition's record. A record
+       waits in its port buffer behind one for partition q, which has no
+       credit while the merged output is blocked. Its own partition keeps
+       issuing duplicates from the other line, so its time runs, the gap is
+       reported after ``TIMEOUT``, and the record is dropped when it arrives.
+       The case was worked from the RTL and has not been run.
+     - high
+     - Fixed. The top also sends each partition ``time_stop``, high while the
+       merged output is blocked or a record for the partition waits behind
+       another partition's, and time then stops whether or not the partition
+       issues.
+     - ``backpressure``. No run yet holds a record behind another
+       partition's during a gap, so the fix rests on reading the RTL.
    * - Coupling between the partition's M5 and the top's M6 is in neither
        sign-off extraction. The partition is extracted without the top's M6
-       wires above it (the capture bus and straps), and the top sees the
-       partition only as an abstract.
+       wires above it, and the top sees it only as an abstract.
      - medium
-     - Not built yet, planned for the routing milestone. The partition is also
-       to be extracted with grounded wires on the M6 tracks above it. Setup
-       must pass with that SPEF, and hold with and without it.
+     - Not built yet, planned for the routing milestone. The partition is to
+       be extracted also with grounded wires on the M6 tracks above it, and
+       must meet setup with that SPEF and hold with and without it.
      - routing milestone (partition timed with and without the M6 cover)
-   * - A long ``TIMEOUT`` can miss its expiry. Elapsed time is the tick count
-       less the gap start, both 16 bits, and a unit is visited every 2,048
-       cycles at most. With ``PRESCALE`` = 0 and ``TIMEOUT`` = 65,535 the
-       elapsed time never exceeds the timeout, so a unit that lost a record on
-       both lines keeps its slots and drops every later record as an
-       overflow. Any ``TIMEOUT`` above 63,487 can be stepped over between two
-       visits.
-     - medium
-     - Open. Proposed: a ``TIMEOUT`` above 63,487 acts as 63,487 (the register
-       keeps what was written), which leaves one sweep of 2,048 ticks in
-       which a visit sees the expiry. The interface page must state it.
-     - ``timeout``, with a case to be added (``TIMEOUT`` of 63,487 and
-       65,535, ``PRESCALE`` 0)
-   * - Traffic that keeps one partition full stops every gap timer. With both
-       lines carrying only P0's units at full rate, P0 issues one record a
-       cycle, each line waits for a credit about every other cycle, and
-       ``time_hold`` stays high in every partition. P0's own input wait stops
-       its time too. A unit with a loss on both lines then never times out
-       while the traffic lasts and drops everything beyond ``E+4``.
-     - medium
-     - Open. Proposed: a waiting record stops time only in cycles in which
-       the partition that it waits for issues nothing. A record then crosses
-       a full partition in up to about 17 cycles of running time, so the
-       16-tick margin of the interface page (Gap time base) must grow with it,
-       for example to 24.
-     - ``backpressure``, with a case to be added (one full partition with a
-       loss on both lines)
-   * - The overflow mark's limit differs between the bank and the reference
-       model. The 11-bit field holds no mark, a count of 1 to 2,046 numbers
-       from ``E`` through the highest overflowed number, or saturated, so the
-       highest mark it can hold is ``E+2045``. The reference model keeps
-       ``E+2046`` unsaturated. With ``E`` = 100, an overflow of 2,146 and an
-       expiry with nothing held, the model expects one report of 2,047
-       numbers, while the design reports 2,046, sets resynchronization and
-       reports 2,146 with the next record.
-     - medium
-     - Open. The RTL and the Murphi model count numbers from ``E`` through the
-       mark. The reference model is to saturate from a distance of 2,046, and
-       the interface page to say that the mark covers up to 2,046 numbers
-       from ``E``.
-     - ``overflow``, with a case to be added (overflows at distances 2,045
-       and 2,046)

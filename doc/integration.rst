@@ -1,10 +1,11 @@
 A/B line arbiter: integration notes
 ===================================
 
-``abarb_top`` is a hard block of about 438 x 430 um with eight partitions. It
-takes the A and B lines and the capture bus on its west edge, gives the merged
-stream and the capture bus on its east edge, and has its clocks, resets, scan
-and register ring on its south edge. The ports and registers are specified on
+``abarb_top`` is a hard block of about 341 x 440 um (estimate, not yet
+placed at this size) with six partitions and 768 units. It takes the A and B
+lines and the capture bus on its west edge, gives the merged stream and the
+capture bus on its east edge, and has its clocks, resets, scan and register
+ring on its south edge. The ports and registers are specified on
 the interface page, and the design on the specification page. This page lists
 what the chip must provide and what it gets.
 
@@ -100,12 +101,14 @@ The exact pin places are in the block's LEF.
 Capture bus
 -----------
 
-Every transfer (``cap_in_valid`` high) leaves on ``cap_out`` exactly three
-``core_clk`` edges after it entered. The bus has no ready, and its three
-register stages have no reset, so it keeps flowing through a core reset of the
-block. For the same reason ``cap_out_valid`` is unknown after power-up until
-``cap_in_valid`` has been driven for three ``core_clk`` edges, so the MAC
-cluster must drive ``cap_in_valid`` from power-up, reset included.
+``cap_out_valid`` follows ``cap_in_valid`` exactly three ``core_clk`` edges
+later, and while it is 1, ``cap_out_data`` is the ``cap_in_data`` of that same
+transfer. While ``cap_out_valid`` is 0 the data holds an older word, so the
+host DMA block must look at the data only with the valid. The bus has no
+ready, and its three register stages have no reset, so it keeps flowing
+through a core reset of the block. For the same reason the MAC cluster must
+drive ``cap_in_valid`` from power-up, reset included, and ``cap_out_valid`` is
+known three ``core_clk`` edges after that.
 
 Register ring
 -------------
@@ -122,8 +125,8 @@ Each leaves ``ring_out`` once, in order. We bring it up as follows:
    done at 0, which shows the end of the ring.
 #. Write ``PRESCALE`` and then ``TIMEOUT`` in every partition. For example, a
    timeout of 100 us at 850 MHz is ``PRESCALE`` = 84 (85 cycles, 100 ns a
-   tick) and ``TIMEOUT`` = 1000. Keep ``TIMEOUT`` at 63,487 or less (see the
-   design review page).
+   tick) and ``TIMEOUT`` = 1000. ``TIMEOUT`` has 15 bits, so the longest
+   timeout is 32,767 ticks.
 #. Optionally write and read ``SCRATCH``, and read and clear the counters.
 
 Power and routing layers
@@ -134,11 +137,13 @@ so chip signals must not cross it. Its power grid runs on M5 to M9, with M8 and
 M9 carrying power only. The chip brings VDD and VSS from its bumps onto the
 block's M9 straps, which run every 43.2 um. The block's static drop budget is
 3% a rail from those straps, shared as 2% for the top and 1% for the
-partitions. Its macros take 19 mW a partition (152 mW for eight). The logic's
+partitions. Its macros take 19 mW a partition (114 mW for six). The logic's
 power follows from the workload run and is not measured yet.
 
 Hand-off views
 --------------
+
+The block is handed over with these views.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +163,35 @@ Hand-off views
    * - SDC
      - constraints in modes ``func`` and ``shift``
 
-The views are built by make targets of the flow. The partition's LEF and
-Liberty for each corner come from the ``part-abstract`` target, and the rest
-from the hand-off target of the Makefile. Each Liberty view is written in a
-session with one corner loaded and from constraints without driving cells, so
-it holds no driver delay of ours. No view has been built yet.
+The flow is driven by make targets in the checkout. Those that exist so far
+stop at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make kit``
+     - don't-use list, clock cells, per-layer RC and stage margins, derived
+       from the installed kit
+   * - ``make part-synth``, ``make part-floorplan``, ``make part-place``
+     - the partition through synthesis, floorplan and placement
+   * - ``make part-abstract``
+     - the partition's LEF and its Liberty at the slow, typical and fast
+       corners, written from the placed partition
+   * - ``make top-synth``, ``make top-floorplan``, ``make top-place``
+     - the top through synthesis, floorplan and placement, with the
+       partition's abstract
+   * - ``make bench``, ``make bench-NAME``
+     - the testbench on the RTL, every run or one
+   * - ``make model``
+     - the Murphi protocol models
+   * - ``make ci``
+     - what CI runs on every landing
+
+Each Liberty view of the partition is written in a session with one corner
+loaded and from constraints without driving cells, so it holds no driver
+delay of ours. Because it comes from a placed database, it is an estimate
+until it is written from the routed partition. The targets that route both
+levels and build the other hand-off views are not written yet, so no GDS,
+SPEF, top-level Liberty or top-level LEF exists.

@@ -185,13 +185,15 @@ units may leave in any order.
 Gap time base
 -------------
 
-Gap time counts in ticks. A tick is ``PRESCALE+1`` cycles of ``core_clk``. In
-a cycle in which a partition issues no record, its time and prescaler stop if
-the merged output is blocked (``merge_valid`` high and ``merge_ready`` low),
-if an accepted record for the partition waits at the top, or if a record
-waits at the head of one of its input FIFOs. So a record that was accepted
-before its unit's gap reached the timeout, less 24 ticks, is always judged
-before the timer expires.
+Gap time counts in ticks. A tick is ``PRESCALE+1`` cycles of ``core_clk``. A
+partition's time and prescaler stop in every cycle in which the merged output
+is blocked (``merge_valid`` high and ``merge_ready`` low), or in which an
+accepted record for the partition waits at the top behind a record for
+another partition. In a cycle in which the partition issues no record, they
+also stop if an accepted record for it waits at the head of a line input, or
+a record waits at the head of one of its input FIFOs. So a record that was
+accepted before its unit's gap reached the timeout, less 24 ticks, is always
+judged before the timer expires.
 
 While a partition can issue, the timeout scanner visits each of its units at
 least once every 2,048 cycles, so a gap is reported at most 2,048 cycles after

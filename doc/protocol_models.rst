@@ -34,7 +34,7 @@ error.
      - 4
    * - mark limit (numbers a mark reports)
      - 6
-     - 2,046
+     - 1,023
    * - line skew
      - 2 numbers
      - bounded by time
@@ -100,12 +100,11 @@ Decisions
 
 The models needed these choices, which the plan leaves open:
 
-* A saturated mark keeps the count of 2,046 and a saturated flag, and the
-  count moves with ``E`` like any mark. At expiry the report goes through the
-  mark as kept, and the flag then sets resynchronization. The interface page
-  still has a saturated mark stand still while ``E`` moves, which fails as
-  shown under Counterexamples, so the page and the model differ here until
-  the page takes this rule.
+* A saturated mark keeps the count at its limit and a saturated flag, and
+  the count falls with ``E`` like any other mark. At expiry the report goes
+  through the mark as kept, and the flag then sets resynchronization. A count
+  that stood still while ``E`` moved fails as shown under Counterexamples.
+  The interface page has taken this rule (Ordering rules).
 * A resynchronization report is not held back by a record of a lower number
   that waits on the other line. That record is then a duplicate, which the
   free order of the two lines allows.
@@ -143,8 +142,10 @@ variants.
 Counterexamples
 ---------------
 
-Each variant below fails as shown, and each counterexample was turned into a
-scenario in ``tests/cases`` with 32-bit numbers for the bench to replay.
+Each variant below fails as shown. Each counterexample was also written down
+as a scenario in ``tests/cases`` with 32-bit numbers. The bench does not read
+these files, and the bench run in the last column covers the same case. The
+saturated-mark scenario still counts with the earlier limit of 2,046 numbers.
 
 .. list-table::
    :header-rows: 1
@@ -152,37 +153,46 @@ scenario in ``tests/cases`` with 32-bit numbers for the bench to replay.
    * - Variant
      - Error found
      - Scenario
-   * - ``messages_saturated_mark_fixed``: a saturated mark stays at 2,046
-       while ``E`` moves
+     - Bench run
+   * - ``messages_saturated_mark_fixed``: a saturated mark's count stays at
+       the limit while ``E`` moves
      - After holds are released, the saturated report covers numbers beyond
        the overflowed record that no line has sent yet, and they are later
        dropped as duplicates
      - ``murphi_saturated_mark.txt``
+     - ``overflow``
    * - ``messages_original_plan``: overflow flag without a mark, expiry
        resynchronizes, timer restarts only while holding
      - Gap reported before a full timeout
      - ``murphi_restart_on_advance.txt``
+     - ``overflow``
    * - ``messages_restart_only_when_held``
      - Gap reported before a full timeout, once ``E`` advanced with only a
        mark left
      - ``murphi_restart_on_advance.txt``
+     - ``overflow``
    * - ``messages_resync_any_record``
      - A late duplicate resynchronizes and reports a range that wraps
      - ``murphi_resync_late_duplicate.txt``
+     - ``overflow``, ``timeout``
    * - ``messages_expiry_overtakes_waiting``
      - A record accepted before the timeout is reported missing
      - ``murphi_expiry_waits_for_record.txt``
+     - ``corner``, ``backpressure``
    * - ``messages_overflow_without_timer``
      - Deadlock: a loss longer than the window stops the unit
      - ``murphi_overflow_starts_timer.txt``
+     - ``overflow``
    * - ``pipeline_bank_not_forward``
      - A copy two cycles behind its first copy reads the bank's old data and
        passes again
      - ``murphi_forward_two_behind.txt``
+     - ``same_unit``, ``corner``
    * - ``pipeline_no_unit_spacing``
      - Two operations of one unit in consecutive cycles, the second judged on
        stale state
      - ``murphi_same_cycle_lines.txt``
+     - ``same_unit``, ``corner``
 
 The scenario files open with a line that gives their format. Each row is a
 cycle, a line (A or B sends a record, T checks that the outputs so far have

@@ -24,22 +24,25 @@ register stages that belong to this block.
 
 ::
 
-   west                                                             east
-           +---------+  +---------+  +---------+  +---------+
-           |   P7    |  |   P6    |  |   P5    |  |   P4    |   north row (R0)
-           +----++---+  +----++---+  +----++---+  +----++---+
-   cap in -> [cap 1]    merge buffers    [cap 2]            [cap 3] -> cap out
-   line A -> [line in] [broadcast] ==== AND-OR bus ====> [output] -> merged
-   line B -> [line in]                                 [skid]    <- merge_ready
-                        merge buffers of the south row
-           +----++---+  +----++---+  +----++---+  +----++---+
-           |   P0    |  |   P1    |  |   P2    |  |   P3    |   south row (MX)
-           +---------+  +---------+  +---------+  +---------+
-                     [ring head]  clocks, resets, scan, ring   (south edge)
+   west                                                                  east
+             +-----------+      +-----------+      +-----------+
+             |    P5     |      |    P4     |      |    P3     |  north row (R0)
+             +-----------+      +-----------+      +-----------+
+              [buffer 5]         [buffer 4]         [buffer 3]
+   cap in -> [cap 1]                 [cap 2]                  [cap 3] -> cap out
+   line A -> [line in] [broadcast]
+   line B -> [line in]   chain ====> [stage 1] ======> [stage 2] => [output] -> merged
+                                                                    [skid] <- merge_ready
+              [buffer 0]         [buffer 1]         [buffer 2]
+             +-----------+      +-----------+      +-----------+
+             |    P0     |      |    P1     |      |    P2     |  south row (MX)
+             +-----------+      +-----------+      +-----------+
+                        [ring head]  clocks, resets, scan, ring  (south edge)
 
 Every partition faces the spine with its pin edge. Between the register banks
 the capture bus runs on M6 over the north row. The ring runs from the head
-through P0 to P3, then P4 to P7, and back to the head.
+through P0 to P2 along the south row, back through P3 to P5 along the north
+row, and returns to the head.
 
 Sizes
 ~~~~~
@@ -50,37 +53,44 @@ Sizes
    * - Item
      - Value
    * - ``PARTITIONS`` (``abarb_pkg``)
-     - 6 to 8, planned 8
+     - 6, chosen from the first placement (the plan allows 6 to 8)
    * - Units
-     - 128 a partition, 1,024 with 8 partitions
+     - 128 a partition, 768 in all
    * - Macros a partition
      - two ``fakeregfile_64x64`` (sequence table) and four
        ``fakeram_256x128`` (reorder pool)
    * - Macros in all
-     - 6 x ``PARTITIONS``, 48 with 8 partitions
+     - 6 x 6 = 36
    * - Partition, synthesized
-     - about 21,000 instances, of which about 5,800 flops (estimate)
+     - 20,622 cells (part-place-2), of which about 5,800 flops (estimate)
    * - Partition, placed
-     - about 25,000 instances with about 4,000 hold buffers (estimate)
+     - 21,158 cells and 2,899 taps before hold repair (part-place-2), and
+       about 3,000 hold buffers to come (estimate)
    * - Top, placed
-     - about 24,000 instances with 8 partitions (estimate)
+     - 38,480 cells and 16,532 taps and endcaps with 8 partitions
+       (top-place-1), about 47,000 instances with 6 (estimate)
+   * - Block, placed
+     - about 210,000 instances (estimate)
 
-The top's estimate is higher than the first estimate of 15,000, because the
-registers alone come to about 13,900 flops: the merge buffers hold 8 x 4 x 296
-= 9,472, the capture pipe 3 x 545 = 1,635, the line inputs' port buffers
-1,280, the output register and skid entry 640, and the broadcast register
-about 610. The merge read logic, the AND-OR bus and the spine's repeaters add
-roughly 10,000 cells. Each partition fewer removes about 1,800 instances from
-the top (its merge buffer and its slice of the bus).
+The top came out far above the plan's 15,000 instances. Its registers alone
+come to about 13,900 flops with 8 partitions, and most of them are merge
+buffers (8 x 4 x 296 = 9,472). The capture pipe adds 3 x 545 = 1,635, the
+line inputs' port buffers 1,280, the output register and skid entry 640, and
+the broadcast register about 610. The buffers' read logic, the merge bus and
+the spine's repeaters come on top, and 16,532 taps and endcaps were placed,
+partly in channel rows that are now cut (see Top floorplan). With 6 partitions the merge buffers hold 6 x 4 x 296 = 7,104
+flops.
 
-``PARTITIONS`` is set within 6 to 8 so that ``PARTITIONS`` x (placed partition)
-+ (placed top) comes nearest 183,000 instances. The count is taken from the
+``PARTITIONS`` is the count, within 6 to 8, for which ``PARTITIONS`` x (placed
+partition) + (placed top) comes nearest 183,000 instances. We took it from the
 first placement of both levels, because synthesis does not show the hold
-buffers that the macros need (see Hold buffers). With the estimates above the
-totals are about 224,000 for 8, 197,000 for 7 and 170,000 for 6, so 6 and 7
-lie about equally near. With 15,000 at the top the choice would be
-7. We therefore leave ``PARTITIONS`` at 8 until the first placement and decide
-from its counts. Units keep their full size and are never padded.
+buffers that the macros need (see Hold buffers). A partition placed 21,357
+cells and 2,903 taps in part-place-1, and with about 3,000 hold buffers it
+comes to about 27,300 instances. The top placed about 55,000 instances with 8
+partitions and sheds about 3,800 for each partition fewer (its merge buffers
+and their share of the spine). That projects to about 274,000 instances with
+8 partitions, 242,000 with 7 and 210,000 with 6, so ``PARTITIONS`` is 6 and
+the block has 768 units. Units keep their full size and are never padded.
 
 Top level
 ---------
@@ -106,39 +116,61 @@ Broadcast
 The broadcast register sits just east of the line inputs. For each line it
 holds the record without the partition bits of the unit (295 bits) and one
 valid per partition, and it drives all partitions' ``line_*`` inputs along the
-spine. The same unit registers ``time_hold``, which is the OR of three
-conditions: the merged output is blocked (``merge_valid`` high and
-``merge_ready`` low), or either line has a checked record that waits for a
-credit. One copy goes to each partition.
+spine. The same unit registers one ``time_hold`` per partition. It is high
+two cycles after the merged output is blocked, and in every cycle after the
+first in which a checked record for that partition waits in either line's
+port buffer. The partition uses it to stop its gap time (see Timeout scanner
+and gap time).
 
 Merge and output
 ~~~~~~~~~~~~~~~~
 
 ``abarb_merge`` keeps a buffer of ``MERGE_DEPTH`` records for each partition,
 in the spine under the partition's pin edge. The partition sends a record
-only when it holds a credit. In every cycle a round-robin grant picks one buffer that holds a
-record, provided that the skid entry is empty. The granted buffer puts its
-head record on an AND-OR bus, and every other buffer drives zeros, so the bus
-is an OR of eight 296-bit words. The bus runs east along the middle of the
-spine to the output register. The merge adds the partition number as unit ID
-bits 9:7 and turns the partition's gap mark into unit ID bit 31. The entry
-that is read is freed on the same edge and a registered pulse on
-``out_credit`` returns its credit.
+only when it holds a credit. In every cycle a round-robin arbiter picks one
+buffer that holds a record, provided that the skid entry is empty. The grant
+is formed from the buffers' next fill and registered in a flop inside each
+buffer, beside the 296 gates that it drives. The granted buffer puts its head
+record and its partition number on its output, and every other buffer drives
+zeros. The entry that is read is freed on the same edge, and a registered
+pulse on ``out_credit`` returns its credit.
+
+The buffers' outputs reach the output register through a chain with one
+stage a column. Column ``c`` holds partition ``c`` of the south row and
+partition ``2*COLUMNS-1-c`` of the north row, so with 6 partitions the columns
+hold P0 and P5, P1 and P4, and P2 and P3. The west column's two outputs start
+the chain. At every other column an ``abarb_merge_column`` stage ORs that
+column's two outputs onto the 299-bit word arriving from the west, and the
+last stage feeds the output register at the east end. Each stage is placed in
+the middle band of the spine at its own column. At the east end the merge puts
+the partition number into unit ID bits 9:7 and turns the partition's gap mark
+into unit ID bit 31.
+
+We built the chain after the first top placement (top-place-1). Synthesis had
+flattened the 8-way AND-OR bus into a tree, so about 2,400 single-buffer
+terms ran the length of the spine, and a global route found about 4,800 nets
+crossing the die's centre line against about 2,700 usable tracks. The stage
+module carries ``keep_hierarchy``, so synthesis cannot rebalance the chain
+into a tree again, and a cut across the spine now carries one 299-bit word.
+The chain has not been placed yet.
 
 The output register drives ``merge_valid`` and ``merge_data`` from flops. If
 ``merge_ready`` is low while a granted record arrives, the record goes into
 the skid entry beside it, and the grant stops while the skid entry is full.
 ``merge_ready`` reaches only the enables of the clock gates of these two
 registers, through a buffer tree. The grant depends on flops only (the
-buffers' non-empty flags and the skid entry's full flag), so a record can
-leave in every cycle and ``merge_ready`` has no path into the arbiter.
+buffers' fill and the skid entry's full flag), so a record can leave in every
+cycle and ``merge_ready`` has no path into the arbiter. Apart from the two
+enables, ``merge_ready`` only feeds a flop that records a blocked stream for
+``time_hold``.
 
 Capture pipe
 ~~~~~~~~~~~~
 
 ``abarb_capture_pipe`` has three 545-bit register banks at the west end,
-middle and east end of the spine's north band. It has no reset, so a core
-reset neither drops nor delays a transfer. The valid flops load every cycle.
+middle and east end of the spine, in a band below the north row's merge
+buffers. It has no reset, so a core reset neither drops nor delays a
+transfer. The valid flops load every cycle.
 The data flops load with the valid, so an idle bus does not toggle 544 flops.
 Between banks the bus runs on M6 over the north row.
 
@@ -196,10 +228,18 @@ at most one operation every second cycle. It issues nothing while the release
 queue could overflow, that is while the queue's fill plus the operations in
 S0 and S2 reaches the queue's depth of 4.
 
+The two lines reach the issue arbiter through separate port buffers, credits
+and FIFOs, so the order in which A and B records of one unit are judged does
+not follow the cycles in which they were accepted. A record can wait at its
+line input behind a record for another partition while its copy on the other
+line goes ahead. The interface page leaves this order free (Requests that
+meet), and records of one line are judged in the order taken.
+
 S0 sends the unit's bank address (unit bits 5:0, bank chosen by unit bit 6)
 to the register file, which registers it on the S0 edge. S0 also registers
-the record and the numbers ``seq-1`` to ``seq-4``, so S1 needs no adder on
-its critical path. In S1 the bank's entry arrives 218 ps after the edge. S1
+the record and ``seq[31:2]-1``. The upper bits of ``seq-1`` to ``seq-4`` are
+those of ``seq`` or of ``seq[31:2]-1``, so S1 needs no adder on its critical
+path. In S1 the bank's entry arrives 218 ps after the edge. S1
 compares the expected number ``E`` from the bank and the one in the forward
 register with ``seq`` to ``seq-4`` for equality, both at once, and chooses the
 forward result late if the forward register holds the same unit. The sign of
@@ -242,10 +282,11 @@ used, so the write mask is tied to ones.
    * - 51:36
      - gap start, the partition's 16-bit tick count when the gap started or
        ``E`` last advanced with a gap remaining
-   * - 62:52
+   * - 61:52
      - overflow mark, the count of numbers from ``E`` through the highest
-       overflowed number. 0 means no mark, 1 to 2,046 a count, 2,047
-       saturated.
+       overflowed number, 0 for no mark and at most 1,023
+   * - 62
+     - saturated flag of the overflow mark
    * - 63
      - resynchronization pending
 
@@ -256,12 +297,16 @@ forward register. A unit whose flop is clear is a unit not seen since reset.
 Window overflow and the overflow mark
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A record with ``d`` from 5 to 2,045 sets the mark to ``d+1`` if that is more
-than the mark holds, and ``d`` of 2,046 or more saturates it. Every advance of
-``E`` by ``k`` lowers an unsaturated mark by ``k``, and a mark of ``k`` or
-less is cleared, which is the point at which ``E`` passes the highest
-overflowed number. The mark therefore needs only the low 11 bits of ``seq -
-E`` and a test that the upper bits are zero.
+A record with ``d`` from 5 to 1,022 raises the count to ``d+1`` if that is
+more than it holds, so the mark covers the numbers from ``E`` through the
+record. A
+record with ``d`` of 1,023 or more sets the count to 1,023 (through
+``E+1022``) and sets the saturated flag. Every advance of ``E`` by ``k``
+lowers the count by ``k``, for a saturated mark too, so the mark stays on the
+same number while ``E`` moves. A count of ``k`` or less is cleared, which is
+the point at which ``E`` passes the mark. The flag stays until the timer
+expires. The mark needs only the low 10 bits of ``seq - E`` and a test that
+the upper bits are zero.
 
 For example, with ``E`` = 103 a record 110 (``d`` = 7) is dropped and the mark
 becomes 8 (numbers 103 to 110). The gap timer starts. Records 103 to 109 then
@@ -270,10 +315,21 @@ pass in turn, each advance restarts the timer and lowers the mark, and after
 both copies overflowed. When the timer expires with nothing held, the unit
 reports one missing number (110) and sets ``E`` to 111.
 
-With a saturated mark the expiry reports 2,046 numbers from ``E``, moves ``E``
-past them and sets resynchronization. The next record with ``d`` above 0 then
-reports the rest and passes. A record with ``d`` = 0 clears the flag and
-passes without a report.
+A saturated mark works the same way, and the flag then sets
+resynchronization at the expiry. Take ``E`` = 101 with records 102 and 103
+held and record 2,147 overflowed (``d`` = 2,046). The mark saturates with a
+count of 1,023 (101 to 1,123). The first expiry reports 101 and releases 102
+and 103, so ``E`` = 104 and the count is 1,020. The second expiry reports 104
+to 1,123, sets ``E`` to 1,124, clears the mark and sets resynchronization. The
+next record with ``d`` above 0, say 2,148, then reports 1,124 to 2,147 and
+passes. A record with ``d`` = 0 clears resynchronization and passes without a
+report. If ``E`` has already passed a saturated mark, the expiry reports
+nothing and only sets resynchronization.
+
+The count must fall with ``E`` even when saturated. The Murphi message model
+found that a saturated count that stood still let the report run past the
+overflowed record into numbers that no line had sent (see the protocol models
+page).
 
 Release queue and drain
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,25 +374,58 @@ cycles. A visit reads the unit's entry like a record. If the unit has a gap
 and the elapsed ticks (tick count less gap start, modulo 2^16) exceed
 ``TIMEOUT``, S2 applies the expiry that the interface page describes.
 
-The time base is a 16-bit tick counter with a prescaler. It counts only in
-cycles in which time runs. Time stops while ``time_hold`` is high, and in a
-cycle in which a line's head record waits in its FIFO and is not issued. The
-prescaler stops with it. Because ``time_hold`` is registered once at the top,
-it acts two edges after its cause.
+The time base is a 16-bit tick counter with a prescaler, one per partition.
+Time and the prescaler stop in every cycle in which ``time_stop`` is high
+(the merged output is blocked, or a record for the partition waits at a line
+input behind a record for another partition). They also stop in a cycle in
+which the partition issues no record, if a record waits at the head of one of
+its input FIFOs or its ``time_hold`` is high (a record for it is at the head
+of a line input). Otherwise a cycle that issues a record lets time run, so
+traffic that keeps one partition busy does not stop the timers of the others,
+nor its own. The stop decision is registered one cycle ahead of the prescaler, which
+keeps the issue arbiter's decision out of the prescaler's path.
 
-The 16 ticks of the interface page cover the time that runs between a
-record's acceptance and its judgement. That is at most the line input's
-buffer and the broadcast register (3 cycles), the issue of the three records ahead of it in
-its own FIFO and its own issue (4 cycles, since time stops in any cycle in
-which a head waits unissued), S0 and S1 (2 cycles), and the two edges by which
-``time_hold`` lags its cause, 11 cycles in all. A tick is at least one cycle,
-so 5 ticks are spare.
+The interface page promises that a record accepted before its unit's gap
+reached ``TIMEOUT`` less 24 ticks is judged before the timer expires. Time
+that runs between a record's acceptance and its judgement must therefore stay
+under 24 ticks. A tick is at least one cycle, so we count cycles of running
+time in the worst case. The record is behind at most five records of its
+partition on its own line, the other entry of the port buffer and the four
+that the partition's credits allow at the partition. The lines take turns at
+the issue arbiter, and the other line gets a second turn in a row only when
+our line's head is of the unit that the other line has just issued. So each
+of those records, and the record itself, is issued after at most two records
+of the other line.
+Visits and stalls cost no running time, because a head then waits unissued.
 
-Two limits of this time base are listed on the design review page. Elapsed
-time is kept modulo 2^16, so a ``TIMEOUT`` above 63,487 ticks (65,535 less one
-sweep) can be missed. A record that waits at the top for a credit stops time
-in every partition, so traffic that keeps one partition full stops every gap
-timer.
+.. list-table::
+   :header-rows: 1
+
+   * - Running time between acceptance and judgement
+     - Cycles
+   * - First cycle in the port buffer, before the top's registered
+       ``time_hold`` covers it
+     - 1
+   * - Broadcast register, where the record is neither at the top nor in a
+       FIFO
+     - 1
+   * - Issue cycles of the partition up to the record's own, 6 x (1 + 2)
+     - 18
+   * - S1, where the record is judged
+     - 1
+   * - Stop decision registered ahead of the prescaler
+     - 1
+   * - Total
+     - 22
+
+That leaves 2 ticks spare. A record behind one for another partition in its
+port buffer costs no running time, because ``time_stop`` holds the partition's
+time for as long as it waits there.
+
+``TIMEOUT`` has 15 bits. A gap is seen at most one sweep (2,048 cycles, so at
+most 2,048 ticks) after its age passes ``TIMEOUT``, so the age is at most
+32,767 + 2,048 = 34,815 ticks when a visit sees it, and it can never step past
+the 16-bit time base between two visits.
 
 Counters and ring node
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -344,8 +433,8 @@ Counters and ring node
 The partition's registers (``IDENT`` to ``HELD``) sit beside the ring node.
 The counters are 32 bits, stop at all ones and are clock-gated with the
 enable "event or clear or reset". A read and clear loads the counter with the
-event of the same cycle, so that event is kept. ``TIMEOUT`` and ``PRESCALE``
-hold bits 15:0.
+event of the same cycle, so that event is kept. ``TIMEOUT`` holds bits 14:0
+and ``PRESCALE`` bits 15:0.
 
 The ring node is ``abarb_ring_node`` with ``node_id`` = ``part_index + 1``.
 Its ``core_in_reset`` is the partition's last core reset stage, so a frame
@@ -380,7 +469,15 @@ The partition ``abarb_part`` owns units ``part_index*128`` to
      - Partition number, tied at the top
    * - ``time_hold``
      - in
-     - Registered at the top. While high, the gap time base stops.
+     - Registered at the top, one per partition: a record for the partition
+       is at the head of a line input and stays. While it is high, the gap
+       time base stops in a cycle that issues no record.
+   * - ``time_stop``
+     - in
+     - Registered at the top, one per partition: the merged output is
+       blocked, or a record for the partition waits at a line input behind a
+       record for another partition. While it is high, the gap time base
+       stops.
    * - ``line_a_valid``, ``line_a_data[294:0]``
      - in
      - Line A record for this partition: message, arrival time, sequence
@@ -470,18 +567,24 @@ further and forms the new state after the S2 register, ahead of the bank write
 on the next edge, so the 215 ps of the update fall in the S2 cycle. The sign of
 ``seq - E`` needs the full carry chain (about 350 ps after the bank read), but
 it only selects between a duplicate and an overflow, which both drop the
-record, so it feeds the state update late. All figures here are estimates
-until the first partition placement gives the real paths.
+record, so it feeds the state update late. The figures in the table are
+estimates. The placed partition met setup at SS with ideal clocks, by +54 ps in
+part-place-1 and +123 ps in part-place-2, and its worst path there ran from
+``time_hold`` into the prescaler, not through S1.
 
 Other paths
 ~~~~~~~~~~~
 
-The top's longest path is the merge. It runs from the buffers' non-empty flags
-through the round-robin arbiter, back to the granted buffer, and along the
-AND-OR bus into the output register. With the arbiter at the east end it comes
-to about 1,000 ps, and at the spine's centre to about 850 ps (estimates at
-about 60 ps per 100 um of repeated M4 or M6 wire at SS). The arbiter is
-therefore placed in the middle band at the centre of the spine.
+The top's longest path is the merge chain. It starts at a grant flop in one
+of the west column's merge buffers, selects the buffer's head and runs through
+every stage of the chain and the skid multiplexer into the output register at
+the east end, about 300 um of wire with 6 partitions. At about 60 ps per
+100 um of repeated M4 or M6 wire at SS that is about 180 ps of wire
+(estimate). In top-place-1 the merge path through the flattened bus of 8
+partitions arrived at 1,038 ps against the 1,176 ps period (ideal clocks). The
+arbiter's own path, from the buffers' next fill to every buffer's grant flop,
+spans the spine too, but it ends at a flop, which is why the grant flops sit
+in the buffers and not beside the arbiter.
 
 ``merge_ready`` arrives 470 ps after the clock, which leaves about 620 ps for
 its buffer tree to the enables of the two clock gates, after the uncertainty
@@ -504,7 +607,7 @@ The budgets count from the mean clock arrival at the registers.
      - Top's share
    * - ``line_*_valid``, ``line_*_data``, ``time_hold``, ``core_rst``
      - the broadcast register near the west end (or the top's reset flop for
-       the partition), at most about 340 um to the farthest pin, about 300 ps
+       the partition), at most about 240 um to the farthest pin, about 220 ps
        with clock to output and fan-out
      - 600 ps input
    * - ``out_credit``
@@ -514,7 +617,7 @@ The budgets count from the mean clock arrival at the registers.
      - at most 80 um to the merge buffer, its write select and setup
      - 500 ps output
    * - ``line_*_credit``
-     - to the line inputs' credit counters, at most about 340 um
+     - to the line inputs' credit counters, at most about 240 um
      - 500 ps output
    * - ring ports
      - to the neighbouring nodes on the 10 ns ring clock
@@ -522,7 +625,8 @@ The budgets count from the mean clock arrival at the registers.
 
 The partition keeps 576 ps for an input (port buffer, FIFO write, setup) and
 676 ps for an output (clock to output and port buffer), less the uncertainty.
-The top's shares are estimates to be checked at the top's first placement.
+The top's shares are estimates. The top met its side of them in top-place-1
+(8 partitions, ideal clocks), and the placement with 6 is still to be made.
 
 Latency and throughput
 ----------------------
@@ -572,10 +676,31 @@ carries one record a cycle, and the merge must grant in every cycle in which a
 buffer holds a record. A partition then sees two records (A and B) every
 ``PARTITIONS`` cycles and issues one operation a cycle, so it has room for the
 scanner and for bursts. A single unit gets one operation every second cycle,
-over both lines. The workload run prints ``FIGURE line_rate_permille`` (the
-slower line, per 1,000 cycles of its window, at least 1,000), the latency run
-``FIGURE in_sequence_latency_cycles`` (at most 9) and the capture run
-``FIGURE capture_latency_cycles`` (exactly 3).
+over both lines.
+
+The testbench measures these figures in its ``latency``, ``capture`` and
+``workload`` runs on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+     - Measured
+   * - ``in_sequence_latency_cycles``
+     - ``latency``
+     - at most 9
+     - 8
+   * - ``capture_latency_cycles``
+     - ``capture``
+     - exactly 3
+     - 3
+   * - ``line_rate_permille`` (the slower line, per 1,000 cycles of the
+       workload window)
+     - ``workload``
+     - at least 1,000
+     - 1,000
 
 Credits and buffer depths
 -------------------------
@@ -627,9 +752,11 @@ Clocks
      - 10 ns, asynchronous to ``core_clk``
      - 10 ns
 
-``core_clk`` enters on the south edge beside the middle channel of the south
-row. Its tree runs north up that channel to the centre of the spine, where a
-balanced trunk goes east and west along the spine. The trunk feeds the
+``core_clk`` enters on the south edge within 60 um of the middle. With three
+columns the middle of the south row is P1, not a channel, so the tree runs
+north through one of the two channels beside P1 to the centre of the spine,
+where a balanced trunk goes east and west along the spine. The clock tree has
+not been built yet. The trunk feeds the
 spine's register groups and the ``core_clk`` pin of every partition, which
 faces the spine. Each partition has its own tree, and the top balances its
 own registers against the partition's insertion delay, taken from the
@@ -727,9 +854,10 @@ Test
 Test is full scan. The partition has four core chains and one ring chain, and
 the top stitches its own flops and the partitions' chains into eight core
 chains and one ring chain. Chains never mix clocks and never end on a
-synchronizer's first stage. With 8 partitions a top core chain holds four
-partition chains of about 1,450 flops and about 1,700 of the top's own, so
-about 7,500 flops, which is 75 us a load at 10 ns (estimate). In mode
+synchronizer's first stage. With 6 partitions a top core chain holds three
+partition chains of about 1,450 flops and about 1,400 of the top's own
+(11,300 top flops shared over eight chains), so about 5,750 flops, which is
+58 us a load at 10 ns (estimate). In mode
 ``shift`` both clocks run at 100 MHz and ``scan_en`` is high.
 
 Registers of 32 bits or more that load on an enable are clock-gated with the
@@ -767,10 +895,10 @@ macros. Its macros take 6,086 um2:
 The cells come to about 3,200 um2 (estimate): about 5,800 scan flops at
 0.36 um2, about 15,000 other cells at about 0.06 um2, and about 4,000 hold
 buffers at about 0.06 um2. That gives a core of (6,086 + 3,200) / 0.54, about
-17,200 um2, so about 98 x 176 um, or 97 x 175 um without the hold buffers.
-The floorplan script sizes the core from the synthesized netlist in the same
-way, counting each flop as the scan flop that replaces it and adding the tap
-cells.
+17,200 um2, or about 98 x 176 um. The floorplan script sizes the core from the
+synthesized netlist in the same way, counting each flop as the scan flop that
+replaces it and adding the tap cells. In part-place-1 that gave a core of
+99.25 x 178.74 um, and the partition's outline is about 100 x 180 um.
 
 The pin edge is the south edge, and it faces the spine. The input FIFOs, the
 output register and the ring node sit along it. The pipeline and the two
@@ -781,41 +909,56 @@ placed MY and R0 to face their pins (all on one edge) across a channel of
 their own, about 15 um wide. The channels take the pins' drivers and hold
 buffers and are kept at half density, so that each macro's 267 nets can leave.
 
+The macros block M1 to M4, so only M5, which runs north and south, crosses
+them. The first global route (part-grt-1) overflowed in two bands over the
+pool, where nets between the two middle macros' pins and logic on the far side
+tried to cross east to west. This is open for the routing milestone (design
+review page).
+
 The partition has 1,011 pins: 297 for each line, 298 for the output, 50 for
 each ring direction and 19 for clocks, resets, ``part_index``, ``time_hold``
-and scan. They alternate between M3 and M5 and are spread along the 97 um
-edge, so each layer has a pin every 192 nm. That is about one in five M3
-tracks (36 nm pitch, 2,690 tracks) and one in four M5 tracks (48 nm pitch,
-about 1,860 tracks outside the power straps). Units' partition bits, which
+and scan. They alternate between M3 and M5 and are spread along the 99 um
+edge, so each layer has a pin about every 196 nm. That is about one in five M3
+tracks (36 nm pitch, about 2,750 tracks) and one in four M5 tracks (48 nm
+pitch, about 1,900 tracks outside the power straps). Units' partition bits, which
 the top has already checked, are not sent.
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is two rows of partitions with the spine between them. The south row
-(P0 to P3 from west to east) is placed MX and the north row (P7 to P4 from
-west to east) R0, so every pin edge faces the spine. With 97 x 175 um
-partitions, 10 um channels between them and at the die edge (the limit is
-12 um), and a 60 um spine, the die is 4 x 97 + 5 x 10 = 438 um wide and
-2 x 175 + 60 + 2 x 10 = 430 um tall. With 6 or 7 partitions the rows hold
-three and three, or four and three.
+The top is two rows of three partitions with the spine between them. The
+south row (P0 to P2 from west to east) is placed MX and the north row (P5 to
+P3 from west to east) R0, so every pin edge faces the spine. With partitions
+of about 100 x 180 um, 10 um channels between them and at the die edge (the
+limit is 12 um), and a 60 um spine, the die is about 3 x 100 + 4 x 10 = 340 um
+wide and 2 x 180 + 60 + 2 x 10 = 440 um tall. The floorplan configuration
+computes it from the partition's abstract and rounds it up to whole sites and
+rows, which gives about 341 x 440 um (estimate, not placed yet). With 8
+partitions top-place-1 had a die of 451.44 x 440.10 um.
 
-The spine carries both line broadcasts (2 x 303 nets), the merge bus
-(297), the credits, the resets and ``time_hold`` copies, and one ring hop,
-about 1,030 nets through its busiest cut. Its signals run east and west on M4
+The spine carries both line broadcasts (2 x 301 nets), the merge chain (299),
+the credits, the resets and ``time_hold`` copies, and one ring hop, about
+1,000 nets through its busiest cut. Its signals run east and west on M4
 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um,
 less about 7% for the power straps), at the global router's 75% capacity. That
-is about 26 usable tracks per um, so the nets need about 40 um. M2 is left to
-the spine's cells and M3, M5 and M7 take the jogs to the partitions' pins. We
-start at 60 um, to be confirmed by the first global route of the top. The
-spine has three bands of 20 um. The north band holds the north row's merge
-buffers and the three capture banks, the middle band the line inputs, the
-broadcast register, the bus and the output register, and the south band the
-south row's merge buffers.
+is about 26 usable tracks per um, so the nets need about 40 um, and the spine
+is 60 um. M2 is left to the spine's cells and M3, M5 and M7 take the jogs to
+the partitions' pins. The count holds only while the merge is a chain. In
+top-place-1 the merge had become a tree, and about 4,800 nets crossed the
+die's centre line against about 2,700 usable tracks (see Merge and output).
+The global route with the chain and 6 partitions has not been run yet.
+
+The spine's cells stand in four bands of 12 um. From south to north they are
+the south row's merge buffers, the middle band with the line inputs, the
+broadcast register, the chain stages at their columns and the output register,
+the three capture banks, and the north row's merge buffers. Rows in the
+channels between the partitions are cut, because those channels carry only
+wires. Rows stay in the edge channels beside the north row, for the capture
+bus's port buffers, and in the south edge channel, for the south pins.
 
 The capture bus (545 nets) runs on M6 over the north row between its banks.
-The row is 175 um tall, which gives about 1,900 usable M6 tracks, so the bus
-takes under a third of them.
+The row is about 180 um tall, which gives about 1,950 usable M6 tracks, so the
+bus takes under a third of them.
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +999,7 @@ chip's bumps.
 The static drop limit of 3% a rail is shared as 1% inside the partition and 2%
 in the top, because the drops add. At 0.7 V that is 7 mV and 14 mV. Macro
 power is taken as 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeregfile_64x64``, so 19 mW a partition and 152 mW with 8 partitions. The
+``fakeregfile_64x64``, so 19 mW a partition and 114 mW with 6 partitions. The
 logic's power comes from the activity of the workload run.
 
 Hold buffers
@@ -870,8 +1013,11 @@ besides their clocks: 4 x 138 on the pool (8 address, chip enable, write
 enable and 128 data) and 2 x 142 on the banks (6 + 6 address, two enables, 64
 data and 64 mask). The 128 mask inputs are tied to ones and need no buffer, so
 708 inputs are repaired, 2,100 to 3,500 buffers a partition. We keep the
-budget at about 4,000 a partition, which covers that range with some margin.
-They are placed in the pool channels and around the banks.
+area budget at about 4,000 a partition, which covers that range with some
+margin, and count about 3,000, the middle of the range, in the projection that
+set ``PARTITIONS``. They are placed in the pool channels and around the banks.
+Hold is not repaired before the clock tree, and part-place-2 showed a worst
+hold slack of -6.9 ps at SS with ideal clocks.
 
 Threshold voltages
 ------------------

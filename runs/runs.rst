@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the SS corner with 5% OCV and
+35 ps setup uncertainty. Before the clock tree, clocks are ideal and wires are
+placement estimates, so these figures are estimates. Overflow is the global
+router's total, from a route of the placed database without a clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold at SS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - part-place-1
+     - ``abarb_part``
+     - placement
+     - +54
+     - 0
+     - +5
+     - not routed
+     - not routed
+     - 99.25 x 178.74 um core, 54.1%, 21,357 cells, 2,903 taps
+     - `part-place-1 <part_place_1.rst>`_
+   * - part-grt-1
+     - ``abarb_part``
+     - global route (no clock tree)
+     - not timed
+     - not timed
+     - not timed
+     - 1,105
+     - not routed
+     - as part-place-1
+     - `part-grt-1 <part_grt_1.rst>`_
+   * - top-place-1
+     - ``abarb_top``, 8 partitions
+     - placement
+     - +79.1
+     - 0
+     - +14.9
+     - about 740,000 (2 congestion iterations)
+     - not routed
+     - 451.44 x 440.10 um die, 38,480 cells, 16,532 taps and endcaps
+     - `top-place-1 <top_place_1.rst>`_
+   * - part-place-2
+     - ``abarb_part``
+     - placement
+     - +123
+     - 0
+     - -6.9 (no hold repair yet)
+     - not routed
+     - not routed
+     - 54%, 21,158 cells, 2,899 taps
+     - `part-place-2 <part_place_2.rst>`_
