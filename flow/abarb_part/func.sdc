@@ -32,7 +32,7 @@ if {$sdc_mode eq "shift"} {
 }
 
 # Port groups
-set core_inputs [get_ports {line_a_valid line_a_data[*] line_b_valid line_b_data[*] out_credit core_rst time_hold part_index[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs [get_ports {line_a_valid line_a_data[*] line_b_valid line_b_data[*] out_credit core_rst time_hold time_stop part_index[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {line_a_credit line_b_credit out_valid out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready scan_in[4]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[4]}]

@@ -11,7 +11,7 @@ set die [$block getDieArea]
 set groups {
   line_a  {line_a_valid line_a_data* line_a_credit}
   line_b  {line_b_valid line_b_data* line_b_credit}
-  core    {core_clk core_rst time_hold part_index*}
+  core    {core_clk core_rst time_hold time_stop part_index*}
   out     {out_valid out_data* out_credit}
   ring    {ring_clk ring_rst ring_in_valid ring_in_data* ring_in_ready ring_out_valid ring_out_data* ring_out_ready}
   test    {scan_en scan_in* scan_out*}
