@@ -108,11 +108,11 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 top-place: $(RESULTS)/3_place.odb
 
 # The floorplan check must reject the bad floorplan kept as a test case
-FLOORPLAN_CASE_FAULTS := channels: orientation: 'pin edge: g_part' 'pin edge: port' 'layers: port'
+FLOORPLAN_CASE_FAULTS := channels: rows: orientation: 'pin edge: g_part' 'pin edge: port' 'layers: port'
 
 top-floorplan-case: $(PART_VIEWS)/abarb_part.lef
 	@mkdir -p $(REPORTS)
-	@CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PART_VIEWS)/abarb_part.lef" \
+	@CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PART_VIEWS)/abarb_part.lef" \
 	  $(PROJECT_ROOT)/scripts/check_top_floorplan $(PROJECT_ROOT)/tests/cases/top_floorplan_bad.def $(TOP_FLOW)/config.mk \
 	  > $(REPORTS)/check_top_floorplan_case.log 2>&1; \
 	  if [ $$? -ne 1 ]; then echo "check_top_floorplan passed or crashed on the bad case"; exit 1; fi

@@ -18,7 +18,7 @@ sdc = ["flow/abarb_top/func.sdc"]
 name = "shift"
 sdc = ["flow/abarb_top/shift.sdc"]
 
-# Hardened partition, placed eight times
+# Hardened partition, placed six times
 [[macro]]
 name = "abarb_part"
 lef = "$part_views/abarb_part.lef"

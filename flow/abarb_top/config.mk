@@ -20,6 +20,11 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/abarb_pkg.sv \
                        $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv) \
                        $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
 export SYNTH_BLACKBOXES = abarb_part
+# The merge chain's stages keep their hierarchy through the flat synthesis,
+# so ABC cannot rebalance the chain into a tree that runs every buffer's term
+# along the spine. The keep_hierarchy attribute comes from their RTL, because
+# slang names each instance's module apart and SYNTH_KEEP_MODULES takes
+# exact names.
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -41,9 +46,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/abarb_part_fast.lib
 # Two rows of partitions with the spine between them and plain channels
 # around them. The die is sized from the partition's abstract, rounded up to
 # whole rows and sites, and the floorplan script shares out what is left.
-export PART_COLUMNS = 4
+export PART_COLUMNS = 3
 export PART_CHANNEL = 10
-export SPINE_HEIGHT = 60
+# The spine started at 60 um. Its first global route (runs/top_place_2.rst)
+# overflowed about 16,000 on the horizontal layers, at about 35 tracks per
+# micron, so it is 75 um, for at most 85% use on the worst cut.
+export SPINE_HEIGHT = 75
 CORE_INSET = 1.08
 PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_VIEWS)/abarb_part.lef 2>/dev/null)
 DIE_SIZE := $(shell echo $(PART_SIZE) | awk '{ \
@@ -69,8 +77,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.50
-export GPL_TIMING_DRIVEN = 1
+# The densest regions (line inputs, capture banks) are filled to about 52%,
+# so the target density lies above that.
+export PLACE_DENSITY = 0.60
+# Timing-driven placement diverged (GPL-0307) after its first virtual repair
+# while the rows were in the spine alone, and has not been run since the edge
+# channels got theirs. The regions hold both ends of the long spine paths, so
+# placement runs on wire length and the resizer repairs after it.
+export GPL_TIMING_DRIVEN = 0
 # Routability-driven placement diverged (GPL-0307) with the spine's regions,
 # at 8% utilization outside them.
 export GPL_ROUTABILITY_DRIVEN = 0

@@ -50,28 +50,74 @@ foreach name $partitions {
 puts [format "floorplan: die %.3f x %.3f um, column channels %.3f um, edge channels %.3f um, spine %.3f to %.3f um" \
   $die_width $die_height $column_channel $row_channel $spine_bottom $spine_top]
 
+# Rows in the spine and the edge channels
+#
+# Every top cell belongs in the spine, apart from the port buffers, which
+# stand in the edge channels beside their pins. The channels between the
+# partitions carry only wires, so their rows would hold nothing but taps and
+# endcaps, and they are cut. Rows within the partitions' halo go too, or
+# tapcell would leave stubs of them. Global placement diverged (GPL-0307)
+# with rows in the spine alone, because the port buffers had no row near
+# their pins.
+set halo $::env(MACRO_ROWS_HALO_Y)
+set south_band [list [expr {round(($row_channel - $halo) * $dbu)}] [expr {round(($spine_bottom + $halo) * $dbu)}]]
+set north_band [list [expr {round(($spine_top - $halo) * $dbu)}] [expr {round(($spine_top + $part_height + $halo) * $dbu)}]]
+set west_end [expr {round(([column_left 0] - $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+set east_start [expr {round(([column_left [expr {$columns - 1}]] + $part_width + $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_band 0
+  foreach band [list $south_band $north_band] {
+    if {[$box yMax] > [lindex $band 0] && [$box yMin] < [lindex $band 1]} { set in_band 1 }
+  }
+  if {!$in_band} continue
+
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set left [$box xMin]
+  set right [$box xMax]
+  odb::dbRow_destroy $row
+  incr removed
+
+  set west_sites [expr {($west_end - $left) / $site_width}]
+  set east_sites [expr {($right - $east_start) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site [expr {$right - $east_sites * $site_width}] $y $orient HORIZONTAL \
+      $east_sites $site_width
+  }
+}
+puts [format "floorplan: %d rows cut to the edge channels, %d rows in all" $removed [llength [$block getRows]]]
+
 # Spine registers
 #
 # The merge buffers sit in strips along both edges of the spine, under their
-# partitions' pin edges. The capture banks (west, middle and east) stand at
-# the north edge, under the M6 tracks over the north row. Along the middle
-# run the lines, from their inputs at the west end through the broadcast
-# register, and the AND-OR bus to the output register at the east end. The
-# regions leave rows free between them, since cells outside a region are
-# never legalized into it.
+# partitions' pin edges. The capture banks (west, middle and east) stand in a
+# band below the north strip. Along the middle run the lines, from their
+# inputs at the west end through the broadcast register, and the merge chain,
+# whose stages sit at their columns, into the output register at the east
+# end. Regions never overlap, and cells outside a region are never legalized
+# into it.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set middle [expr {$die_width / 2}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-set strip 10.0
+set strip 12.0
 set north_strip [list [expr {$spine_top - $strip}] $spine_top]
 set south_strip [list $spine_bottom [expr {$spine_bottom + $strip}]]
-set line_strip [list [expr {$spine_middle - 6}] [expr {$spine_middle + 6}]]
-set output_strip [list [expr {$spine_middle - 4}] [expr {$spine_middle + 4}]]
-set bank_strip [list [expr {$spine_top - 20}] $spine_top]
-set buffer_width 80.0
-set bank_width 16.0
+set bank_strip [list [expr {$spine_top - 2 * $strip}] [expr {$spine_top - $strip}]]
+set middle_strip [list [expr {$spine_middle - 6}] [expr {$spine_middle + 6}]]
+set buffer_width [expr {$part_width - 4}]
+set bank_width 32.0
+set stage_width 30.0
+set output_width 40.0
 
 proc named {pattern} {
   return [lmap inst [$::block getInsts] {
@@ -108,21 +154,26 @@ proc region {name x_low x_high y_range members} {
 }
 
 # Line inputs and broadcast
-region line_inputs [expr {$core_left + $bank_width}] [expr {$core_left + 76}] $line_strip [concat [named u_line_a.*] [named u_line_b.*]]
-region broadcast [expr {$core_left + 76}] [expr {$core_left + 126}] $output_strip [named u_broadcast.*]
+region line_inputs [expr {$core_left + 16}] [expr {$core_left + 96}] $middle_strip [concat [named u_line_a.*] [named u_line_b.*]]
+region broadcast [expr {$core_left + 96}] [expr {$core_left + 146}] $middle_strip [named u_broadcast.*]
 
-# Merge buffers under their partitions
+# Merge buffers under their partitions, chain stages at their columns
 foreach name $partitions {
   regexp {(\d+)} $name -> index
-  set inst [$block findInst $name]
-  set center [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+  set column [expr {$index < $columns ? $index : 2 * $columns - 1 - $index}]
+  set center [expr {[column_left $column] + $part_width / 2}]
   set y_range [expr {$index < $columns ? $south_strip : $north_strip}]
   region merge_buffer_$index [expr {$center - $buffer_width / 2}] [expr {$center + $buffer_width / 2}] $y_range \
     [named "u_merge.g_buffer\\\[$index\\\].*"]
 }
+for {set column 1} {$column < $columns} {incr column} {
+  set center [expr {[column_left $column] + $part_width / 2}]
+  region merge_stage_$column [expr {$center - $stage_width / 2}] [expr {$center + $stage_width / 2}] $middle_strip \
+    [named "u_merge.g_column\\\[$column\\\].*"]
+}
 
 # Output register and skid entry
-region merge_output [expr {$core_right - $bank_width - 40}] [expr {$core_right - $bank_width}] $output_strip \
+region merge_output [expr {$core_right - $output_width}] $core_right $middle_strip \
   [concat [gated_by u_merge.u_output_gate.u_icg] [gated_by u_merge.u_skid_gate.u_icg]]
 
 # Capture banks
