@@ -59,3 +59,13 @@ router's total, from a route of the placed database without a clock tree.
      - not routed
      - 54%, 21,158 cells, 2,899 taps
      - `part-place-2 <part_place_2.rst>`_
+   * - top-place-2
+     - ``abarb_top``, 6 partitions
+     - placement, global route
+     - +282.2
+     - 0
+     - +12.6
+     - 16,049 (3 congestion iterations)
+     - not routed
+     - 340.85 x 439.56 um die, 27,553 cells, 7,680 taps and endcaps
+     - `top-place-2 <top_place_2.rst>`_
