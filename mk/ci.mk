@@ -1,0 +1,40 @@
+# What CI runs on every landing
+#
+# The functional checks and the partition flow run side by side. The early
+# sign-off of the partition reads its globally placed database, and the top's
+# reads its synthesized netlist, with the partition's views taken from that
+# same placement.
+CI_DIR := $(BUILD)/ci
+CI_PART_GP := $(BUILD)/part/3_3_place_gp.odb
+SIGNOFF_RUN := signoff run
+
+.PHONY: ci ci-function ci-function-top ci-function-part ci-early-part ci-top-synth ci-early-top ci-checks
+
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-part ci-part-place
+	$(MAKE) --no-print-directory -j 2 ci-early-part ci-early-top
+	$(MAKE) --no-print-directory ci-checks
+	@echo "CI: passed"
+
+# Lock, design description, bench and mutants at the top, where the bench stands
+ci-function-top:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF_RUN) signoff/abarb_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
+
+# The partition is tested where it stands, by the top's bench
+ci-function-part:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF_RUN) signoff/abarb_part.toml --only lock,design,bench --out $(CI_DIR)/part_function
+
+ci-early-part: ci-part-place
+	$(SIGNOFF_RUN) signoff/abarb_part.toml --early $(CI_PART_GP) --out $(CI_DIR)/part_early
+
+ci-top-synth: ci-part-place
+	$(MAKE) --no-print-directory top-synth PART_DATABASE=$(abspath $(CI_PART_GP))
+
+ci-early-top: ci-top-synth
+	$(SIGNOFF_RUN) signoff/abarb_top.toml --early $(BUILD)/top/results/1_2_yosys.v --out $(CI_DIR)/top_early
+
+# The project's own floorplan checks, each also seen to fail on its bad case
+ci-checks: ci-part-place
+	$(MAKE) --no-print-directory top-floorplan-case
