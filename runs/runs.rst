@@ -69,3 +69,23 @@ router's total, from a route of the placed database without a clock tree.
      - not routed
      - 340.85 x 439.56 um die, 27,553 cells, 7,680 taps and endcaps
      - `top-place-2 <top_place_2.rst>`_
+   * - part-place-3
+     - ``abarb_part``
+     - placement
+     - +126
+     - 0
+     - -2.9 (no hold repair yet)
+     - not routed
+     - not routed
+     - 54%, 21,130 cells, 2,899 taps
+     - `part-place-3 <part_place_3.rst>`_
+   * - top-place-3
+     - ``abarb_top``, 6 partitions
+     - placement, global route
+     - +340.5
+     - 0
+     - +8.9
+     - 2,336 (3 congestion iterations)
+     - not routed
+     - 340.85 x 454.14 um die, 27,911 cells, 8,139 taps and endcaps
+     - `top-place-3 <top_place_3.rst>`_
