@@ -6,7 +6,7 @@ part-place`` on six threads in about 7 minutes from a clean build folder. The
 core was sized from the synthesized area, with flops counted as their scan
 twins, to 54% at 1:1.8, which gave 99.25 x 178.74 um. Synthesis gave 21,456
 cells. Placement ended at 21,357 cells, 2,903 taps and 6 macros. The picture
-is ``part_place.png`` (pool macros at the north edge, register files in the
+is ``part_place_1.png`` (pool macros at the north edge, register files in the
 middle, pins on the south edge).
 
 Timing at SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty,
