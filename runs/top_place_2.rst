@@ -6,7 +6,9 @@ one kept stage a column (``abarb_merge_column``), on the RTL of commit 606591a
 less the ``time_stop`` change. The die was 340.85 x 439.56 um, with column
 channels of 10.04 um, edge channels of 10.23 um and a 60 um spine. Rows were
 kept only where cells go (the spine and the edge channels), which took the
-taps and endcaps from 13,144 to 7,680.
+taps and endcaps from 13,144 to 7,680. The picture is ``top_place_2.png``
+(partitions grey, merge buffers blue, line inputs and broadcast green, chain
+stages and output orange, capture banks purple).
 
 .. list-table::
    :header-rows: 1
