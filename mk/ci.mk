@@ -5,7 +5,7 @@
 # reads its synthesized netlist, with the partition's views taken from that
 # same placement.
 CI_DIR := $(BUILD)/ci
-CI_PART_GP := $(BUILD)/part/3_3_place_gp.odb
+CI_PART_GP := $(ROOT)/build/part/3_3_place_gp.odb
 SIGNOFF_RUN := signoff run
 
 .PHONY: ci ci-function ci-function-top ci-function-part ci-early-part ci-top-synth ci-early-top ci-checks
@@ -27,15 +27,15 @@ ci-function-part:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF_RUN) signoff/abarb_part.toml --only lock,design,bench --out $(CI_DIR)/part_function
 
-ci-early-part: ci-part-place
+ci-early-part: $(CI_PART_GP)
 	$(SIGNOFF_RUN) signoff/abarb_part.toml --early $(CI_PART_GP) --out $(CI_DIR)/part_early
 
-ci-top-synth: ci-part-place
+ci-top-synth: $(CI_PART_GP)
 	$(MAKE) --no-print-directory top-synth PART_DATABASE=$(abspath $(CI_PART_GP))
 
 ci-early-top: ci-top-synth
 	$(SIGNOFF_RUN) signoff/abarb_top.toml --early $(BUILD)/top/results/1_2_yosys.v --out $(CI_DIR)/top_early
 
 # The project's own floorplan checks, each also seen to fail on its bad case
-ci-checks: ci-part-place
+ci-checks: $(CI_PART_GP)
 	$(MAKE) --no-print-directory top-floorplan-case

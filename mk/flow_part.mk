@@ -54,7 +54,9 @@ kit: $(PART_KIT_FILES)
 # DONT_USE_CELLS goes on the command line because the platform assigns it
 # after the design's config. Synthesis also bars SLVT, which only timing
 # repair may bring in.
-PART_ORFS := $(MAKE) --no-print-directory -f $(PART_FLOW_HOME)/Makefile -C $(PART_FLOW_HOME) \
+# One stage at a time: the flow's stage targets are not ordered among
+# themselves, so a parallel make above would start them together.
+PART_ORFS := $(MAKE) -j 1 --no-print-directory -f $(PART_FLOW_HOME)/Makefile -C $(PART_FLOW_HOME) \
   DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) KIT_DIR=$(PART_KIT_DIR) \
   NUM_CORES=$(PART_CORES) CTS_BUF_LIST="$(KIT_CTS_BUF_LIST)"
 PART_DONT_USE := $(KIT_DONT_USE_CELLS)

@@ -24,7 +24,8 @@ REPORTS := $(TOP_BUILD)/reports
 # ORFS with the project's settings
 # DONT_USE_CELLS goes on the command line because the platform assigns it
 # after the design's config.
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+# One stage at a time, as the flow's stage targets are not ordered
+ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   PART_VIEWS=$(PART_VIEWS) KIT_DIR=$(KIT_DIR) \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
