@@ -38,4 +38,4 @@ ci-early-top: ci-top-synth
 
 # The project's own floorplan checks, each also seen to fail on its bad case
 ci-checks: $(CI_PART_GP)
-	$(MAKE) --no-print-directory top-floorplan-case
+	$(MAKE) --no-print-directory top-floorplan-case PART_DATABASE=$(CI_PART_GP)
