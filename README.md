@@ -1,7 +1,7 @@
 # A/B line arbiter
 
 `abarb_top` is the A/B line arbiter of a market-data feed-handler ASIC. The
-exchange publishes each multicast group on redundant A and B lines; the
+exchange publishes each multicast group on redundant A and B lines. The
 arbiter passes the first copy of every message in each matching unit's
 sequence order, drops the second copy, holds early arrivals until their gap
 fills, and reports gaps that time out. It is built on ASAP7 at 850 MHz as a
@@ -18,12 +18,12 @@ design review in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. Both levels are placed and globally routed
-as trials; no clock tree, detailed routing or GDS exists yet, scan chains are
+as trials. No clock tree, detailed routing or GDS exists yet, scan chains are
 not stitched, and RTL freeze has not been declared. Each figure below names
-the run that made it (`runs/runs.rst`, whose records give the commit); the
+the run that made it (`runs/runs.rst`, whose records give the commit). The
 bench figures come from `signoff run --only bench` on the commit that last
-changed this page. Several bench runs still fail and are listed in
-`signoff/pending` with their first error.
+changed this page, where seven of the twelve bench runs fail. They are
+listed in `signoff/pending` with their first error.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Debian package `rumur`.
 
     .ci/run
 
-which runs `make ci`: sign-off's lock, design and bench checks at both levels,
+which runs `make ci` (about 10 minutes on this machine): sign-off's lock, design and bench checks at both levels,
 the partition flow through global placement with the project's floorplan
 check (and its bad case), `signoff run --early` at both levels, and the top's
 floorplan check on its bad case. Mutants join CI once every bench run passes.
@@ -71,3 +71,4 @@ The protocol models run outside CI with `make model`.
 | `make part-place` | the partition through placement |
 | `make part-abstract` | the partition's LEF and Liberty for each corner |
 | `make top-place` | the top through placement |
+| `make signoff` | both levels as far as the flow goes, then the whole sign-off of each (fails until the design is routed) |
