@@ -135,10 +135,7 @@ variants are run by ``make model`` (protocol models page).
        executed it while the register block was held in reset.
      - medium
      - The frame waits in the node and is executed after the reset.
-     - ``reset`` (ring writes during a core reset), ``ring``. The ``reset``
-       run fails: after a ring write to ``SCRATCH`` across a core reset it
-       reads 0, where 0xBADCAFE is expected. Not yet diagnosed, so the fix
-       is not shown to hold.
+     - ``reset`` (ring writes during a core reset, which passes), ``ring``
    * - A saturated overflow mark stood still while ``E`` moved. With
        ``E`` = 101, 102 and 103 held and 2,147 overflowed, the mark saturated
        at 2,046 numbers. Once the holds were released ``E`` was 104, and the

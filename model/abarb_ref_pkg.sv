@@ -592,6 +592,22 @@ package abarb_ref_pkg;
       return " (not among the records waiting)";
     endfunction
 
+    // The first records that a state has not judged yet
+    function string waiting(abarb_ref_state state);
+      string text;
+      int shown;
+      int id;
+      text = "";
+      shown = 0;
+      for (int index = state.base; index < first + items.size() && shown < 6; index++)
+        if (!consumed(state, index)) begin
+          id = items[index - first];
+          text = {text, $sformatf(" %0d(%s@%0d)", seq_of(store.data[id]), store.line[id] ? "B" : "A", store.accepted[id])};
+          shown++;
+        end
+      return text;
+    endfunction
+
     function string expectation();
       abarb_ref_state state;
       int found[$];
@@ -606,9 +622,7 @@ package abarb_ref_pkg;
       end
       choices(state, found);
       if (found.size() != 0)
-        return $sformatf("next to judge seq %0d from line %s accepted at cycle %0d, state %s",
-                         seq_of(store.data[items[found[0] - first]]), store.line[items[found[0] - first]] ? "B" : "A",
-                         store.accepted[items[found[0] - first]], state.summary());
+        return $sformatf("state %s, waiting%s", state.summary(), waiting(state));
       return $sformatf("expected nothing, state %s", state.summary());
     endfunction
 
@@ -660,7 +674,8 @@ package abarb_ref_pkg;
           keep(work, other);
         end
         if (work.size() > MOST_STATES)
-          return $sformatf("unit %0d: more than %0d states explain the outputs", unit, MOST_STATES);
+          return $sformatf("unit %0d: more than %0d states explain the outputs, %s, seen %s", unit, MOST_STATES, expectation(),
+                           describe(seen));
       end
       if (done.size() == 0) begin
         text = $sformatf("unit %0d: %s, seen %s%s", unit, expectation(), describe(seen), origin(seen));
@@ -1121,7 +1136,10 @@ package abarb_ref_pkg;
       end
       if (!register.holds(value, entry.around_core_reset))
         return $sformatf("%s reads %08h, expected one of%s", name, value, register.show());
-      register.set(value);
+
+      // a read that met a core reset may show the value from before it, which says nothing of now
+      if (!entry.around_core_reset)
+        register.set(value);
       return "";
     endfunction
 

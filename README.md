@@ -22,7 +22,7 @@ as trials. No clock tree, detailed routing or GDS exists yet, scan chains are
 not stitched, and RTL freeze has not been declared. Each figure below names
 the run that made it (`runs/runs.rst`, whose records give the commit). The
 bench figures come from `signoff run --only bench` on the commit that last
-changed this page, where seven of the twelve bench runs fail. They are
+changed this page, where six of the twelve bench runs fail. They are
 listed in `signoff/pending` with their first error.
 
 | Target | Specification | Measured | Run |
