@@ -134,3 +134,42 @@ part-check-faults: $(PART_WORK)/3_3_place_gp.odb
 
 part-clean:
 	rm -rf $(PART_WORK)
+
+# Clock tree, with setup and hold repair against the built tree
+$(eval $(call part_stamp,cts,$(PART_STAMPS)/place.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,post_cts.tcl),$(KIT_SETUP_MARGIN_CTS)))
+
+$(PART_WORK)/4_cts.odb: $(PART_STAMPS)/cts.sum $(PART_WORK)/3_place.odb
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) do-cts
+	cp $(PART_RESULTS)/4_cts.odb $@
+
+part-cts: $(PART_WORK)/4_cts.odb
+
+# Global route and its repair
+$(eval $(call part_stamp,grt,$(PART_STAMPS)/cts.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,fastroute.tcl),$(KIT_SETUP_MARGIN_GRT)))
+
+$(PART_WORK)/5_1_grt.odb: $(PART_STAMPS)/grt.sum $(PART_WORK)/4_cts.odb
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) do-5_1_grt
+	cp $(PART_RESULTS)/5_1_grt.odb $@
+
+part-grt: $(PART_WORK)/5_1_grt.odb
+
+# Detailed route and fill cells
+$(eval $(call part_stamp,route,$(PART_STAMPS)/grt.sum,))
+
+$(PART_WORK)/5_route.odb: $(PART_STAMPS)/route.sum $(PART_WORK)/5_1_grt.odb
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PART_RESULTS)/5_route.odb $@
+
+part-route: $(PART_WORK)/5_route.odb
+
+# Final database, extraction, netlist and GDS
+$(eval $(call part_stamp,final,$(PART_STAMPS)/route.sum,))
+
+$(PART_WORK)/6_final.odb: $(PART_STAMPS)/final.sum $(PART_WORK)/5_route.odb
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-finish
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
+	cp $(PART_RESULTS)/6_final.odb $@
+
+part-final: $(PART_WORK)/6_final.odb
+
+.PHONY: part-cts part-grt part-route part-final

@@ -82,6 +82,10 @@ export POST_CTS_TCL = $(PART_DIR)/post_cts.tcl
 export PART_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Routing
+export FASTROUTE_TCL = $(PART_DIR)/fastroute.tcl
+export SKIP_REPORT_METRICS = 1
+
 # Power straps on M5, shared by pdn.tcl and pins.tcl
 export PART_STRAP_WIDTH = 0.12
 export PART_STRAP_SPACING = 0.072

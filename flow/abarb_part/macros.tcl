@@ -31,14 +31,31 @@ proc snap {value grid origin} {
 }
 
 # Reorder pool
-# Four 256x128 macros across the north edge in two pairs. Each pair holds
-# the two halves of one slot and shares its address, so its two macros face
-# their pins (all on the west edge in R0) across a channel of their own. The
-# pairs stand back to back in the middle and flush with the core's sides, so
-# no short rows are left between them.
+# Four 256x128 macros across the north edge in two pairs. All four share the
+# address, and each half of the record goes to the same half of both slot
+# pairs, so the two macros that share write data face their pins (all on the
+# west edge in R0) across a channel of their own. Only the address and
+# enables then reach both channels, and no data net has to cross a macro,
+# where M2 and M4 have no tracks. The pairs stand back to back in the middle
+# and flush with the core's sides, so no short rows are left between them.
 set pool [macros_of fakeram_256x128]
 if {[llength $pool] != 4} {
   utl::error FLW 811 "macros.tcl: expected 4 fakeram_256x128, found [llength $pool]"
+}
+set sharing [dict create]
+foreach inst $pool {
+  set data_net [[$inst findITerm {wd_in[0]}] getNet]
+  if {$data_net eq "NULL"} {
+    utl::error FLW 814 "macros.tcl: [$inst getName] has no write data on wd_in\[0\]"
+  }
+  dict lappend sharing [$data_net getName] $inst
+}
+set pool {}
+foreach {data_net insts} [dict get $sharing] {
+  if {[llength $insts] != 2} {
+    utl::error FLW 815 "macros.tcl: [llength $insts] pool macros share write data $data_net, expected 2"
+  }
+  lappend pool {*}$insts
 }
 lassign [size_of [lindex $pool 0]] pool_width pool_height
 set channel [expr {(($core_x1 - $core_x0) - 4 * $pool_width) / 2}]
