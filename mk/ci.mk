@@ -31,11 +31,14 @@ ci-early-part: $(CI_PART_GP)
 	$(SIGNOFF_RUN) signoff/abarb_part.toml --early $(CI_PART_GP) --out $(CI_DIR)/part_early
 
 ci-top-synth: $(CI_PART_GP)
-	$(MAKE) --no-print-directory top-synth PART_DATABASE=$(abspath $(CI_PART_GP))
+	$(MAKE) --no-print-directory top-synth PART_VIEW_STAGE=place PART_DATABASE=$(abspath $(CI_PART_GP))
 
 ci-early-top: ci-top-synth
 	$(SIGNOFF_RUN) signoff/abarb_top.toml --early $(BUILD)/top/results/1_2_yosys.v --out $(CI_DIR)/top_early
 
 # The project's own floorplan checks, each also seen to fail on its bad case
 ci-checks: $(CI_PART_GP)
-	$(MAKE) --no-print-directory top-floorplan-case PART_DATABASE=$(CI_PART_GP)
+	$(MAKE) --no-print-directory top-floorplan-case PART_VIEW_STAGE=place PART_DATABASE=$(CI_PART_GP)
+	$(MAKE) --no-print-directory check-reset CHECKS_DIR=$(CI_DIR)/checks
+	$(MAKE) --no-print-directory check-reset-case check-vt-case check-outline-case \
+	  CHECKS_DIR=$(CI_DIR)/checks CHECK_PART_ODB=$(abspath $(CI_PART_GP))

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of abarb_part, on a placed database
+# Floorplan and scan targets of abarb_part, on a placed or routed database
 #   openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_ODB and
 #   CHECK_CONFIG (the flow's config.mk) in the environment
 set odb_file $::env(CHECK_ODB)
@@ -6,8 +6,10 @@ set config_file $::env(CHECK_CONFIG)
 
 # Targets
 # Placement adds buffers and resized cells to the netlist that sized the
-# core, so the placed utilization may exceed the 54% of the floorplan by up
-# to 6 points.
+# core, and the routed database adds the clock tree and the hold buffers, so
+# the utilization may exceed the 54% of the floorplan by up to 6 points. The
+# hold buffers take about 1.4 of them (4,000 of about 0.06 um2 on a core of
+# about 17,700 um2, as budgeted in the specification).
 set utilization_target 54.0
 set utilization_below 1.0
 set utilization_above 6.0
@@ -17,7 +19,6 @@ set keep_out 2.0
 set pin_layers {M3 M5}
 set top_layer M5
 set tap_distance 30.0
-set slvt_limit 28.0
 
 set failures 0
 proc fail {message} {
@@ -26,7 +27,7 @@ proc fail {message} {
   incr failures
 }
 proc pass {message} {
-  puts "pass $message"
+  puts "PASS $message"
 }
 
 # Flow settings
@@ -114,18 +115,6 @@ if {$utilization < $utilization_target - $utilization_below || $utilization > $u
   fail [format "utilization: %.1f%%, outside %.0f%% -%.0f/+%.0f" $utilization $utilization_target $utilization_below $utilization_above]
 } else {
   pass [format "utilization: %.1f%% (%d cells, %d taps, %d macros)" $utilization [llength $cells] [llength $taps] [llength $macros]]
-}
-
-# Vt mix: SLVT on at most 28% of the instances
-set slvt 0
-foreach inst $cells {
-  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
-}
-set slvt_share [expr {100.0 * $slvt / ([llength $cells] + [llength $taps] + [llength $macros])}]
-if {$slvt_share > $slvt_limit} {
-  fail [format "vt: %.1f%% of the instances are SLVT, over %.0f%%" $slvt_share $slvt_limit]
-} else {
-  pass [format "vt: %.1f%% of the instances are SLVT" $slvt_share]
 }
 
 # Macros: legal, fixed, oriented, with their keep-outs clear
