@@ -16,11 +16,11 @@ ci:
 	$(MAKE) --no-print-directory ci-checks
 	@echo "CI: passed"
 
-# Lock, design description and bench at the top, where the bench stands.
-# Mutants join once every bench run passes.
+# Lock, design description, bench, mutants and coverage at the top, where
+# the bench stands
 ci-function-top:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF_RUN) signoff/abarb_top.toml --only lock,design,bench --out $(CI_DIR)/top_function
+	$(SIGNOFF_RUN) signoff/abarb_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/top_function
 
 # The partition is tested where it stands, by the top's bench
 ci-function-part:

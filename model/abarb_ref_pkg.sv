@@ -9,12 +9,9 @@ package abarb_ref_pkg;
   localparam int RESET_TIMEOUT = 1000;
   localparam int LATE_TICKS = 24;
 
-  // Records of one unit on different lines whose acceptance is at most this
-  // many cycles apart are judged in either order
-  localparam int FREE_CYCLES = 1;
-
-  // Unit states kept at most, before the bench gives up
-  localparam int MOST_STATES = 256;
+  // Unit states explored for one output at most. The busiest unit of the runs needs about 15,000;
+  // beyond the limit the bench reports that it cannot decide, and never guesses.
+  localparam int MOST_STATES = 100000;
 
   typedef bit [REC_W-1:0] record_t;
   typedef bit [RING_W-1:0] frame_t;
@@ -127,6 +124,13 @@ package abarb_ref_pkg;
     bit clear_unknown;
     bit broken;
 
+    // Outputs seen, and counter totals read while the block stood settled
+    longint records_out;
+    longint reports_out;
+    longint totals[EVENTS];
+    bit [EVENTS-1:0] totals_known;
+    int totals_epoch;
+
     function new(int index);
       this.index = index;
       reset();
@@ -140,6 +144,10 @@ package abarb_ref_pkg;
       accepted = 0;
       clear_unknown = 0;
       broken = 0;
+      records_out = 0;
+      reports_out = 0;
+      totals_known = 0;
+      totals_epoch = -1;
       foreach (cleared[event_index])
         cleared[event_index] = 0;
     endfunction
@@ -172,6 +180,38 @@ package abarb_ref_pkg;
       return longint'(timeout_min - LATE_TICKS - 1) * longint'(prescale_min + 1);
     endfunction
 
+    // Which counter an event lands in follows the judging order, but some sums do not: every
+    // record judged lands in exactly one of PASSED, DUPLICATES, OVERFLOWS and HELD, every record
+    // sent was passed or released, and with no gap open every held record has been released
+    function string check_totals();
+      if (totals[EV_PASSED] + totals[EV_RELEASED] != records_out)
+        return $sformatf("partition %0d: PASSED %0d and RELEASED %0d do not add up to the %0d records sent", index,
+                         totals[EV_PASSED], totals[EV_RELEASED], records_out);
+      if (totals[EV_GAPS] != reports_out)
+        return $sformatf("partition %0d: GAPS %0d, but %0d gap reports were sent", index, totals[EV_GAPS], reports_out);
+      if (totals[EV_HELD] != totals[EV_RELEASED])
+        return $sformatf("partition %0d: HELD %0d and RELEASED %0d differ with no gap open", index, totals[EV_HELD],
+                         totals[EV_RELEASED]);
+      if (totals[EV_PASSED] + totals[EV_DUPLICATES] + totals[EV_OVERFLOWS] + totals[EV_HELD] != accepted)
+        return $sformatf("partition %0d: PASSED %0d, DUPLICATES %0d, OVERFLOWS %0d and HELD %0d do not add up to the %0d records accepted",
+                         index, totals[EV_PASSED], totals[EV_DUPLICATES], totals[EV_OVERFLOWS], totals[EV_HELD], accepted);
+      return "";
+    endfunction
+
+    // A counter total read while settled; the sums are checked once all seven are known from one settled spell
+    function string note_total(int event_index, longint total, int epoch);
+      if (epoch != totals_epoch) begin
+        totals_known = 0;
+        totals_epoch = epoch;
+      end
+      totals[event_index] = total;
+      totals_known[event_index] = 1'b1;
+      if (totals_known != '1)
+        return "";
+      totals_known = 0;
+      return check_totals();
+    endfunction
+
     // Latest cycles from a gap start to its report without stalls
     function longint longest_report();
       return longint'(timeout_max + 1) * longint'(prescale_max + 1) + 2048;
@@ -191,8 +231,8 @@ package abarb_ref_pkg;
     bit resync;
     longint timer_start;
     longint last_event;
-    int base;
-    bit [63:0] taken;
+    int next_a;
+    int next_b;
     outcome_t owed[$];
     int low[EVENTS];
     int high[EVENTS];
@@ -212,8 +252,8 @@ package abarb_ref_pkg;
       other.resync = resync;
       other.timer_start = timer_start;
       other.last_event = last_event;
-      other.base = base;
-      other.taken = taken;
+      other.next_a = next_a;
+      other.next_b = next_b;
       other.owed = owed;
       other.low = low;
       other.high = high;
@@ -221,40 +261,45 @@ package abarb_ref_pkg;
       return other;
     endfunction
 
-    // The same state as far as any later output can tell; counters and time bounds may differ
-    function bit same(abarb_ref_state other);
-      if (seen != other.seen || expected != other.expected || mark != other.mark || resync != other.resync)
-        return 0;
-      if (saturated != other.saturated || (mark && mark_seq != other.mark_seq))
-        return 0;
-      if (base != other.base || taken != other.taken || owed.size() != other.owed.size())
-        return 0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (held[slot] != other.held[slot])
-          return 0;
-        if (held[slot] && (held_seq[slot] != other.held_seq[slot] || held_id[slot] != other.held_id[slot]))
-          return 0;
-      end
+    // Everything that a later output or judgement can depend on; counters and time bounds are left out
+    function string key();
+      string text;
+      text = $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d", next_a, next_b, seen, expected, saturated, resync, mark,
+                       mark ? mark_seq : 32'd0);
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (held[slot])
+          text = {text, $sformatf(" h%0d", held_id[slot])};
       foreach (owed[index])
-        if (owed[index] != other.owed[index])
-          return 0;
-      return 1;
+        text = {text, owed[index].gap ? $sformatf(" g%0d+%0d", owed[index].first, owed[index].count) : $sformatf(" r%0d", owed[index].id)};
+      return text;
     endfunction
 
-    // Take in a state that is the same: counters widen to cover both, time bounds keep the earlier
-    function void absorb(abarb_ref_state other);
+    // Take in a state with the same key: counters widen to cover both, time bounds keep the earlier.
+    // Returns 1 if anything widened.
+    function bit absorb(abarb_ref_state other);
+      bit widened;
+      widened = 0;
       foreach (low[event_index]) begin
-        if (other.low[event_index] < low[event_index])
+        if (other.low[event_index] < low[event_index]) begin
           low[event_index] = other.low[event_index];
-        if (other.high[event_index] > high[event_index])
+          widened = 1;
+        end
+        if (other.high[event_index] > high[event_index]) begin
           high[event_index] = other.high[event_index];
+          widened = 1;
+        end
       end
-      if (other.timer_start < timer_start)
+      if (other.timer_start < timer_start) begin
         timer_start = other.timer_start;
-      if (other.last_event < last_event)
+        widened = 1;
+      end
+      if (other.last_event < last_event) begin
         last_event = other.last_event;
+        widened = 1;
+      end
       if (other.gap_since < gap_since)
         gap_since = other.gap_since;
+      return widened;
     endfunction
 
     local function void bump(int event_index);
@@ -317,6 +362,25 @@ package abarb_ref_pkg;
         mark = 0;
       if (has_gap())
         timer_start = last_event;
+    endfunction
+
+    // A record that is a duplicate now stays one in every later state, since E only moves up
+    // and a held number stays held until E passes it
+    function bit lasting_duplicate(abarb_ref_store store, int id);
+      bit [31:0] seq;
+      bit [31:0] diff;
+      if (!seen)
+        return 0;
+      seq = seq_of(store.data[id]);
+      diff = seq - expected;
+      if (diff[31])
+        return 1;
+      return diff != 0 && diff <= SLOTS && held[seq[1:0]] && held_seq[seq[1:0]] == seq;
+    endfunction
+
+    // Judged at once: its time bound is left alone, as it may really have been judged later
+    function void drop_duplicate();
+      bump(EV_DUPLICATES);
     endfunction
 
     function void judge(abarb_ref_store store, int id);
@@ -439,28 +503,48 @@ package abarb_ref_pkg;
   // One unit: its accepted records not yet judged, and every state that an allowed order could
   // have reached. Where the interface page leaves an order free (A against B, a timeout against a
   // record) or bounds a time only, the states fan out, and each output keeps those that explain it.
+  // States are explored in order of records judged and merged by key, so a long wait on both lines
+  // costs one state per pair of positions and not one per interleaving.
   class abarb_ref_unit;
     int unit;
     abarb_ref_store store;
     abarb_ref_part part;
-    int items[$];
-    int first;
+    int items_a[$];
+    int items_b[$];
+    int first_a;
+    int first_b;
     abarb_ref_state states[$];
     int matched_id;
     bit broken;
+
+    // exploration towards one output, or to the end of a flush
+    local abarb_ref_state known[string];
+    local bit queued[string];
+    local abarb_ref_state waiting_at[int][$];
+    local abarb_ref_state finished[string];
+    local bit flushing;
+    local record_t seen_record;
+    local longint seen_at;
 
     function new(int unit, abarb_ref_store store, abarb_ref_part part);
       abarb_ref_state fresh;
       this.unit = unit;
       this.store = store;
       this.part = part;
-      first = 0;
+      first_a = 0;
+      first_b = 0;
       fresh = new();
       states.push_back(fresh);
     endfunction
 
+    // Records of one line are judged in the order taken, and the lines in any order between them
     function void add(int id);
-      items.push_back(id);
+      if (store.line[id])
+        items_b.push_back(id);
+      else
+        items_a.push_back(id);
+      take_duplicates();
+      trim();
     endfunction
 
     // After a mismatch the unit's outputs are no longer checked, so one fault is reported once
@@ -469,7 +553,8 @@ package abarb_ref_pkg;
       fresh = new();
       broken = 1;
       part.broken = 1;
-      items.delete();
+      items_a.delete();
+      items_b.delete();
       states.delete();
       states.push_back(fresh);
     endfunction
@@ -477,7 +562,7 @@ package abarb_ref_pkg;
     function bit idle();
       if (broken)
         return 1;
-      if (items.size() != 0)
+      if (items_a.size() != 0 || items_b.size() != 0)
         return 0;
       foreach (states[index])
         if (states[index].owed.size() != 0 || states[index].has_gap())
@@ -494,52 +579,31 @@ package abarb_ref_pkg;
       return 0;
     endfunction
 
-    local function bit consumed(abarb_ref_state state, int index);
-      if (index < state.base)
-        return 1;
-      if (index - state.base < 64)
-        return state.taken[index - state.base];
-      return 0;
+    // The next record of a line that a state has not judged, or -1
+    local function int next_item(abarb_ref_state state, bit line_b);
+      if (line_b)
+        return state.next_b < first_b + items_b.size() ? items_b[state.next_b - first_b] : -1;
+      return state.next_a < first_a + items_a.size() ? items_a[state.next_a - first_a] : -1;
     endfunction
 
-    local function void take(abarb_ref_state state, int index);
-      state.taken[index - state.base] = 1'b1;
-      while (state.taken[0]) begin
-        state.base++;
-        state.taken = state.taken >> 1;
-      end
-    endfunction
-
-    local function bit precedes(int earlier, int later);
-      int id_earlier;
-      int id_later;
-      id_earlier = items[earlier - first];
-      id_later = items[later - first];
-      if (store.line[id_earlier] == store.line[id_later])
-        return 1;
-      return store.accepted[id_later] - store.accepted[id_earlier] > FREE_CYCLES;
-    endfunction
-
-    // Records that a state may judge next
+    // Lines whose next record a state may judge next
     local function void choices(abarb_ref_state state, ref int found[$]);
-      int last;
-      bit open;
       found.delete();
-      last = first + items.size();
-      if (state.base >= last)
-        return;
-      for (int index = state.base; index < last && index < state.base + 64; index++) begin
-        if (consumed(state, index))
-          continue;
-        if (store.accepted[items[index - first]] - store.accepted[items[state.base - first]] > FREE_CYCLES)
-          break;
-        open = 1;
-        for (int earlier = state.base; earlier < index; earlier++)
-          if (!consumed(state, earlier) && precedes(earlier, index))
-            open = 0;
-        if (open)
-          found.push_back(index);
-      end
+      if (next_item(state, 1'b0) >= 0)
+        found.push_back(0);
+      if (next_item(state, 1'b1) >= 0)
+        found.push_back(1);
+    endfunction
+
+    // Judge the next record of a line
+    local function void take(abarb_ref_state state, int line);
+      int id;
+      id = next_item(state, line[0]);
+      if (line == 1)
+        state.next_b++;
+      else
+        state.next_a++;
+      state.judge(store, id);
     endfunction
 
     // A timeout may come now in this state
@@ -549,9 +613,9 @@ package abarb_ref_pkg;
         return 0;
       if (now < state.timer_start + part.shortest_expiry())
         return 0;
-      if (state.base < first + items.size()) begin
-        id = items[state.base - first];
-        if (store.accepted[id] - state.timer_start < part.judged_first_within())
+      for (int line = 0; line < 2; line++) begin
+        id = next_item(state, line[0]);
+        if (id >= 0 && store.accepted[id] - state.timer_start < part.judged_first_within())
           return 0;
       end
       return 1;
@@ -563,48 +627,175 @@ package abarb_ref_pkg;
       return seen == store.data[outcome.id];
     endfunction
 
-    local function void keep(ref abarb_ref_state list[$], input abarb_ref_state state);
-      foreach (list[index])
-        if (list[index].same(state)) begin
-          list[index].absorb(state);
-          return;
-        end
-      list.push_back(state);
+    local function void merge(ref abarb_ref_state group[string], input abarb_ref_state state);
+      string name;
+      name = state.key();
+      if (!group.exists(name))
+        group[name] = state;
+      else if (group[name] != state)
+        void'(group[name].absorb(state));
+    endfunction
+
+    // Judge at once every record that is a duplicate whenever it comes, so that states that
+    // differ only in how far they have judged come together
+    local function void take_duplicates();
+      abarb_ref_state merged[string];
+      int found[$];
+      bit progress;
+      foreach (states[index]) begin
+        do begin
+          progress = 0;
+          choices(states[index], found);
+          foreach (found[choice])
+            if (!progress && states[index].lasting_duplicate(store, next_item(states[index], found[choice][0]))) begin
+              if (found[choice] == 1)
+                states[index].next_b++;
+              else
+                states[index].next_a++;
+              states[index].drop_duplicate();
+              progress = 1;
+            end
+        end while (progress);
+        merge(merged, states[index]);
+      end
+      states.delete();
+      foreach (merged[name])
+        states.push_back(merged[name]);
     endfunction
 
     local function void trim();
-      int lowest;
-      lowest = first + items.size();
-      foreach (states[index])
-        if (states[index].base < lowest)
-          lowest = states[index].base;
-      while (first < lowest) begin
-        void'(items.pop_front());
-        first++;
+      int lowest_a;
+      int lowest_b;
+      lowest_a = first_a + items_a.size();
+      lowest_b = first_b + items_b.size();
+      foreach (states[index]) begin
+        if (states[index].next_a < lowest_a)
+          lowest_a = states[index].next_a;
+        if (states[index].next_b < lowest_b)
+          lowest_b = states[index].next_b;
+      end
+      while (first_a < lowest_a) begin
+        void'(items_a.pop_front());
+        first_a++;
+      end
+      while (first_b < lowest_b) begin
+        void'(items_b.pop_front());
+        first_b++;
       end
     endfunction
 
+    // Exploration
+
+    // A new state: one that owes an output must owe the record seen (and none in a flush)
+    local function void place(abarb_ref_state state);
+      string name;
+      if (state.owed.size() != 0) begin
+        if (flushing || !fits(state.owed[0], seen_record))
+          return;
+        matched_id = state.owed[0].id;
+        void'(state.owed.pop_front());
+        merge(finished, state);
+        return;
+      end
+      name = state.key();
+      if (known.exists(name)) begin
+        if (known[name] == state || !known[name].absorb(state) || queued[name])
+          return;
+        state = known[name];
+      end
+      known[name] = state;
+      queued[name] = 1;
+      waiting_at[state.next_a + state.next_b].push_back(state);
+    endfunction
+
+    local function void expand(abarb_ref_state state);
+      int found[$];
+      bit expiry;
+      abarb_ref_state other;
+      choices(state, found);
+      expiry = may_expire(state, seen_at);
+      if (flushing) begin
+        expiry = expiry && state.quiet_expiry();
+        if (found.size() == 0)
+          merge(finished, state);
+      end
+      if (expiry) begin
+        other = state.copy();
+        other.expire(state.timer_start + part.shortest_expiry());
+        place(other);
+      end
+      foreach (found[index]) begin
+        other = state.copy();
+        take(other, found[index]);
+        place(other);
+      end
+    endfunction
+
+    // Every state reachable from the present ones, lowest number of records judged first, so that a
+    // state has taken in all its ways in before it moves on. A widened state is expanded again.
+    local function bit explore();
+      int level;
+      int explored;
+      abarb_ref_state state;
+      known.delete();
+      queued.delete();
+      waiting_at.delete();
+      finished.delete();
+      foreach (states[index])
+        place(states[index]);
+      explored = 0;
+      while (waiting_at.first(level)) begin
+        while (waiting_at[level].size() != 0) begin
+          state = waiting_at[level].pop_front();
+          queued[state.key()] = 0;
+          explored++;
+          if (explored > MOST_STATES)
+            return 0;
+          expand(state);
+        end
+        waiting_at.delete(level);
+      end
+      return 1;
+    endfunction
+
+    local function void adopt_finished();
+      states.delete();
+      foreach (finished[name])
+        states.push_back(finished[name]);
+      known.delete();
+      queued.delete();
+      finished.delete();
+    endfunction
+
+    // Reports
+
     // Where a record seen on the output entered, if this unit accepted it
     function string origin(record_t seen);
-      for (int index = 0; index < items.size(); index++)
-        if (store.data[items[index]] == seen)
-          return $sformatf(" (line %s, accepted at cycle %0d)", store.line[items[index]] ? "B" : "A", store.accepted[items[index]]);
-      return " (not among the records waiting)";
+      foreach (items_a[index])
+        if (store.data[items_a[index]] == seen)
+          return $sformatf(" (line A, accepted at cycle %0d)", store.accepted[items_a[index]]);
+      foreach (items_b[index])
+        if (store.data[items_b[index]] == seen)
+          return $sformatf(" (line B, accepted at cycle %0d)", store.accepted[items_b[index]]);
+      for (int id = store.data.size() - 1; id >= 0; id--)
+        if (store.data[id] == seen)
+          return $sformatf(" (line %s, accepted at cycle %0d, already judged)", store.line[id] ? "B" : "A", store.accepted[id]);
+      return " (never accepted)";
     endfunction
 
     // The first records that a state has not judged yet
     function string waiting(abarb_ref_state state);
       string text;
-      int shown;
       int id;
       text = "";
-      shown = 0;
-      for (int index = state.base; index < first + items.size() && shown < 6; index++)
-        if (!consumed(state, index)) begin
-          id = items[index - first];
-          text = {text, $sformatf(" %0d(%s@%0d)", seq_of(store.data[id]), store.line[id] ? "B" : "A", store.accepted[id])};
-          shown++;
-        end
+      for (int index = state.next_a; index < first_a + items_a.size() && index < state.next_a + 4; index++) begin
+        id = items_a[index - first_a];
+        text = {text, $sformatf(" %0d(A@%0d)", seq_of(store.data[id]), store.accepted[id])};
+      end
+      for (int index = state.next_b; index < first_b + items_b.size() && index < state.next_b + 4; index++) begin
+        id = items_b[index - first_b];
+        text = {text, $sformatf(" %0d(B@%0d)", seq_of(store.data[id]), store.accepted[id])};
+      end
       return text;
     endfunction
 
@@ -628,13 +819,6 @@ package abarb_ref_pkg;
 
     // A record or gap report of this unit left on the merged stream
     function string observe(record_t seen, longint now);
-      abarb_ref_state work[$];
-      abarb_ref_state done[$];
-      abarb_ref_state state;
-      abarb_ref_state other;
-      int found[$];
-      bit expiry;
-      int options;
       string text;
 
       // one state owing an output: the common case
@@ -643,109 +827,63 @@ package abarb_ref_pkg;
           return $sformatf("unit %0d: %s, seen %s%s", unit, expectation(), describe(seen), origin(seen));
         matched_id = states[0].owed[0].id;
         void'(states[0].owed.pop_front());
+        if (states[0].owed.size() == 0)
+          take_duplicates();
+        trim();
         return "";
       end
 
-      work = states;
-      while (work.size() != 0) begin
-        state = work.pop_front();
-        if (state.owed.size() != 0) begin
-          if (fits(state.owed[0], seen)) begin
-            matched_id = state.owed[0].id;
-            void'(state.owed.pop_front());
-            keep(done, state);
-          end
-          continue;
-        end
-        choices(state, found);
-        expiry = may_expire(state, now);
-        options = found.size() + int'(expiry);
-        if (options == 0)
-          continue;
-        if (expiry) begin
-          other = (options > 1) ? state.copy() : state;
-          other.expire(state.timer_start + part.shortest_expiry());
-          keep(work, other);
-        end
-        foreach (found[index]) begin
-          other = (index < found.size() - 1) ? state.copy() : state;
-          take(other, found[index]);
-          other.judge(store, items[found[index] - first]);
-          keep(work, other);
-        end
-        if (work.size() > MOST_STATES)
-          return $sformatf("unit %0d: more than %0d states explain the outputs, %s, seen %s", unit, MOST_STATES, expectation(),
-                           describe(seen));
-      end
-      if (done.size() == 0) begin
+      flushing = 0;
+      seen_record = seen;
+      seen_at = now;
+      if (!explore())
+        return $sformatf("unit %0d: more than %0d states to explain %s, %s", unit, MOST_STATES, describe(seen), expectation());
+      if (finished.size() == 0) begin
         text = $sformatf("unit %0d: %s, seen %s%s", unit, expectation(), describe(seen), origin(seen));
         if (seen[319] && states[0].has_gap() && now < states[0].timer_start + part.shortest_expiry())
           text = {text, $sformatf(" (gap timer started no earlier than cycle %0d)", states[0].timer_start)};
         return text;
       end
-      states = done;
+      adopt_finished();
+      take_duplicates();
       trim();
       return "";
     endfunction
 
     // Judge every accepted record, none of which may owe an output now
     function string flush(longint now);
-      abarb_ref_state work[$];
-      abarb_ref_state done[$];
-      abarb_ref_state state;
-      abarb_ref_state other;
-      int found[$];
-      bit expiry;
       if (broken)
         return "";
-      if (items.size() == 0 && states.size() == 1 && states[0].owed.size() == 0 && !states[0].quiet_expiry())
+      if (items_a.size() == 0 && items_b.size() == 0 && states.size() == 1 && states[0].owed.size() == 0 &&
+          !states[0].quiet_expiry())
         return "";
-      work = states;
-      while (work.size() != 0) begin
-        state = work.pop_front();
-        if (state.owed.size() != 0)
-          continue;
-        choices(state, found);
-        expiry = state.quiet_expiry() && may_expire(state, now);
-        if (expiry) begin
-          other = state.copy();
-          other.expire(state.timer_start + part.shortest_expiry());
-          keep(work, other);
-        end
-        if (found.size() == 0) begin
-          keep(done, state);
-          continue;
-        end
-        foreach (found[index]) begin
-          other = (index < found.size() - 1) ? state.copy() : state;
-          take(other, found[index]);
-          other.judge(store, items[found[index] - first]);
-          keep(work, other);
-        end
-        if (work.size() > MOST_STATES)
-          return $sformatf("unit %0d: more than %0d states at a flush", unit, MOST_STATES);
-      end
-      if (done.size() == 0)
+      flushing = 1;
+      seen_at = now;
+      if (!explore())
+        return $sformatf("unit %0d: more than %0d states at a flush, %s", unit, MOST_STATES, expectation());
+      if (finished.size() == 0)
         return $sformatf("unit %0d: output missing, %s", unit, expectation());
-      states = done;
+      adopt_finished();
       trim();
       return "";
     endfunction
 
     // Every gap must have been reported by now
     function string gaps_reported();
-      abarb_ref_state done[$];
+      abarb_ref_state done[string];
       if (broken)
         return "";
       foreach (states[index]) begin
         if (states[index].quiet_expiry())
           states[index].expire(states[index].timer_start + part.shortest_expiry());
         if (!states[index].has_gap())
-          keep(done, states[index]);
+          merge(done, states[index]);
       end
       if (done.size() == 0)
         return $sformatf("unit %0d: gap never reported, %s, open since cycle %0d", unit, states[0].summary(), states[0].gap_since);
-      states = done;
+      states.delete();
+      foreach (done[name])
+        states.push_back(done[name]);
       return "";
     endfunction
 
@@ -829,6 +967,7 @@ package abarb_ref_pkg;
     bit around_core_reset;
     bit may_be_lost;
     bit settled;
+    int epoch;
     longint taken_at;
   } ring_frame_t;
 
@@ -845,6 +984,7 @@ package abarb_ref_pkg;
     bit drop_clear_unknown[2];
     bit in_core_reset;
     bit settled;
+    int settle_epoch;
     longint accepts;
     ring_frame_t ring[$];
     int matched_id;
@@ -904,11 +1044,16 @@ package abarb_ref_pkg;
       if (units[unit].broken)
         return "";
       text = units[unit].observe(record, cycle);
-      if (text == "")
-        matched_id = units[unit].matched_id;
-      else
+      if (text != "") begin
         units[unit].give_up();
-      return text;
+        return text;
+      end
+      matched_id = units[unit].matched_id;
+      if (unit_id[31])
+        parts[unit / UNITS_PER_PART].reports_out++;
+      else
+        parts[unit / UNITS_PER_PART].records_out++;
+      return "";
     endfunction
 
     // Judge every accepted record; the bench calls this once the block has drained
@@ -964,6 +1109,8 @@ package abarb_ref_pkg;
       string text;
       text = flush(now);
       settled = text == "" && !gaps_open();
+      if (settled)
+        settle_epoch++;
       return text;
     endfunction
 
@@ -1013,6 +1160,7 @@ package abarb_ref_pkg;
       entry.around_core_reset = around_core_reset;
       entry.may_be_lost = 0;
       entry.settled = settled;
+      entry.epoch = settle_epoch;
       entry.taken_at = cycle;
       ring.push_back(entry);
     endfunction
@@ -1077,6 +1225,7 @@ package abarb_ref_pkg;
       longint low;
       longint high;
       longint read_value;
+      string text;
       read_value = longint'(value);
       counter_range(p, event_index, low, high);
       if (entry.around_core_reset) begin
@@ -1094,6 +1243,12 @@ package abarb_ref_pkg;
         else if (read_value < low - parts[p].cleared[event_index] || read_value > high - parts[p].cleared[event_index])
           return $sformatf("partition %0d counter %0d reads %0d, expected %0d to %0d", p, event_index + 3, value,
                            low - parts[p].cleared[event_index], high - parts[p].cleared[event_index]);
+        else if (entry.epoch == settle_epoch) begin
+          text = parts[p].note_total(event_index, read_value + parts[p].cleared[event_index], settle_epoch);
+          if (clear)
+            parts[p].cleared[event_index] += read_value;
+          return text;
+        end
       end
       else if (read_value + parts[p].cleared[event_index] > 2 * parts[p].accepted + 1 && !parts[p].clear_unknown)
         return $sformatf("partition %0d counter %0d reads %0d, above twice the %0d records accepted", p,

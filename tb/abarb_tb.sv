@@ -84,8 +84,8 @@ module abarb_tb;
   int errors = 0;
   bit started = 1'b0;
   bit ring_trace = 1'b0;
+  int trace_unit = -1;
   longint cycle = 0;
-  longint ring_cycle = 0;
 
   typedef struct {
     record_t record;
@@ -102,8 +102,6 @@ module abarb_tb;
   longint last_accept = 0;
   longint last_output = 0;
   longint last_accept_unit [UNITS];
-  longint gap_report_cycle [UNITS];
-  int gap_reports [UNITS];
   bit [31:0] next_seq [UNITS];
   typedef struct {
     int unit;
@@ -144,7 +142,6 @@ module abarb_tb;
   int first_ring_accesses = 0;
 
   // capture bus
-  bit capture_on = 1'b1;
   bit capture_idle_random = 1'b0;
   logic [CAP_W:0] capture_seen [$];
   bit [7:0] capture_fits = 8'hFF;
@@ -191,8 +188,6 @@ module abarb_tb;
   initial begin
     foreach (last_accept_unit[unit]) begin
       last_accept_unit[unit] = -1;
-      gap_report_cycle[unit] = -1;
-      gap_reports[unit] = 0;
       next_seq[unit] = 0;
     end
   end
@@ -252,6 +247,8 @@ module abarb_tb;
       end
       if (moved) begin
         model.accept(line[0], line_data[line], cycle);
+        if (int'(line_data[line][297:288]) == trace_unit && line_data[line][319:298] == 0)
+          $display("TRACE cycle %0d line %s accepted seq %0d", cycle, line ? "B" : "A", line_data[line][287:256]);
         line_accepts[line]++;
         if (cycle >= window_start && cycle < window_end)
           window_accepts[line]++;
@@ -272,6 +269,8 @@ module abarb_tb;
     end
 
     // merged stream
+    if (started && merge_valid && merge_ready && int'(merge_data[297:288]) == trace_unit)
+      $display("TRACE cycle %0d out %s", cycle, describe(merge_data));
     if (started && merge_valid && merge_ready) begin
       text = model.observe(merge_data, cycle);
       if (text != "")
@@ -284,8 +283,6 @@ module abarb_tb;
       end
       if (merge_data[319]) begin
         unit = int'(merge_data[297:288]);
-        gap_report_cycle[unit] = cycle;
-        gap_reports[unit]++;
         gap_log.push_back('{unit: unit, at: cycle});
       end
       if (log_outputs)
@@ -328,15 +325,11 @@ module abarb_tb;
       capture_checked++;
     end
     // a new word with every valid transfer; in the capture run idle words change too
-    if (capture_on) begin
-      moved = $urandom_range(99) < 60;
-      cap_in_valid <= moved;
-      if (moved || capture_idle_random)
-        for (int word = 0; word < CAP_W / 32; word++)
-          cap_in_data[word * 32 +: 32] <= $urandom();
-    end
-    else
-      cap_in_valid <= 1'b0;
+    moved = $urandom_range(99) < 60;
+    cap_in_valid <= moved;
+    if (moved || capture_idle_random)
+      for (int word = 0; word < CAP_W / 32; word++)
+        cap_in_data[word * 32 +: 32] <= $urandom();
   end
 
   // Ring clock: register ring
@@ -346,7 +339,6 @@ module abarb_tb;
     bit moved;
     bit around;
 
-    ring_cycle++;
     if (!ring_rst_n) begin
       ring_low++;
       if (!ring_in_reset && ring_trace)
@@ -449,16 +441,6 @@ module abarb_tb;
     entry.record = record;
     entry.not_before = not_before;
     line_queue[line].push_back(entry);
-  endfunction
-
-  // A message of a unit on one line or both, B a given number of cycles later
-  function automatic void send_message(int unit, bit [31:0] seq, bit on_a, bit on_b, longint at, int skew);
-    record_t record;
-    record = new_record(unit, seq);
-    if (on_a)
-      send(0, record, at);
-    if (on_b)
-      send(1, other_copy(record), at + skew);
   endfunction
 
   function automatic void seed_units(bit [31:0] low, bit [31:0] span);
@@ -734,10 +716,10 @@ module abarb_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     ring_trace = $test$plusargs("ring_trace");
+    void'($value$plusargs("trace_unit=%d", trace_unit));
     seed_units(0, 32'hFFFFFFFF);
 
     // power-on reset of both domains
-    capture_on = 1'b1;
     repeat (20) @(posedge ring_clk);
     #(ring_period * 0.25);
     ring_rst_n = 1'b1;

@@ -882,8 +882,8 @@
     end
   endtask
 
-  // Counterexamples of the protocol models, replayed; the model judges the outputs, and the
-  // trace's own expectation is compared as a note, since the interface page rules where they differ
+  // Counterexamples of the protocol models, replayed. The model judges every output, and each unit's
+  // outputs must also match the trace's list, in full at the end and as a prefix at each checkpoint.
   typedef struct {
     longint at;
     string kind;
@@ -899,6 +899,15 @@
       if (output_log[index].unit == unit)
         text = text == "" ? output_log[index].text : {text, ", ", output_log[index].text};
     return text;
+  endfunction
+
+  // A checkpoint row lists the outputs that must have left by then; later ones may have left too
+  function automatic bit starts_with(string text, string head);
+    if (head == "")
+      return 1;
+    if (text.len() < head.len() || text.substr(0, head.len() - 1) != head)
+      return 0;
+    return text.len() == head.len() || text.getc(head.len()) == ",";
   endfunction
 
   task automatic replay_trace(string name, int unit_offset);
@@ -965,9 +974,9 @@
       end
       if (row.kind == "T") begin
         seen = unit_outputs(row.unit);
-        if (seen != expected[row.unit])
-          $display("NOTE %s: unit %0d by trace cycle %0d, the trace expects '%s', seen '%s'", name, row.unit - unit_offset, row.at,
-                   expected[row.unit], seen);
+        if (!starts_with(seen, expected[row.unit]))
+          fail($sformatf("%s: unit %0d by trace cycle %0d, the trace lists '%s', the block sent '%s'", name, row.unit - unit_offset,
+                         row.at, expected[row.unit], seen));
       end
     end
     wait_lines(20000);
@@ -975,7 +984,7 @@
     foreach (expected[unit]) begin
       seen = unit_outputs(unit);
       if (seen != expected[unit])
-        $display("NOTE %s: unit %0d at the end, the trace expects '%s', seen '%s'", name, unit - unit_offset, expected[unit], seen);
+        fail($sformatf("%s: unit %0d at the end, the trace lists '%s', the block sent '%s'", name, unit - unit_offset, expected[unit], seen));
     end
   endtask
 
@@ -1008,17 +1017,37 @@
     wait_report(unit, 1, 3000);
     put(0, unit, start + 10, cycle + 1);
 
-    // all four slots, then an overflow one past the window
-    unit = 1 * UNITS_PER_PART + 2;
-    open_unit(unit, cycle + 1);
-    start = base_seq[unit];
+    // in every partition: all four slots, then an overflow one past the window, and on a second
+    // unit a timeout that releases the last slot of the window alone
+    units.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      unit = p * UNITS_PER_PART + 2;
+      units.push_back(unit);
+      open_unit(unit, cycle + 1);
+      open_unit(unit + 2, cycle + 1);
+    end
+    drain();
     at = cycle + 4;
-    for (int number = 2; number <= 6; number++)
-      put(number % 2, unit, start + number, at + 2 * number);
-    put(0, unit, start + 1, at + 20);
-    wait_report(unit, 1, 3000);
-    put(1, unit, start + 6, cycle + 1);
-    put(0, unit, start + 7, cycle + 3);
+    for (int index = 0; index < PARTITIONS; index++) begin
+      unit = units[index];
+      start = base_seq[unit];
+      for (int number = 2; number <= 6; number++)
+        put(number % 2, unit, start + number, at + 2 * number + 12 * index);
+      put(0, unit, start + 1, at + 20 + 12 * index);
+      put(index % 2, unit + 2, base_seq[unit + 2] + 5, at + 12 * index);
+      units.push_back(unit + 2);
+    end
+    wait_reports(units, 1, 3000);
+    foreach (units[index]) begin
+      unit = units[index];
+      start = base_seq[unit];
+      if (index < PARTITIONS) begin
+        put(1, unit, start + 6, cycle + 1);
+        put(0, unit, start + 7, cycle + 3);
+      end
+      else
+        put(index % 2, unit, start + 6, cycle + 1);
+    end
 
     // a record arriving around its gap's timeout, over a spread of times
     units.delete();
