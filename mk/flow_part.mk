@@ -136,7 +136,7 @@ part-clean:
 	rm -rf $(PART_WORK)
 
 # Clock tree, with setup and hold repair against the built tree
-$(eval $(call part_stamp,cts,$(PART_STAMPS)/place.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,post_cts.tcl),$(KIT_SETUP_MARGIN_CTS)))
+$(eval $(call part_stamp,cts,$(PART_STAMPS)/place.sum $(PART_ROOT)/flow/common/post_cts.tcl,$(KIT_SETUP_MARGIN_CTS)))
 
 $(PART_WORK)/4_cts.odb: $(PART_STAMPS)/cts.sum $(PART_WORK)/3_place.odb
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) do-cts
@@ -168,6 +168,7 @@ $(eval $(call part_stamp,final,$(PART_STAMPS)/route.sum,))
 $(PART_WORK)/6_final.odb: $(PART_STAMPS)/final.sum $(PART_WORK)/5_route.odb
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-finish
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
+	for suffix in gds v sdc spef; do cp $(PART_RESULTS)/6_final.$$suffix $(PART_WORK)/6_final.$$suffix; done
 	cp $(PART_RESULTS)/6_final.odb $@
 
 part-final: $(PART_WORK)/6_final.odb

@@ -8,14 +8,22 @@ BUILD := $(PROJECT_ROOT)/build
 TOP_BUILD := $(BUILD)/top
 TOP_FLOW := $(PROJECT_ROOT)/flow/abarb_top
 PART_VIEWS ?= $(BUILD)/part_views
-PART_DATABASE ?= $(BUILD)/part/3_place.odb
+# The partition's views come from its final database and extraction, or
+# from an earlier stage named here (place, cts).
+PART_VIEW_STAGE ?= final
+PART_DATABASE_place := $(BUILD)/part/3_place.odb
+PART_DATABASE_cts := $(BUILD)/part/4_cts.odb
+PART_DATABASE_final := $(BUILD)/part/6_final.odb
+PART_DATABASE ?= $(PART_DATABASE_$(PART_VIEW_STAGE))
+PART_SPEF ?= $(if $(filter final,$(PART_VIEW_STAGE)),$(BUILD)/part/6_final.spef)
+PART_CLOCK_TREE := $(if $(filter place,$(PART_VIEW_STAGE)),0,1)
 PART_SDC ?= $(PROJECT_ROOT)/flow/abarb_part/func.sdc
 KIT_DIR ?= $(BUILD)/kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES := 4
 
--include $(KIT_DIR)/dont_use.mk
+-include $(KIT_DIR)/dont_use.mk $(KIT_DIR)/clock_cells.mk $(KIT_DIR)/stage_margins.mk
 
 STAMPS := $(TOP_BUILD)/stamps
 RESULTS := $(TOP_BUILD)/results
@@ -30,7 +38,7 @@ ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOM
   PART_VIEWS=$(PART_VIEWS) KIT_DIR=$(KIT_DIR) \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(NUM_CORES) CTS_BUF_LIST="$(KIT_CTS_BUF_LIST)" \
   DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)"
 
 .PHONY: part-abstract top-synth top-floorplan top-place top-floorplan-case FORCE
@@ -54,12 +62,13 @@ PART_LIB_fast := $(call part_libs,FF)
 PART_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 PART_VIEW_FILES := $(PART_VIEWS)/abarb_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib)
 
-$(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS)))
+$(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SPEF) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS) $(PART_CLOCK_TREE)))
 
 # One session per corner, the slow one writes the LEF too
 $(PART_VIEWS)/abarb_part_%.lib: $(STAMPS)/part_views.sum
 	@mkdir -p $(PART_VIEWS) $(TOP_BUILD)/logs
 	PART_CORNER=$* PART_VIEWS_DIR=$(PART_VIEWS) PART_DATABASE=$(PART_DATABASE) PART_SDC=$(PART_SDC) \
+	PART_SPEF="$(PART_SPEF)" PART_CLOCK_TREE=$(PART_CLOCK_TREE) \
 	PART_LIB_FILES="$(PART_LIB_$*) $(PART_MACRO_LIBS)" KIT_DIR=$(KIT_DIR) \
 	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_FLOW)/part_views.tcl > $(TOP_BUILD)/logs/part_views_$*.log 2>&1
 
@@ -121,3 +130,40 @@ top-floorplan-case: $(PART_VIEWS)/abarb_part.lef
 	  grep -q "^FAIL $$fault" $(REPORTS)/check_top_floorplan_case.log || { echo "check_top_floorplan missed '$$fault'"; exit 1; }; \
 	done
 	@echo "check_top_floorplan rejects tests/cases/top_floorplan_bad.def"
+
+# Clock tree, with setup and hold repair against the built tree
+CTS_INPUTS := $(RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/common/post_cts.tcl $(KIT_DIR)/stage_margins.mk
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_CTS)))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) do-cts
+
+top-cts: $(RESULTS)/4_cts.odb
+
+# Global route and its repair
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(TOP_FLOW)/fastroute.tcl
+$(eval $(call stamp,grt,$(GRT_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_GRT)))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS) SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) do-5_1_grt
+
+top-grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed route and fill cells
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,$(NUM_CORES)))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(RESULTS)/5_route.odb
+
+# Final database, extraction, netlist and GDS
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(NUM_CORES)))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sum
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+top-final: $(RESULTS)/6_final.odb
+
+.PHONY: top-cts top-grt top-route top-final

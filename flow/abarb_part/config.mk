@@ -78,8 +78,8 @@ export POST_DETAIL_PLACE_TCL = $(PART_DIR)/place_repair.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PART_DIR)/post_cts.tcl
-export PART_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

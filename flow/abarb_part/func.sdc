@@ -1,6 +1,10 @@
-# abarb_part constraints in ps and fF, for func and, through shift.sdc, shift
+# abarb_part constraints in ps and fF, for the flow, func and, through
+# shift.sdc, shift
 if {![info exists sdc_mode]} {
-  set sdc_mode func
+  set sdc_mode flow
+  if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+  }
 }
 source /opt/signoff/sdc.tcl
 
@@ -25,10 +29,19 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
-if {$sdc_mode eq "shift"} {
-  # Scan shift holds scan_en high. In func it is left free, so that the
-  # shift paths are timed at the functional period and get hold repair.
+# Mode
+# Functional mode holds scan_en low and shift mode holds it high, so each
+# mode times only its own path through the scan muxes and clock gates.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free, so that both paths through the scan muxes
+  # get hold repair. The enable itself changes only between shift and
+  # capture, with the clocks slowed, and neither sign-off mode times it, so
+  # the flow does not repair its fan-out to the functional period.
+  set_false_path -from [get_ports scan_en]
 }
 
 # Port groups
@@ -102,3 +115,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # No hold check from core_clk into ring_clk, as above
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# The partition's index is tied to a constant per copy at the top (its
+# generate index), so it never changes and has no timed path into the ring
+# node's node_id compare, where only the crossing bound would time it.
+set_false_path -from [get_ports {part_index[*]}] -to [get_clocks ring_clk]

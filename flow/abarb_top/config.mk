@@ -92,3 +92,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The detailed placement optimizer moves cells out of their regions
 # (DPL-0008), so only the legalizer runs.
 export ENABLE_DPO = 0
+
+# Clock tree
+# The partitions' clock pins carry their mean insertion delay as clock tree
+# paths in their views, which the tree builder balances the top's registers
+# against by default. Timing repair waits for the tree (post_cts.tcl), so that the
+# port budgets count from its mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export SKIP_REPORT_METRICS = 1

@@ -33,6 +33,12 @@ if {$constraint_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$constraint_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free, so that both paths through the scan muxes
+  # get hold repair. The enable itself changes only between shift and
+  # capture, with the clocks slowed, and neither sign-off mode times it, so
+  # the flow does not repair its fan-out to the functional period.
+  set_false_path -from [get_ports scan_en]
 }
 
 # Loads and drivers

@@ -1,0 +1,14 @@
+# Port budgets against the built tree, then setup and hold repair
+set ::clock_tree_built 1
+source $::env(LAYER_PARASITICS_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Hold repair may use the kit's delay cells (HB*xp67), which the platform's
+# *xp* pattern bars. Each gives several buffers' delay in one cell, so the
+# macro inputs' 50 ps of hold and the ports' minimum input delay of 0 at
+# the mean arrival are met with fewer cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
