@@ -68,10 +68,15 @@ reason = "the ring reset enters core_clk through a two-stage abarb_sync, which r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.frame", "u_ring_node.captured_data", "u_ring_node.captured_error"]
-reason = "held by the handshake: the frame does not change while a request is pending, and the captured result does not change from its capture until the next request"
+from = ["u_ring_node.out_data", "u_ring_node.captured_data", "u_ring_node.captured_error"]
+reason = "held by the handshake (the frame register is out_data in the netlist, since it drives the node's output): the frame does not change while a request is pending, and the captured result does not change from its capture until the next request"
 
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
 reason = "scan_en is low in functional operation and changes between shift and capture only with the clocks stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["part_index"]
+reason = "the partition index is tied to a constant per copy at the top (its generate index) and never changes"

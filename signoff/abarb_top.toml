@@ -60,8 +60,8 @@ reason = "request and acknowledge toggles of the ring handshake, and the ring re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_head.u_node.frame", "u_ring_head.u_node.captured_data", "u_ring_head.u_node.captured_error"]
-reason = "the frame holds while its request is pending, and the captured result holds until the acknowledge has crossed back"
+from = ["u_ring_head.u_node.out_data", "u_ring_head.u_node.captured_data", "u_ring_head.u_node.captured_error"]
+reason = "the frame register (out_data in the netlist, since it drives the node's output) holds while its request is pending, and the captured result holds until the acknowledge has crossed back"
 
 # Ports that the limits leave to the project
 [[timing.port]]
