@@ -92,12 +92,14 @@ $(PART_WORK)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sum $(PART_WORK)/1_synth.
 part-floorplan: $(PART_WORK)/2_floorplan.odb
 
 # Placement and its setup repair
-$(eval $(call part_stamp,place,$(PART_STAMPS)/floorplan.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,global_place.tcl place_repair.tcl),$(KIT_SETUP_MARGIN_PLACE)))
+$(eval $(call part_stamp,place,$(PART_STAMPS)/floorplan.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,global_place.tcl place_repair.tcl) \
+  $(PART_ROOT)/flow/common/scan_stitch.tcl,$(KIT_SETUP_MARGIN_PLACE)))
 
 $(PART_WORK)/3_place.odb: $(PART_STAMPS)/place.sum $(PART_WORK)/2_floorplan.odb
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" PART_SETUP_MARGIN=$(KIT_SETUP_MARGIN_PLACE) do-place
 	cp $(PART_RESULTS)/3_place.odb $@
 	cp $(PART_RESULTS)/3_place.sdc $(PART_WORK)/3_place.sdc
+	cp $(PART_RESULTS)/scan_chains.json $(PART_WORK)/scan_chains.json
 
 part-place: $(PART_WORK)/3_place.odb
 
@@ -109,6 +111,7 @@ PART_CI_FAULTS := \[WARNING STA-[0-9]+\] .* not found|unconstrained endpoint|mis
 
 $(PART_WORK)/3_3_place_gp.odb: $(PART_STAMPS)/place.sum $(PART_WORK)/2_floorplan.odb
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(PART_RESULTS)/scan_chains.json $(PART_WORK)/scan_chains.json
 	cp $(PART_RESULTS)/3_3_place_gp.odb $@
 
 ci-part-place: $(PART_WORK)/3_3_place_gp.odb

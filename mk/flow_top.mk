@@ -60,7 +60,8 @@ PART_LIB_slow := $(call part_libs,SS)
 PART_LIB_typical := $(call part_libs,TT)
 PART_LIB_fast := $(call part_libs,FF)
 PART_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-PART_VIEW_FILES := $(PART_VIEWS)/abarb_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib)
+PART_VIEW_FILES := $(PART_VIEWS)/abarb_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib) \
+  $(PART_VIEWS)/scan_chains.json
 
 $(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SPEF) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS) $(PART_CLOCK_TREE)))
 
@@ -73,6 +74,11 @@ $(PART_VIEWS)/abarb_part_%.lib: $(STAMPS)/part_views.sum
 	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_FLOW)/part_views.tcl > $(TOP_BUILD)/logs/part_views_$*.log 2>&1
 
 $(PART_VIEWS)/abarb_part.lef: $(PART_VIEWS)/abarb_part_slow.lib
+
+# The partition's chain report, which the top's stitching follows
+$(PART_VIEWS)/scan_chains.json: $(STAMPS)/part_views.sum
+	@mkdir -p $(PART_VIEWS)
+	cp $(dir $(PART_DATABASE))scan_chains.json $@
 
 part-abstract: $(PART_VIEW_FILES)
 
@@ -104,7 +110,8 @@ top-floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc \
-  $(TOP_FLOW)/report_place.tcl $(PART_VIEW_FILES)
+  $(TOP_FLOW)/report_place.tcl $(PART_VIEW_FILES) $(TOP_FLOW)/global_place.tcl \
+  $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(NUM_CORES)))
 

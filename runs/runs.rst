@@ -89,3 +89,13 @@ router's total, from a route of the placed database without a clock tree.
      - not routed
      - 340.85 x 454.14 um die, 27,911 cells, 8,139 taps and endcaps
      - `top-place-3 <top_place_3.rst>`_
+   * - part-route-1
+     - ``abarb_part``
+     - GDS, sign-off
+     - -13.2 (scan_en, sign-off); +9.1 at global route
+     - -21.3
+     - +9.4 at global route (FF)
+     - 0
+     - 0 (router); sign-off drc passed
+     - 54% before repair, 24,365 cells, 2,899 taps
+     - `part-route-1 <part_route_1.rst>`_

@@ -61,6 +61,11 @@ export MACRO_PLACE_HALO = 2 2
 # reason. None: the synchronizers are scan flops too, and the clock gates'
 # latches are inside the kit's ICG.
 export PART_NON_SCAN =
+# Chains are stitched by placement after global placement: four on core_clk
+# and one on ring_clk, none ending on a synchronizer's first stage.
+export SCAN_CHAINS = core_clk 4 ring_clk 1
+export SCAN_FIRST_STAGES = *sync.stage_1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export PART_UTILIZATION = 54
 export PART_ASPECT = 1.8
 

@@ -33,8 +33,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # Functional mode holds scan_en low and shift mode holds it high, so each
 # mode times only its own path through the scan muxes and clock gates.
 if {$sdc_mode eq "func"} {
+  # Functional mode holds scan_en low
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
+  # Shift mode holds scan_en high
   set_case_analysis 1 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free, so that both paths through the scan muxes
@@ -45,7 +47,7 @@ if {$sdc_mode eq "func"} {
 }
 
 # Port groups
-set core_inputs [get_ports {line_a_valid line_a_data[*] line_b_valid line_b_data[*] out_credit core_rst time_hold time_stop part_index[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs [get_ports {line_a_valid line_a_data[*] line_b_valid line_b_data[*] out_credit core_rst time_hold time_stop scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {line_a_credit line_b_credit out_valid out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready scan_in[4]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[4]}]
@@ -100,6 +102,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay {*}$ring_outside -max 600 [get_ports ring_rst]
 set_input_delay {*}$ring_outside -min 25 [get_ports ring_rst]
 
+# Partition index
+# The index is tied to a constant per copy at the top, so it never changes.
+# It feeds the ring node's address compare and the IDENT register, and is
+# timed against ring_clk, the slower of the two, with the core budget. Into
+# core_clk it then falls under the crossing bound below.
+set_input_delay {*}$ring_outside -max 600 [get_ports {part_index[*]}]
+set_input_delay {*}$ring_outside -min 25 [get_ports {part_index[*]}]
+
 # Crossings between core_clk and ring_clk
 # The clocks are asynchronous. Each crossing is a synchronized request or
 # acknowledge, or data that the handshake holds still. Every crossing is
@@ -115,8 +125,3 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # No hold check from core_clk into ring_clk, as above
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# The partition's index is tied to a constant per copy at the top (its
-# generate index), so it never changes and has no timed path into the ring
-# node's node_id compare, where only the crossing bound would time it.
-set_false_path -from [get_ports {part_index[*]}] -to [get_clocks ring_clk]

@@ -89,6 +89,16 @@ export GPL_TIMING_DRIVEN = 0
 # at 8% utilization outside them.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Scan
+# Eight core_clk chains and one ring_clk chain, stitched by placement after
+# global placement through the top's flops and the partitions' own chains,
+# whose order comes from the partition's chain report.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export SCAN_CHAINS = core_clk 8 ring_clk 1
+export SCAN_FIRST_STAGES = *sync.stage_1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_BLOCK_CHAINS = abarb_part $(PART_VIEWS)/scan_chains.json
+
 # The detailed placement optimizer moves cells out of their regions
 # (DPL-0008), so only the legalizer runs.
 export ENABLE_DPO = 0

@@ -30,8 +30,10 @@ set_timing_derate -late 1.05
 # Functional mode holds scan_en low and shift mode holds it high, so each mode
 # times only its own path through the scan muxes and clock gates.
 if {$constraint_mode eq "func"} {
+  # Functional mode holds scan_en low
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$constraint_mode eq "shift"} {
+  # Shift mode holds scan_en high
   set_case_analysis 1 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free, so that both paths through the scan muxes
