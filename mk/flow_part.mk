@@ -131,7 +131,7 @@ part-check-faults: $(PART_WORK)/3_3_place_gp.odb
 	  openroad -no_init -no_splash -exit $(PART_ROOT)/scripts/check_floorplan.tcl > $(PART_FAULTS).check 2>&1; then \
 	  echo "part-check-faults: check_floorplan passed a faulted database"; exit 1; fi
 	@for fault in "MAX_ROUTING_LAYER is M7" "pins: out_valid is on M4" "pins: out_valid is not on the south edge" \
-	  "pool: 1 pairs" "keep-out:" "scan: 1 flops"; do \
+	  "pool: 1 pairs" "keep-out:" "scan: 1 flops" "chains: scan_in\\[1\\] ends"; do \
 	  grep -q "FAIL .*$$fault" $(PART_FAULTS).check || { echo "part-check-faults: no failure for '$$fault'"; exit 1; }; done
 	@grep FAIL $(PART_FAULTS).check
 

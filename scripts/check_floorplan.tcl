@@ -396,6 +396,80 @@ if {[llength $plain]} {
   pass "scan: $scan_flops scan flops, none left plain"
 }
 
+# Chains: each scan_in port leads through SI pins and buffers to its own
+# scan_out port, every scan flop lies on exactly one chain, and no chain
+# mixes the flops of two clock ports
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+}
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    set input [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set term [$cell findITerm $input]
+    if {$term eq "NULL"} { return "" }
+    set net [$term getNet]
+  }
+  return ""
+}
+set expected_chains 0
+if {[dict exists $settings SCAN_CHAINS]} {
+  foreach {clock count} [dict get $settings SCAN_CHAINS] { incr expected_chains $count }
+}
+set on_chain 0
+set chain_faults {}
+set chains 0
+set index 0
+while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+  set net [$port getNet]
+  set length 0
+  set clocks {}
+  set end ""
+  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
+      set end [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set next "NULL"
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      set pin [[$load getMTerm] getName]
+      if {$pin eq "SI"} {
+        incr length
+        dict set clocks [clock_port $inst] 1
+        set next [[$inst findITerm QN] getNet]
+        break
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  if {$end ne "scan_out\[$index\]"} {
+    lappend chain_faults "scan_in\[$index\] ends at '$end', not scan_out\[$index\]"
+  } elseif {[dict size $clocks] != 1} {
+    lappend chain_faults "chain $index mixes clocks [dict keys $clocks]"
+  }
+  incr on_chain $length
+  incr chains
+  incr index
+}
+if {$chains != $expected_chains} {
+  fail "chains: $chains scan_in ports, SCAN_CHAINS plans $expected_chains"
+} elseif {[llength $chain_faults]} {
+  fail "chains: [lindex $chain_faults 0] ([llength $chain_faults] faults)"
+} elseif {$on_chain != $scan_flops} {
+  fail "chains: $on_chain of $scan_flops scan flops are on a chain"
+} else {
+  pass "chains: $chains chains through all $scan_flops scan flops, one clock each"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -108,7 +108,9 @@ export ENABLE_DPO = 0
 # paths in their views, which the tree builder balances the top's registers
 # against by default. Timing repair waits for the tree (post_cts.tcl), so that the
 # port budgets count from its mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+# The tree's nets get no non-default rule: in the crowded spine the global
+# router took them off one at a time, restarting its passes each time.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)

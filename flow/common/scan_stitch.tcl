@@ -297,7 +297,12 @@ proc scan_stitch {args} {
   set seconds [dict values $second_of]
 
   # Flops, synchronizer pairs and block segments
+  # The flops behind one clock gate stay together, in an order of their own,
+  # as one node at their centre. Their clock arrives at the same time, while
+  # a link between a gated branch and a free one sees the branches' skew,
+  # which the hold repair otherwise pays for with delay cells on each link.
   set index 0
+  set gated {}
   foreach name $flops {
     if {$name in $seconds} continue
     set location [scan_stitch::centre [$instance($name) findITerm CLK]]
@@ -305,9 +310,25 @@ proc scan_stitch {args} {
       set members [list $name [dict get $second_of $name]]
     } else {
       set members [list $name]
+      set clock_net [[$instance($name) findITerm CLK] getNet]
+      set gate [scan_stitch::driver $clock_net]
+      if {$gate ne "" && [regexp {^ICG} [[[$gate getInst] getMaster] getName]]} {
+        dict lappend gated [$clock_net getName] [list {*}$location 1 $name]
+        continue
+      }
     }
     set node_members($index) [lmap member $members {list flop $member}]
     lappend flop_nodes($clock_of($name)) [list {*}$location [llength $members] $index]
+    incr index
+  }
+  dict for {clock_net group} $gated {
+    set xs [lmap node $group {lindex $node 0}]
+    set ys [lmap node $group {lindex $node 1}]
+    set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set ordered [scan_stitch::serpentine $group [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]]]
+    set node_members($index) [lmap node $ordered {list flop [lindex $node 3]}]
+    lappend flop_nodes($clock_of([lindex $group 0 3])) [list {*}$centre [llength $group] $index]
     incr index
   }
   foreach {macro_master report} [dict get $options -macros] {

@@ -4,3 +4,4 @@ export PART_UTILIZATION = 54
 export PART_ASPECT = 1.8
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = core_clk 4 ring_clk 1

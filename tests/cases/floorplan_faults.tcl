@@ -39,4 +39,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One chain link broken: the first flop that chain 1 reaches, behind the
+# port's buffer, loses its SI
+set net [[$block findBTerm {scan_in[1]}] getNet]
+set broken 0
+for {set step 0} {$step < 4 && !$broken} {incr step} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      set broken 1
+      break
+    }
+    if {[[$iterm getMTerm] getName] eq "A"} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set net $next
+}
+
 write_db $::env(CASE_OUTPUT)
