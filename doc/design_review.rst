@@ -99,10 +99,11 @@ variants are run by ``make model`` (protocol models page).
        block M1 to M4, and nets from the two middle macros' pins tried to
        cross them east to west (1,105 overflows).
      - medium
-     - Open, for the routing milestone. Candidates are turning the middle
-       macros so that every pin edge faces a channel reachable from the
-       south, or routing round the pool on M5.
-     - part-grt-1
+     - Fixed. Each half of a record goes to the same half of both slot
+       pairs, so the two macros that share write data now face one channel,
+       and only the address and enables reach both channels.
+     - part-grt-1 (failing case), part-route-1 (no overflow, routed with no
+       violation)
    * - The overflow timer ran on while the unit progressed. With ``E`` = 10,
        record 20 overflowed, 10 to 13 passed and 15 was held, and the timer
        expired before 14 arrived, so 14 was reported and then dropped.

@@ -167,9 +167,13 @@ top-route: $(RESULTS)/5_route.odb
 # Final database, extraction, netlist and GDS
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(NUM_CORES)))
 
+# The partition's GDS goes into the top's, and its memories' cells stay
+# empty, as in the partition.
+TOP_GDS_ARGS := ADDITIONAL_GDS=$(BUILD)/part/6_final.gds GDS_ALLOW_EMPTY='fake.*'
+
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS) $(TOP_GDS_ARGS) do-gds
 
 top-final: $(RESULTS)/6_final.odb
 

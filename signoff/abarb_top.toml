@@ -22,6 +22,7 @@ sdc = ["flow/abarb_top/shift.sdc"]
 [[macro]]
 name = "abarb_part"
 lef = "$part_views/abarb_part.lef"
+gds = "build/part/6_final.gds"
 lib = { slow = "$part_views/abarb_part_slow.lib", typical = "$part_views/abarb_part_typical.lib", fast = "$part_views/abarb_part_fast.lib" }
 
 # Memories inside the partition
