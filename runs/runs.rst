@@ -99,3 +99,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router); sign-off drc passed
      - 54% before repair, 24,365 cells, 2,899 taps
      - `part-route-1 <part_route_1.rst>`_
+   * - top-cts-1
+     - ``abarb_top``, 6 partitions
+     - clock tree, global route (scratch)
+     - +207.1 after the tree, before repair
+     - 0
+     - met with 2,520 delay cells (flow repair)
+     - 1,349 (3 congestion iterations)
+     - not routed
+     - as top-place-3
+     - `top-cts-1 <top_cts_1.rst>`_
