@@ -42,8 +42,9 @@ if {$sdc_mode eq "func"} {
   # The flow leaves scan_en free, so that both paths through the scan muxes
   # get hold repair. The enable itself changes only between shift and
   # capture, with the clocks slowed, and neither sign-off mode times it, so
-  # the flow does not repair its fan-out to the functional period.
-  set_false_path -from [get_ports scan_en]
+  # the flow does not repair its fan-out to the functional period. Its hold
+  # stays, so that its loads remain constrained endpoints.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port groups
