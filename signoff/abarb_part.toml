@@ -64,7 +64,8 @@ reason = "toggle handshake of the ring node, each toggle through a two-stage aba
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_rst"]
-reason = "the ring reset enters core_clk through a two-stage abarb_sync, which resets the core side of the ring node's handshake"
+to = ["u_ring_node.u_reset_sync.stage_1"]
+reason = "the ring reset enters core_clk through a two-stage abarb_sync, which resets the core side of the ring node's handshake; in ring_clk it is a synchronous reset from the top's ring reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -56,7 +56,7 @@ set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_
 # Drivers and loads
 # A spine buffer drives each input, the clocks included, and about 60 um of
 # top wiring loads each output.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $core_inputs $ring_inputs [get_ports {ring_rst core_clk ring_clk}]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $core_inputs $ring_inputs [get_ports {ring_rst core_clk ring_clk part_index[*]}]]
 set_load 10 [concat $core_outputs $ring_outputs]
 
 # Port budgets, from the top floorplan
