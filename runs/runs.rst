@@ -109,3 +109,13 @@ router's total, from a route of the placed database without a clock tree.
      - not routed
      - as top-place-3
      - `top-cts-1 <top_cts_1.rst>`_
+   * - part-route-2
+     - ``abarb_part``, scan chains
+     - GDS, sign-off
+     - -24.4 (sign-off, 2 endpoints)
+     - -31.4
+     - +0.3 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off drc)
+     - 56.3%, 23,740 cells, 2,899 taps
+     - `part-route-2 <part_route_2.rst>`_
