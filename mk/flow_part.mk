@@ -167,9 +167,12 @@ part-route: $(PART_WORK)/5_route.odb
 
 # Final database, extraction, netlist and GDS
 # The flow's final stage extracts the routed database. The ECO then repairs
-# slew, capacitance and setup against that extraction (flow/common/eco.tcl),
-# writes the fill stage's database again, and the final report extracts,
-# writes the netlist and streams the GDS from it.
+# setup and slew against that extraction by threshold swaps, which keep
+# every footprint and wire (flow/common/eco.tcl), writes the fill stage's
+# database again, and the final report extracts, writes the netlist and
+# streams the GDS from it. With ECO_ROUTE=1 it may also buffer, and reroutes
+# the touched nets; on part-route-2 that stopped in detailed routing with
+# DRT-1231 on a net it had not touched.
 PART_LIB_SS := $(sort $(filter-out %FAKE.lib,$(foreach vt,$(PART_VT), \
   $(wildcard $(PART_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*))))
 PART_ECO_ENV := ECO_DATABASE=$(PART_RESULTS)/6_final.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef \

@@ -20,6 +20,75 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 881 "eco: before, setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold WNS [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
+# Without ECO_ROUTE the repair keeps every cell's footprint (threshold swaps
+# and same-size variants), so no wire moves and no routing is needed.
+set reroute [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+if {!$reroute} {
+  # Setup: along the worst path, the slowest LVT cell that has an SLVT twin
+  # takes it, one cell at a time, until the path has 5 ps to spare for the
+  # difference between this extraction and sign-off's. Delay cells stay,
+  # since hold needs them. The resizer's own footprint-preserving repair
+  # crashed here without a repair_design before it (signal 11 in
+  # RepairSetup), and repair_design would add buffers.
+  for {set step 0} {$step < 50} {incr step} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= 5} break
+    set best ""
+    set best_delay -1
+    set previous 0
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set pin [get_property $point pin]
+      set delay [expr {$arrival - $previous}]
+      set previous $arrival
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|ICG|HB|fake)} $master] || ![string match *_ASAP7_75t_L $master]} continue
+      if {$delay > $best_delay} {
+        set best_delay $delay
+        set best $cell
+      }
+    }
+    if {$best eq ""} break
+    set master [get_property $best ref_name]
+    regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin
+    set twin_cell [get_lib_cells -quiet */$twin]
+    if {[llength $twin_cell] == 0} break
+    replace_cell $best [lindex $twin_cell 0]
+    utl::info FLW 886 "eco: [get_full_name $best] $master to $twin for setup"
+  }
+
+  # Slew: the driver of each net over its limit takes its SLVT twin
+  set report $::env(ECO_REPORT_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set drivers {}
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> load]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet [string trim [lindex $line 0]]]] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $channel
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+    set twin_cell [get_lib_cells -quiet */$twin]
+    if {[llength $twin_cell] == 0} continue
+    replace_cell [get_cells $name] [lindex $twin_cell 0]
+    utl::info FLW 885 "eco: $name $master to $twin for slew"
+  }
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set over [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  utl::info FLW 884 "eco: footprint-preserving repair, setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, $over slew violations left"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design
