@@ -130,42 +130,49 @@ under ``build/timing`` even when a goal is missed, and fails in that case.
    * - Median ratio, estimated over extracted capacitance
      - partition
      - 0.95 to 1.05
-     - 0.919 (missed)
-     - ``6_final.odb`` of 2026-12-26 02:05
+     - 0.882 (missed); 0.919 in part-route-1
+     - part-route-2, after its ECO
    * -
      - top
      - 0.95 to 1.05
-     - not measured yet
+     - not measured
      - none
    * - Nets over 20 um within 10%
      - partition
      - at least 90%
-     - 34.4% of 2,385 (missed)
-     - ``6_final.odb`` of 2026-12-26 02:05
+     - 30.7% of 2,452 (missed); 34.4% of 2,385 in part-route-1
+     - part-route-2, after its ECO
    * -
      - top
      - at least 90%
-     - not measured yet
+     - not measured
      - none
    * - Endpoints that met the post-CTS margin and fail after routing
      - partition
      - none
-     - 4 of 17,868 (missed)
-     - ``4_cts.odb`` of 2026-12-26 00:55, ``6_final.odb`` of 02:05
+     - none of 12,261 (met); 4 of 17,868 in part-route-1
+     - part-route-2, after its ECO
    * -
      - top
      - none
-     - not measured yet
+     - not measured
      - none
 
-The partition's routed database descends from the post-CTS database named
-beside it. On long nets the extraction gives 0.166 fF per routed micron where
-the estimate assumes 0.152, while the estimated and routed lengths agree at
-the median to within 2%, so the per-layer capacitance is the part that
-misses. After routing, the median endpoint lost 24 ps against its post-CTS
-slack, more than the 19 ps margin. The four endpoints that failed are the
-``SE`` pins of the clock gates in ``u_fifo_b`` (worst -13.2 ps at SS), on
-paths from ``scan_en``. Both sessions read the partition SDC of that run,
-which still timed ``scan_en`` in the flow's mode. With the present SDC, which
-leaves those paths out, the same routed database has a worst setup slack of
-+6.5 ps at SS.
+Each partition figure compares databases of one run: its post-CTS database
+and its final database with the flow's extraction. In part-route-1 the four
+endpoints that failed were the clock gates' ``SE`` pins on paths from
+``scan_en``, which the flow then still timed. In part-route-2 the median
+endpoint lost 2.1 ps from its post-CTS slack and the worst 115.4 ps. Two
+endpoints that met the margin failed by up to 24.4 ps before the post-route
+ECO swapped eight cells to SLVT, so the figure holds only with the ECO.
+
+In part-route-1, on long nets the extraction gave 0.166 fF per routed micron
+where the estimate assumes 0.152, while the estimated and routed lengths agree at the
+median to within 2%, so the per-layer capacitance is the part that misses.
+The estimate takes a minimum-width wire with a neighbour at minimum spacing
+half the time, and we expect the routed partition to have more neighbours
+than that. Raising the signal capacitance to the measured 0.166 fF/um would
+center the median. We expect the spread (under a third of the long nets
+within 10%) to come from coupling that a per-micron figure cannot follow,
+but that has not been measured. Neither change has been made: the kit
+scripts feed every stage of both levels, and a change reruns them all.
