@@ -92,3 +92,32 @@ failed these:
    * - record
      - no row in runs/signoff.csv yet
      - the release run writes it with --record
+
+Post-route ECO and sign-off
+---------------------------
+
+A first ECO with buffering and incremental routing (``ECO_ROUTE=1``) fixed
+both misses in its session, then stopped after 26 minutes of detailed
+routing::
+
+    [ERROR DRT-1231] Pin u_seq_pipe.u_s2.expected\[6\]$_DFF_P_/SE does not have access point
+
+The ECO now keeps every footprint. Against the flow's extraction it swapped
+seven cells on the worst paths to SLVT, until the worst path had 5 ps to
+spare, and the slew net's driver (``BUFx5``) to its SLVT twin::
+
+    [INFO FLW-0881] eco: before, setup WNS -24.4 ps, hold WNS -258.7 ps
+    [INFO FLW-0884] eco: footprint-preserving repair, setup WNS 6.0 ps, 20 slew violations left
+
+The hold figure there is the flow's own mode, which still times ``scan_en``.
+The final report and GDS were written again from the ECO's database, and
+``signoff run --record`` (``build/signoff_part_3``) then passed 26 checks,
+with setup +6.0 ps at SS, hold +0.3 ps at FF, port skew 28.2 ps and IR drop
+0.69%. Only electrical failed: 20 loads of the one net stay over 0.32 ns at
+SS (worst 0.338 ns) and 25 at FF (worst 0.347 ns). That item is listed in
+``signoff/pending``.
+
+The stage-margin correlation on this run met its goal (no endpoint that met
+the 19 ps post-CTS margin fails), and the capacitance correlation missed it
+(median 0.882, 30.7% of long nets within 10%); see ``doc/parasitics.rst``.
+The scan shift simulation of the final netlist passed on all five chains.

@@ -119,3 +119,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and sign-off drc)
      - 56.3%, 23,740 cells, 2,899 taps
      - `part-route-2 <part_route_2.rst>`_
+   * - part-route-2, ECO
+     - ``abarb_part``, scan chains
+     - GDS, sign-off (26 checks passed, electrical failed)
+     - +6.0 (sign-off)
+     - 0
+     - +0.3 (FF, sign-off)
+     - 0
+     - 0
+     - 56.3%, 23,740 cells, 2,899 taps
+     - `part-route-2 <part_route_2.rst>`_

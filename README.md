@@ -9,55 +9,58 @@ top level and one hardened partition (`abarb_part`, 128 units) placed six
 times, with 36 SRAM macros, and serves as the lead vehicle of our
 OpenROAD-flow-scripts production flow.
 
-![Placed top level with its six partitions (top-place-3)](runs/top_place_3.png)
+![Routed partition with its pool and register-file macros (part-route-2)](runs/part_route_2.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
-`doc/interface.rst`, integration notes in `doc/integration.rst`, and the
-design review in `doc/design_review.rst`.
+`doc/interface.rst`, integration notes in `doc/integration.rst`, the design
+review in `doc/design_review.rst`, and the per-layer RC, stage margins and
+their correlation in `doc/parasitics.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed and globally routed
-as trials. No clock tree, detailed routing or GDS exists yet, scan chains are
-not stitched, and RTL freeze has not been declared. Each figure below names
-the run that made it (`runs/runs.rst`, whose records give the commit). The
-bench figures come from `signoff run --only bench` on the commit that last
-changed this page, where six of the twelve bench runs fail. They are
-listed in `signoff/pending` with their first error.
+The design is **not signed off**. The partition is routed, streamed and
+signed off with its misses listed; the top is routed with the partition's
+views (see `runs/runs.rst` for the state of its last run). RTL freeze has not
+been declared. Each figure below names the run that made it; the run records
+in `runs/` give the commit. Open items, each with its figure, are in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition WNS +126 ps, top WNS +340.5 ps, placed, ideal clocks (estimates) | part-place-3, top-place-3 |
-| Hold at FF, 8 ps uncertainty | no violation | not measured: no clock tree or hold repair yet | |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition: -24.4 ps on 2 endpoints before the ECO, +6.0 ps after it on the flow's extraction | part-route-2 |
+| Hold at FF, 8 ps uncertainty | no violation | partition +0.3 ps | part-route-2 |
+| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 28.2 ps | part-route-2 |
 | Line rate, even workload | 1,000 per 1,000 cycles | 1,000 | bench run `workload` |
 | In-sequence latency | at most 9 cycles | 8 | bench run `latency` |
 | Capture bus latency | exactly 3 cycles | 3 | bench run `capture` |
-| Placed instances | about 183,000 | 180,260 with taps and macros, before the clock tree and hold repair | part-place-3, top-place-3 |
-| Partition outline | 1:1.8 at 54% | 1:1.79, 54.1% | part-place-1 |
-| Top plain channels | at most 12 um | 10.04 um between partitions, 10.02 um at the edges | top-place-3 |
-| Spine | from 60 um, confirmed by global route | 75 um, 2,336 overflow left | top-place-3 |
-| SLVT share | at most 28% of instances | 0% in the partition at placement | part-place-1 |
-| Static IR drop | 1% partition, 2% top | not measured | |
-| Estimated against extracted net capacitance | median within 5%, 90% within 10% | not measured: no routed database | |
-| Post-CTS margin against routed slack | no endpoint that met it fails | not measured | |
-
-Open items are listed in `signoff/pending`.
+| Line and branch coverage | 90% | 99.4% and 99.4% (partition run), 99.6% and 98.3% (top) | part-route-2, CI |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 and 19 of 20 (top) | CI |
+| Placed instances | about 183,000 | partition 23,740 cells, 2,899 taps and 6 macros, so 159,870 in six copies before the top's own | part-route-2 |
+| Partition outline | 1:1.8 at 54% | 100.22 x 179.55 um (1:1.79), 54.1% placed, 56.3% routed | part-route-2 |
+| Top plain channels | at most 12 um | 10.08 um | top-place-3 |
+| SLVT share | at most 28% of instances | partition 0.6% of 23,740 cells (make check-vt) | part-route-2 |
+| Static IR drop | 1% partition, 2% top | partition 0.69% | part-route-2 |
+| Scan shift through every chain | pass | partition's five chains pass (5,587 flops) | part-route-2 |
+| Estimated against extracted net capacitance | median within 5%, 90% within 10% | partition median 0.882, 30.7% within 10% (missed) | part-route-2 |
+| Post-CTS margin against routed slack | no endpoint that met it fails | partition: none of 12,261 after the ECO | part-route-2 |
 
 ## Tools
 
 The project needs the installed `signoff` command (sign-off of every level),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-read_slang, OpenROAD, OpenSTA, Verilator and, for `make model` only, the
-Debian package `rumur`.
+read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog and, for
+`make model` only, the Debian package `rumur`.
 
 ## Test
 
     .ci/run
 
-which runs `make ci` (about 10 minutes on this machine): sign-off's lock, design and bench checks at both levels,
-the partition flow through global placement with the project's floorplan
-check (and its bad case), `signoff run --early` at both levels, and the top's
-floorplan check on its bad case. Mutants join CI once every bench run passes.
+which runs `make ci` (about 15 minutes on this machine): sign-off's lock,
+design, bench, mutants and coverage checks at the top and lock, design and
+bench at the partition; the partition flow through global placement with the
+project's floorplan and chain check (and its bad case); `signoff run --early`
+at both levels; the top's floorplan check on its bad case; and the project's
+reset simulation with the bad cases of the reset, SLVT and outline checks.
 The protocol models run outside CI with `make model`.
 
 ## Make targets
@@ -68,7 +71,10 @@ The protocol models run outside CI with `make model`.
 | `make bench` | the testbench on the RTL with Verilator |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make kit` | the kit-derived don't-use list, clock cells, layer RC and stage margins |
-| `make part-place` | the partition through placement |
-| `make part-abstract` | the partition's LEF and Liberty for each corner |
-| `make top-place` | the top through placement |
-| `make signoff` | both levels as far as the flow goes, then the whole sign-off of each (fails until the design is routed) |
+| `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-final` | the partition stage by stage; `part-final` runs the post-route ECO and streams the GDS |
+| `make part-abstract` | the partition's LEF and Liberty for each corner, each in a session of its own |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top stage by stage |
+| `make checks`, `make checks-cases` | reset simulation, SLVT share and outlines, and their bad cases |
+| `make timing`, `make timing-cases` | flat timing across both levels and the two correlations, and their bad cases |
+| `make scan-shift`, `make scan-shift-cases` | the scan shift simulation of both levels, and its bad cases |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
