@@ -20,14 +20,14 @@ their correlation in `doc/parasitics.rst`.
 
 The design is **not signed off**. The partition is routed, streamed and
 signed off with its misses listed; the top is routed with the partition's
-views (see `runs/runs.rst` for the state of its last run). RTL freeze has not
-been declared. Each figure below names the run that made it; the run records
+views (see `runs/runs.rst` for the state of its last run). The RTL is
+frozen (see RTL freeze). Each figure below names the run that made it; the run records
 in `runs/` give the commit. Open items, each with its figure, are in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition: -24.4 ps on 2 endpoints before the ECO, +6.0 ps after it on the flow's extraction | part-route-2 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +6.0 ps (sign-off, after the post-route ECO; -24.4 ps before it) | part-route-2 |
 | Hold at FF, 8 ps uncertainty | no violation | partition +0.3 ps | part-route-2 |
 | Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 28.2 ps | part-route-2 |
 | Line rate, even workload | 1,000 per 1,000 cycles | 1,000 | bench run `workload` |
@@ -43,6 +43,13 @@ in `runs/` give the commit. Open items, each with its figure, are in
 | Scan shift through every chain | pass | partition's five chains pass (5,587 flops) | part-route-2 |
 | Estimated against extracted net capacitance | median within 5%, 90% within 10% | partition median 0.882, 30.7% within 10% (missed) | part-route-2 |
 | Post-CTS margin against routed slack | no endpoint that met it fails | partition: none of 12,261 after the ECO | part-route-2 |
+
+## RTL freeze
+
+The RTL is frozen at commit 606591a, the last to change `rtl/`. The first
+full pass at both levels called for no RTL change: its misses are physical
+and are listed in `signoff/pending`. A later RTL change needs a reason from
+a report, a review or a failing test, and names it in its commit.
 
 ## Tools
 
