@@ -84,8 +84,9 @@ variants are run by ``make model`` (protocol models page).
      - About 4,000 hold buffers a partition in the area budget, unused
        register-file inputs tied off, and ``PARTITIONS`` set from the first
        placement (6).
-     - part-place-1, top-place-1 (placed counts). Hold at FF waits for the
-       first clock tree.
+     - part-place-1, top-place-1 (placed counts), part-route-2 (hold met
+       at FF with 1,880 hold cells, the kit's delay cells among them, and
+       sign-off hold slack +0.3 ps)
    * - The flattened merge bus overflowed the spine. With 8 partitions,
        synthesis built the AND-OR bus as a tree, and about 4,800 nets crossed
        the die's centre line against about 2,700 usable tracks.
