@@ -396,7 +396,7 @@ if {[llength $plain]} {
   pass "scan: $scan_flops scan flops, none left plain"
 }
 
-# Chains: each scan_in port leads through SI pins and buffers to its own
+# Chains: each scan_in port leads through SI pins to its own
 # scan_out port, every scan flop lies on exactly one chain, and no chain
 # mixes the flops of two clock ports
 proc net_loads {net} {
@@ -418,6 +418,29 @@ proc clock_port {inst} {
   }
   return ""
 }
+# The next element of a chain from a net: a flop's SI pin or an output
+# port, searched through buffers, inverters and delay cells, since repair
+# puts them on shared nets beside the functional loads
+proc chain_link {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+      }
+      foreach load [net_loads $net] {
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI"} { return [list flop $inst] }
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {}
+}
 set expected_chains 0
 if {[dict exists $settings SCAN_CHAINS]} {
   foreach {clock count} [dict get $settings SCAN_CHAINS] { incr expected_chains $count }
@@ -432,24 +455,15 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   set clocks {}
   set end ""
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
-      set end [[lindex [$net getBTerms] 0] getName]
+    lassign [chain_link $net] kind object
+    if {$kind eq "port"} {
+      set end $object
       break
     }
-    set next "NULL"
-    foreach load [net_loads $net] {
-      set inst [$load getInst]
-      set pin [[$load getMTerm] getName]
-      if {$pin eq "SI"} {
-        incr length
-        dict set clocks [clock_port $inst] 1
-        set next [[$inst findITerm QN] getNet]
-        break
-      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
+    if {$kind ne "flop"} break
+    incr length
+    dict set clocks [clock_port $object] 1
+    set net [[$object findITerm QN] getNet]
   }
   if {$end ne "scan_out\[$index\]"} {
     lappend chain_faults "scan_in\[$index\] ends at '$end', not scan_out\[$index\]"
