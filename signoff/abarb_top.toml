@@ -47,17 +47,30 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages take scan data, and the tester holds both resets inactive"
-
 # Ring node 0
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_head.u_node.request_toggle", "u_ring_head.u_node.acknowledge_toggle", "u_ring_reset.stage[2]"]
-reason = "request and acknowledge toggles of the ring handshake, and the ring reset brought into core_clk"
+from = ["u_ring_head.u_node.request_toggle", "u_ring_head.u_node.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the ring handshake"
+
+# The ring reset of each node, a ring_clk register, into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.part_rst"]
+to = ["u_ring_head.u_node.u_reset_sync.stage_1"]
+reason = "ring node 0 brings its ring reset into core_clk through a two-stage abarb_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_reset.part_rst"]
+to = ["g_part[*].u_part.ring_rst"]
+reason = "each partition's ring_rst pin goes to its ring-domain registers and, inside the partition, through its own two-stage abarb_sync into core_clk, which the partition's crossings check verifies"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["merge_data[298]", "merge_data[299]", "merge_data[300]", "merge_data[301]", "merge_data[302]", "merge_data[303]", "merge_data[304]", "merge_data[305]", "merge_data[306]", "merge_data[307]", "merge_data[308]", "merge_data[309]", "merge_data[310]", "merge_data[311]", "merge_data[312]", "merge_data[313]", "merge_data[314]", "merge_data[315]", "merge_data[316]", "merge_data[317]", "merge_data[318]"]
+reason = "bits 30:10 of the merged record's unit ID are zero by the interface: a line record with any of them set is dropped at the line input, and a gap report carries them as zero"
 
 [[crossing]]
 scheme = "qualified"
