@@ -129,3 +129,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0
      - 56.3%, 23,740 cells, 2,899 taps
      - `part-route-2 <part_route_2.rst>`_
+   * - top-route-1
+     - ``abarb_top``, 6 partitions, post-CTS views
+     - GDS, sign-off (stopped after 16 checks)
+     - -20.3 (sign-off, SS)
+     - -102.5
+     - -23.6 (SS), -33.6 (FF)
+     - 0
+     - 0 (router)
+     - 340.85 x 454.14 um, 33,820 cells, 8,139 taps
+     - `top-route-1 <top_route_1.rst>`_
