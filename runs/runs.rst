@@ -139,3 +139,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router)
      - 340.85 x 454.14 um, 33,820 cells, 8,139 taps
      - `top-route-1 <top_route_1.rst>`_
+   * - top-route-2
+     - ``abarb_top``, 6 partitions, final views
+     - GDS, sign-off
+     - -48.4 (sign-off, SS)
+     - -119.6
+     - -3.5 (SS), -29.1 (FF)
+     - 0
+     - 0 (router)
+     - 340.85 x 454.14 um, 32,344 cells, 8,139 taps
+     - `top-route-2 <top_route_1.rst>`_

@@ -90,3 +90,54 @@ The hold misses on the partition outputs are the trap that the flow notes
 name: the top was balanced against post-CTS views, whose clock-to-output
 differs from the routed partition's. top-route-2 was built with the final
 views for that reason.
+
+Sign-off of top-route-2
+-----------------------
+
+``signoff run --record`` with the partition's final views
+(``build/signoff/abarb_top``). It passed lock, size, placement, structure,
+grid, crossings, design, macros, coverage, bench, parasitics, corners,
+power, routing, lvs, gatesim (24 of 24 runs on both netlists), exceptions,
+constrained and sdc, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-1
+     - top-route-2
+   * - slack, setup at SS
+     - -20.3 ps, 10 endpoints
+     - -48.4 ps, 6 endpoints (a partition's ``out_valid`` into the merge's
+       grant register)
+   * - slack, hold
+     - -23.6 ps at SS (127 endpoints), -33.6 ps at FF
+     - -3.5 ps at SS (14 endpoints), -29.1 ps at FF on ``scan_in[8]``
+       (3 endpoints)
+   * - electrical
+     - slew on 1,366 pins, capacitance on 87
+     - slew on 1,304 pins (worst 0.693 ns), capacitance on 89 to 92 (worst
+       103 fF)
+   * - clocks
+     - not reached
+     - port skew 83.1 ps (limit 58.8), the line inputs' write pointers late
+   * - ir
+     - 12.2%
+     - 12.2% on VDD, 11.9% on VSS (limit 2%)
+   * - equiv, rtl
+     - as described above
+     - the same: rewired partition scan pins, and registers merged by flat
+       synthesis that the check matches by name
+
+The final views took most of the hold miss on the partition outputs away
+(127 endpoints to 14). What stays open is physical: the top has no
+post-route repair, so long spine wires keep their slew; its supply enters
+through 8 pin shapes on M9 with no bump plan; and its line inputs' write
+pointers sit 83 ps after the mean arrival.
+
+Flat timing of top-route-2 (``make timing-flat``) still reads hold -64.1 ps
+on 1,454 partition outputs into the merge buffers at SS, about 60 ps worse
+than sign-off reads through the partition's Liberty, and setup -37.0 ps at
+the merge's grant. Its capacitance estimate reads 0.761 of the extraction
+(8.5% of long nets within 10%), and 6 endpoints that met the post-CTS margin
+fail after routing. Every item is listed in ``signoff/pending``.
