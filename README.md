@@ -39,7 +39,7 @@ run records in `runs/` give the commit.
 | Placed instances | about 183,000 | 200,353: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros | top-route-2, part-route-2 |
 | Partition outline | 1:1.8 at 54% | 100.22 x 179.55 um (1:1.79), 54.1% placed, 56.3% routed | part-route-2 |
 | Top plain channels | at most 12 um | 10.08 um | top-route-2 |
-| SLVT share | at most 28% of instances | partition 0.6%, top 9.0% | part-route-2, top-route-1 |
+| SLVT share | at most 28% of instances | partition 0.6%, top 9.4% | part-route-2, top-route-2 |
 | Static IR drop | 1% partition, 2% top | partition 0.69%; top 12.2% from 8 supply pins on M9 | part-route-2, top-route-2 |
 | Scan shift through every chain | pass | partition's five chains pass (5,587 flops); top not run on its final netlist | part-route-2 |
 | Flat timing across the hierarchy | met | setup -37.0 ps, hold -64.1 ps at SS (partition outputs into the merge) | top-route-2 |
