@@ -98,7 +98,8 @@ Sign-off of top-route-2
 (``build/signoff/abarb_top``). It passed lock, size, placement, structure,
 grid, crossings, design, macros, coverage, bench, parasitics, corners,
 power, routing, lvs, gatesim (24 of 24 runs on both netlists), exceptions,
-constrained and sdc, and failed:
+constrained, sdc, mutants, drc and goals (22 checks), left levels open on
+the partition's open item, and failed:
 
 .. list-table::
    :header-rows: 1
