@@ -91,7 +91,7 @@ router's total, from a route of the placed database without a clock tree.
      - `top-place-3 <top_place_3.rst>`_
    * - part-route-1
      - ``abarb_part``
-     - GDS, sign-off (22 checks passed)
+     - GDS, sign-off (21 checks passed, 6 failed)
      - -13.2 (scan_en, sign-off); +9.1 at global route
      - -21.3
      - +9.4 at global route (FF)
@@ -111,7 +111,7 @@ router's total, from a route of the placed database without a clock tree.
      - `top-cts-1 <top_cts_1.rst>`_
    * - part-route-2
      - ``abarb_part``, scan chains
-     - GDS, sign-off (22 checks passed)
+     - GDS, sign-off (22 checks passed, 6 failed)
      - -24.4 (sign-off, 2 endpoints)
      - -31.4
      - +0.3 (FF, sign-off)
