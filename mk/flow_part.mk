@@ -29,12 +29,13 @@ endef
 
 # Kit
 # Each script reads the installed kit and writes one file under build/kit.
-PART_KIT_ENV := PLATFORM_DIR=$(PART_PLATFORM_DIR) KIT_DIR=$(PART_KIT_DIR) ASAP7_USE_VT="$(PART_VT)"
+include $(PART_ROOT)/flow/common/track_use.mk
+PART_KIT_ENV := PLATFORM_DIR=$(PART_PLATFORM_DIR) KIT_DIR=$(PART_KIT_DIR) ASAP7_USE_VT="$(PART_VT)" KIT_TRACK_USE="$(KIT_TRACK_USE)"
 PART_KIT_FILES := $(PART_KIT_DIR)/dont_use.mk $(PART_KIT_DIR)/clock_cells.mk \
   $(PART_KIT_DIR)/layer_rc.tcl $(PART_KIT_DIR)/stage_margins.mk
 
 $(eval $(call part_stamp,kit,$(wildcard $(PART_ROOT)/flow/common/kit_*.tcl) $(PART_PLATFORM_DIR)/config.mk \
-  $(PART_PLATFORM_DIR)/setRC.tcl $(PART_PLATFORM_DIR)/rcx_patterns.rules,$(PART_VT)))
+  $(PART_PLATFORM_DIR)/setRC.tcl $(PART_PLATFORM_DIR)/rcx_patterns.rules,$(PART_VT) $(KIT_TRACK_USE)))
 
 $(PART_KIT_DIR)/dont_use.mk: $(PART_STAMPS)/kit.sum
 	@mkdir -p $(PART_KIT_DIR)
@@ -93,10 +94,11 @@ part-floorplan: $(PART_WORK)/2_floorplan.odb
 
 # Placement and its setup repair
 $(eval $(call part_stamp,place,$(PART_STAMPS)/floorplan.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,global_place.tcl place_repair.tcl) \
-  $(PART_ROOT)/flow/common/scan_stitch.tcl,$(KIT_SETUP_MARGIN_PLACE)))
+  $(PART_ROOT)/flow/common/scan_stitch.tcl,$(KIT_SETUP_MARGIN_PLACE) $(KIT_DRV_MARGIN_PLACE)))
 
 $(PART_WORK)/3_place.odb: $(PART_STAMPS)/place.sum $(PART_WORK)/2_floorplan.odb
-	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" PART_SETUP_MARGIN=$(KIT_SETUP_MARGIN_PLACE) do-place
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" PART_SETUP_MARGIN=$(KIT_SETUP_MARGIN_PLACE) \
+	  SLEW_MARGIN=$(KIT_DRV_MARGIN_PLACE) CAP_MARGIN=$(KIT_DRV_MARGIN_PLACE) do-place
 	cp $(PART_RESULTS)/3_place.odb $@
 	cp $(PART_RESULTS)/3_place.sdc $(PART_WORK)/3_place.sdc
 	cp $(PART_RESULTS)/scan_chains.json $(PART_WORK)/scan_chains.json
@@ -139,19 +141,21 @@ part-clean:
 	rm -rf $(PART_WORK)
 
 # Clock tree, with setup and hold repair against the built tree
-$(eval $(call part_stamp,cts,$(PART_STAMPS)/place.sum $(PART_ROOT)/flow/common/post_cts.tcl,$(KIT_SETUP_MARGIN_CTS)))
+$(eval $(call part_stamp,cts,$(PART_STAMPS)/place.sum $(PART_ROOT)/flow/common/post_cts.tcl,$(KIT_SETUP_MARGIN_CTS) $(KIT_DRV_MARGIN_CTS)))
 
 $(PART_WORK)/4_cts.odb: $(PART_STAMPS)/cts.sum $(PART_WORK)/3_place.odb
-	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) do-cts
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) \
+	  SLEW_MARGIN=$(KIT_DRV_MARGIN_CTS) CAP_MARGIN=$(KIT_DRV_MARGIN_CTS) do-cts
 	cp $(PART_RESULTS)/4_cts.odb $@
 
 part-cts: $(PART_WORK)/4_cts.odb
 
 # Global route and its repair
-$(eval $(call part_stamp,grt,$(PART_STAMPS)/cts.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,fastroute.tcl),$(KIT_SETUP_MARGIN_GRT)))
+$(eval $(call part_stamp,grt,$(PART_STAMPS)/cts.sum $(addprefix $(PART_ROOT)/flow/abarb_part/,fastroute.tcl),$(KIT_SETUP_MARGIN_GRT) $(KIT_DRV_MARGIN_GRT)))
 
 $(PART_WORK)/5_1_grt.odb: $(PART_STAMPS)/grt.sum $(PART_WORK)/4_cts.odb
-	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) do-5_1_grt
+	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) \
+	  SLEW_MARGIN=$(KIT_DRV_MARGIN_GRT) CAP_MARGIN=$(KIT_DRV_MARGIN_GRT) do-5_1_grt
 	cp $(PART_RESULTS)/5_1_grt.odb $@
 
 part-grt: $(PART_WORK)/5_1_grt.odb

@@ -113,10 +113,10 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/fun
   $(TOP_FLOW)/report_place.tcl $(PART_VIEW_FILES) $(TOP_FLOW)/global_place.tcl \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
-$(eval $(call stamp,place,$(PLACE_INPUTS),$(NUM_CORES)))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(NUM_CORES) $(KIT_DRV_MARGIN_PLACE)))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
-	$(ORFS) do-place
+	$(ORFS) SLEW_MARGIN=$(KIT_DRV_MARGIN_PLACE) CAP_MARGIN=$(KIT_DRV_MARGIN_PLACE) do-place
 	PLACE_DATABASE=$@ PART_VIEWS=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
 	SDC_FILE=$(TOP_FLOW)/func.sdc REPORT_DIR=$(REPORTS) \
 	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_FLOW)/report_place.tcl > $(TOP_BUILD)/logs/report_place.log 2>&1
@@ -140,19 +140,19 @@ top-floorplan-case: $(PART_VIEWS)/abarb_part.lef
 
 # Clock tree, with setup and hold repair against the built tree
 CTS_INPUTS := $(RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/common/post_cts.tcl $(KIT_DIR)/stage_margins.mk
-$(eval $(call stamp,cts,$(CTS_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_CTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_CTS) $(KIT_DRV_MARGIN_CTS)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
-	$(ORFS) SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) do-cts
+	$(ORFS) SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) SLEW_MARGIN=$(KIT_DRV_MARGIN_CTS) CAP_MARGIN=$(KIT_DRV_MARGIN_CTS) do-cts
 
 top-cts: $(RESULTS)/4_cts.odb
 
 # Global route and its repair
 GRT_INPUTS := $(RESULTS)/4_cts.odb $(TOP_FLOW)/fastroute.tcl
-$(eval $(call stamp,grt,$(GRT_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_GRT)))
+$(eval $(call stamp,grt,$(GRT_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_GRT) $(KIT_DRV_MARGIN_GRT)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
-	$(ORFS) SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) do-5_1_grt
+	$(ORFS) SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) SLEW_MARGIN=$(KIT_DRV_MARGIN_GRT) CAP_MARGIN=$(KIT_DRV_MARGIN_GRT) do-5_1_grt
 
 top-grt: $(RESULTS)/5_1_grt.odb
 

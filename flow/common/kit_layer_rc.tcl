@@ -18,31 +18,72 @@ proc table {name} {
   return $rows
 }
 
+# Wire width of one pattern table, from its DIST line
+proc table_width {name} {
+  set start [lsearch -exact $::lines $name]
+  set line [lindex $::lines [expr {$start + 1}]]
+  if {![regexp {^DIST count \d+ width (\S+)} $line -> width]} {
+    error "kit_layer_rc: no width for table '$name'"
+  }
+  return $width
+}
+
+# The row nearest a distance
+proc nearest {rows distance} {
+  set best [lindex $rows 0]
+  foreach row $rows {
+    if {abs([lindex $row 0] - $distance) < abs([lindex $best 0] - $distance)} { set best $row }
+  }
+  return $best
+}
+
+# Track use of a layer, from KIT_TRACK_USE ("M2 0.5 M3 0.5 ..."); a layer
+# that it leaves out takes its DEFAULT entry
+proc track_use {layer} {
+  set uses $::env(KIT_TRACK_USE)
+  if {[dict exists $uses $layer]} { return [dict get $uses $layer] }
+  if {[dict exists $uses DEFAULT]} { return [dict get $uses DEFAULT] }
+  error "kit_layer_rc: no track use for $layer in KIT_TRACK_USE"
+}
+
 # Resistance per um and a routed wire's capacitance per um
-# The wire runs between the layers below and above it. Its neighbours sit at
-# minimum spacing half the time and one track away otherwise, which is what
-# a partition at about half track use sees. Rules are in kohm and pF per um.
+# The wire runs between the layers below and above it, and each track beside
+# it is taken with the layer's track use (KIT_TRACK_USE in the partition's
+# config.mk, where its source is given). Rules are in kohm and pF per um.
+# The capacitance with both neighbours at minimum spacing is kept too: it is
+# the most that a routed wire of the layer can have.
 set layers {}
 for {set metal 1} {$metal <= 9} {incr metal} {
   set resistance [lindex [lindex [table "Metal $metal RESOVER 0"] 0] 3]
   if {$metal == 1} {
-    set rows [table "Metal 1 UNDER 2"]
+    set name "Metal 1 UNDER 2"
   } elseif {$metal == 9} {
-    set rows [table "Metal 9 OVER 8"]
+    set name "Metal 9 OVER 8"
   } else {
-    set rows [table "Metal $metal OVER [expr {$metal - 1}] UNDER [expr {$metal + 1}]"]
+    set name "Metal $metal OVER [expr {$metal - 1}] UNDER [expr {$metal + 1}]"
   }
-  set near [lindex $rows 0]
-  set spacing [lindex $near 0]
-  set far $near
-  foreach row $rows {
-    if {abs([lindex $row 0] - 3 * $spacing) < abs([lindex $far 0] - 3 * $spacing)} { set far $row }
-  }
+  set rows [table $name]
+  # Each neighbour track is taken with the probability of the level's
+  # track use, independently, so the first taken track on one side is k
+  # tracks away with probability use * (1 - use)^(k - 1). Beyond the
+  # table's last distance the wire sees its last row.
+  set width [table_width $name]
+  set spacing [lindex [lindex $rows 0] 0]
+  set pitch [expr {$width + $spacing}]
+  set use [track_use M$metal]
   set capacitance 0.0
-  foreach row [list $near $far] {
+  set left 1.0
+  for {set k 1} {$k <= 12} {incr k} {
+    set row [nearest $rows [expr {$spacing + ($k - 1) * $pitch}]]
     lassign $row distance coupling fringe
-    set capacitance [expr {$capacitance + 0.5 * 1000.0 * ($fringe + 2.0 * $coupling)}]
+    set side [expr {1000.0 * ($fringe / 2.0 + $coupling)}]
+    set capacitance [expr {$capacitance + 2.0 * $left * $use * $side}]
+    set left [expr {$left * (1.0 - $use)}]
   }
+  lassign [lindex $rows end] distance coupling fringe
+  set capacitance [expr {$capacitance + 2.0 * $left * 1000.0 * ($fringe / 2.0 + $coupling)}]
+  lassign [lindex $rows 0] distance coupling fringe
+  set crowded($metal) [expr {1000.0 * ($fringe + 2.0 * $coupling)}]
   lappend layers M$metal $resistance $capacitance
 }
 
@@ -80,3 +121,20 @@ puts $out [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" $resi
 puts $out "set_wire_rc -clock -layer M5"
 close $out
 puts "kit_layer_rc: [expr {[llength $layers] / 3}] layers, [expr {[llength $vias] / 2}] vias"
+
+# The widest gap between a crowded signal wire and the estimate
+# Up to global route the estimate gives every signal wire the M2 to M5
+# average, and after it each layer's own figure; a wire can still see both
+# neighbours at minimum spacing. flow/common/kit_stage_margins.tcl turns the
+# widest such gap over the layers of that average into repair_design
+# margins.
+set gap 0.0
+foreach {layer r c} $layers {
+  set metal [string range $layer 1 end]
+  if {$metal < 2 || $metal > 5} continue
+  set gap [expr {max($gap, $crowded($metal) / $capacitance - 1.0, $crowded($metal) / $c - 1.0)}]
+}
+set out [open $kit_dir/estimate_gap.txt w]
+puts $out [format "%.4f" $gap]
+close $out
+puts [format "kit_layer_rc: widest gap to a crowded wire %.1f%%" [expr {100.0 * $gap}]]

@@ -41,6 +41,16 @@ set fo4 [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
 # estimated, and after global route only detours and coupling. The routed
 # design is judged with the sign-off uncertainty alone.
 set stages {floorplan 3.0 place 2.0 cts 1.0 grt 0.5 route 0.0}
+
+# Slew and capacitance margins for repair_design, in percent
+# The widest gap between a wire with both neighbours at minimum spacing and
+# the estimate (flow/common/kit_layer_rc.tcl) is the margin at the
+# floorplan; later stages take the same share of it as of the setup margin,
+# so the routed design, judged on its extraction, has none.
+set file [open $kit_dir/estimate_gap.txt]
+set gap [string trim [read $file]]
+close $file
+if {![string is double -strict $gap]} { error "kit_stage_margins: no gap in $kit_dir/estimate_gap.txt" }
 set out [open $kit_dir/stage_margins.mk w]
 set tcl [open $kit_dir/stage_margins.tcl w]
 foreach file [list $out $tcl] {
@@ -51,7 +61,10 @@ foreach {stage count} $stages {
   set margin [expr {round($count * $fo4)}]
   puts $out "KIT_SETUP_MARGIN_[string toupper $stage] := $margin"
   puts $tcl "set kit_setup_margin($stage) $margin"
-  puts "kit_stage_margins: $stage $margin ps"
+  set drv [expr {round(100.0 * $gap * $count / 3.0)}]
+  puts $out "KIT_DRV_MARGIN_[string toupper $stage] := $drv"
+  puts $tcl "set kit_drv_margin($stage) $drv"
+  puts "kit_stage_margins: $stage $margin ps, slew and capacitance $drv%"
 }
 close $out
 close $tcl

@@ -1,8 +1,11 @@
-# Port budgets against the built tree, then setup and hold repair
+# Port budgets against the built tree, then design-rule repair at the
+# tree stage's slew and capacitance margins (SLEW_MARGIN, CAP_MARGIN from
+# the kit's stage margins), then setup and hold repair
 set ::clock_tree_built 1
 source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+repair_design_helper
 
 # Hold repair may use the kit's delay cells (HB*xp67), which the platform's
 # *xp* pattern bars. Each gives several buffers' delay in one cell, so the
