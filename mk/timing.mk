@@ -22,11 +22,13 @@ TIMING_PART_NETLIST ?= $(TIMING_PART_RESULTS)/6_final.v
 TIMING_PART_SPEF ?= $(TIMING_PART_RESULTS)/6_final.spef
 TIMING_PART_ODB ?= $(TIMING_PART_RESULTS)/6_final.odb
 TIMING_PART_CTS_ODB ?= $(TIMING_ROOT)/build/part/4_cts.odb
+TIMING_PART_GRT_ODB ?= $(TIMING_ROOT)/build/part/5_1_grt.odb
 TIMING_TOP_RESULTS ?= $(TIMING_ROOT)/build/top/results
 TIMING_TOP_NETLIST ?= $(TIMING_TOP_RESULTS)/6_final.v
 TIMING_TOP_SPEF ?= $(TIMING_TOP_RESULTS)/6_final.spef
 TIMING_TOP_ODB ?= $(TIMING_TOP_RESULTS)/6_final.odb
 TIMING_TOP_CTS_ODB ?= $(TIMING_TOP_RESULTS)/4_cts.odb
+TIMING_TOP_GRT_ODB ?= $(TIMING_TOP_RESULTS)/5_1_grt.odb
 TIMING_PART_VIEW ?= $(TIMING_ROOT)/build/part_views/abarb_part_slow.lib
 
 # Liberty, one corner a session
@@ -117,6 +119,12 @@ TIMING_ODB_part = $(TIMING_PART_ODB)
 TIMING_ODB_top = $(TIMING_TOP_ODB)
 TIMING_RC_LIBS_part = $(TIMING_LIBS_slow)
 TIMING_RC_LIBS_top = $(TIMING_LIBS_slow) $(TIMING_PART_VIEW)
+TIMING_GRT_ODB_part = $(TIMING_PART_GRT_ODB)
+TIMING_GRT_ODB_top = $(TIMING_TOP_GRT_ODB)
+# The global router's settings of each level, from its config.mk
+timing_config = $(shell sed -n 's/^export $(2) = //p' $(TIMING_ROOT)/flow/abarb_$(1)/config.mk)
+timing_grt_env = RC_FASTROUTE_TCL=$(TIMING_ROOT)/flow/abarb_$(1)/fastroute.tcl \
+  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(call timing_config,$(1),$(name)))
 
 timing-rc:
 	@status=0; \
@@ -128,11 +136,16 @@ timing-rc:
 timing-rc-%:
 	@rm -rf $(TIMING_RC_DIR)/$*
 	@mkdir -p $(TIMING_RC_DIR)/$*
+	@RC_GRT_DATABASE=$(TIMING_GRT_ODB_$*) RC_GRT_SPEF=$(TIMING_RC_DIR)/$*/grt_estimated.spef \
+	  RC_LIBS="$(TIMING_RC_LIBS_$*)" RC_LAYER_RC=$(TIMING_KIT_DIR)/layer_rc.tcl $(call timing_grt_env,$*) \
+	  $(TIMING_OPENROAD) $(TIMING_SCRIPTS)/net_caps_grt.tcl > $(TIMING_RC_DIR)/$*_grt.log 2>&1 \
+	  || { grep '^FAIL' $(TIMING_RC_DIR)/$*_grt.log || { echo "FAIL rc $*: no estimate after global route, see $(TIMING_RC_DIR)/$*_grt.log"; tail -n 3 $(TIMING_RC_DIR)/$*_grt.log; }; exit 1; }
 	@RC_DATABASE=$(TIMING_ODB_$*) RC_LIBS="$(TIMING_RC_LIBS_$*)" RC_LAYER_RC=$(TIMING_KIT_DIR)/layer_rc.tcl \
-	  RC_RULES=$(TIMING_PLATFORM_DIR)/rcx_patterns.rules RC_WORK=$(TIMING_RC_DIR)/$* RC_OUT=$(TIMING_RC_DIR)/$*/nets.csv \
+	  RC_GRT_SPEF=$(TIMING_RC_DIR)/$*/grt_estimated.spef RC_RULES=$(TIMING_PLATFORM_DIR)/rcx_patterns.rules RC_WORK=$(TIMING_RC_DIR)/$* RC_OUT=$(TIMING_RC_DIR)/$*/nets.csv \
 	  $(TIMING_OPENROAD) $(TIMING_SCRIPTS)/net_caps.tcl > $(TIMING_RC_DIR)/$*.log 2>&1 \
 	  || { grep '^FAIL' $(TIMING_RC_DIR)/$*.log || { echo "FAIL rc $*: no verdict, see $(TIMING_RC_DIR)/$*.log"; tail -n 3 $(TIMING_RC_DIR)/$*.log; }; exit 1; }
-	@$(TIMING_FIGURES) rc --table $(TIMING_RC_DIR)/$*/nets.csv --level $* --run "$(call timing_run,$(TIMING_ODB_$*))" \
+	@$(TIMING_FIGURES) rc --table $(TIMING_RC_DIR)/$*/nets.csv --level $* \
+	  --run "$(call timing_run,$(TIMING_ODB_$*)) against the estimate of $(call timing_run,$(TIMING_GRT_ODB_$*))" \
 	  --out $(TIMING_RC_DIR)/$*/figures.txt
 
 # Post-CTS stage margin against routed slack

@@ -1,4 +1,9 @@
 # Estimated against extracted capacitance of each routed signal net (OpenROAD)
+#
+# Two estimates stand beside the extraction: the one after global routing
+# (scripts/net_caps_grt.tcl, per layer, which the flow's last repair before
+# detailed routing times with) and the placement estimate (one averaged
+# figure per micron, which timing before global routing uses).
 set database $::env(RC_DATABASE)
 set work $::env(RC_WORK)
 file mkdir $work
@@ -8,7 +13,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [concat $database $::env(RC_LIBS) $::env(RC_LAYER_RC) $::env(RC_RULES)] {
+foreach file [concat $database $::env(RC_LIBS) $::env(RC_LAYER_RC) $::env(RC_RULES) $::env(RC_GRT_SPEF)] {
   if {![file readable $file]} {
     fail "missing $file"
   }
@@ -62,6 +67,7 @@ write_spef $work/extracted.spef
 
 set estimated [spef_caps $work/estimated.spef]
 set extracted [spef_caps $work/extracted.spef]
+set routed_estimate [spef_caps $::env(RC_GRT_SPEF)]
 
 # Routed length, vias left out
 proc wire_length {wire} {
@@ -85,8 +91,9 @@ proc wire_length {wire} {
 # Clock nets are estimated on their own layer and supplies are not
 # estimated, so both stay out.
 set table [open $::env(RC_OUT) w]
-puts $table "net,length_um,estimated_ff,extracted_ff"
+puts $table "net,length_um,grt_estimated_ff,placement_estimated_ff,extracted_ff"
 set missing 0
+set new_nets 0
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
@@ -97,12 +104,18 @@ foreach net [$block getNets] {
     incr missing
     continue
   }
+  # A net that the ECO added after global routing has no estimate there
+  if {![dict exists $routed_estimate $name]} {
+    incr new_nets
+    continue
+  }
   set length [expr {double([wire_length $wire]) / $dbu}]
-  puts $table [format "%s,%.3f,%.5f,%.5f" $name $length [dict get $estimated $name] [dict get $extracted $name]]
+  puts $table [format "%s,%.3f,%.5f,%.5f,%.5f" $name $length [dict get $routed_estimate $name] \
+    [dict get $estimated $name] [dict get $extracted $name]]
   incr count
 }
 close $table
-puts "net_caps: $count routed signal nets, $missing without a value in both SPEFs"
+puts "net_caps: $count routed signal nets, $missing without a value in both SPEFs, $new_nets added after global routing"
 if {$count == 0} {
   fail "no routed signal net in $database"
 }

@@ -60,31 +60,43 @@ def flat(arguments):
     return 1 if failures else 0
 
 
-def rc(arguments):
-    with open(arguments.table, newline="") as table:
-        nets = [row for row in csv.DictReader(table) if float(row["extracted_ff"]) > 0]
-    if not nets:
-        print(f"FAIL rc {arguments.level}: no net in {arguments.table}")
-        return 1
-    ratios = [float(net["estimated_ff"]) / float(net["extracted_ff"]) for net in nets]
+def rc_figures(nets, column, arguments):
+    ratios = [float(net[column]) / float(net["extracted_ff"]) for net in nets]
     long_ratios = [
-        float(net["estimated_ff"]) / float(net["extracted_ff"])
-        for net in nets
-        if float(net["length_um"]) > arguments.long_um
+        float(net[column]) / float(net["extracted_ff"]) for net in nets if float(net["length_um"]) > arguments.long_um
     ]
     median = statistics.median(ratios)
     within = sum(abs(ratio - 1) <= arguments.net_tolerance for ratio in long_ratios)
     share = within / len(long_ratios) if long_ratios else 0.0
     median_ok = abs(median - 1) <= arguments.median_tolerance
     share_ok = bool(long_ratios) and share >= arguments.share_goal
+    long_median = f"{statistics.median(long_ratios):.3f}" if long_ratios else "none"
+    return median, median_ok, long_ratios, long_median, share, share_ok
+
+
+def rc(arguments):
+    with open(arguments.table, newline="") as table:
+        nets = [row for row in csv.DictReader(table) if float(row["extracted_ff"]) > 0]
+    if not nets:
+        print(f"FAIL rc {arguments.level}: no net in {arguments.table}")
+        return 1
+    median, median_ok, long_ratios, long_median, share, share_ok = rc_figures(nets, "grt_estimated_ff", arguments)
     lines = [
         f"Net capacitance, estimated over extracted, {arguments.level}, {arguments.run}",
-        f"signal nets {len(ratios)}",
+        "Judged: the per-layer estimate after global routing, which the last repair before detailed routing times with",
+        f"signal nets {len(nets)}",
         f"median_ratio {median:.3f} (goal 1 +- {arguments.median_tolerance:.2f}, {'met' if median_ok else 'missed'})",
         f"long_nets {len(long_ratios)} (over {arguments.long_um:g} um)",
-        f"long_median_ratio {statistics.median(long_ratios):.3f}" if long_ratios else "long_median_ratio none",
+        f"long_median_ratio {long_median}",
         f"long_within_share {100 * share:.1f}% within {100 * arguments.net_tolerance:.0f}% "
         f"(goal {100 * arguments.share_goal:.0f}%, {'met' if share_ok else 'missed'})",
+    ]
+    p_median, p_median_ok, _, p_long_median, p_share, p_share_ok = rc_figures(nets, "placement_estimated_ff", arguments)
+    lines += [
+        "Beside it, not judged: the placement estimate (one averaged figure per micron)",
+        f"placement_median_ratio {p_median:.3f} ({'within' if p_median_ok else 'outside'} the goal)",
+        f"placement_long_median_ratio {p_long_median}",
+        f"placement_long_within_share {100 * p_share:.1f}% ({'within' if p_share_ok else 'outside'} the goal)",
     ]
     write_report(arguments.out, lines)
     if not (median_ok and share_ok):
