@@ -912,8 +912,9 @@ buffers and are kept at half density, so that each macro's 267 nets can leave.
 The macros block M1 to M4, so only M5, which runs north and south, crosses
 them. The first global route (part-grt-1) overflowed in two bands over the
 pool, where nets between the two middle macros' pins and logic on the far side
-tried to cross east to west. This is open for the routing milestone (design
-review page).
+tried to cross east to west. The macros are now paired by their shared write
+data (the pair whose ``wd_in[0]`` pins share a net sits side by side), and the
+global routes of part-route-1 and part-route-2 have no overflow (runs page).
 
 The partition has 1,011 pins: 297 for each line, 298 for the output, 50 for
 each ring direction and 19 for clocks, resets, ``part_index``, ``time_hold``

@@ -21,7 +21,9 @@ nothing can cross them east-west. Nets that join the pins of the two middle
 macros (which face outwards, into the two channels) to logic on the other side
 try to cross there.
 
-This is left for the routing milestone. The likely fixes are to turn the two
+This was left open at this run. The fixes considered were to turn the two
 middle macros so that all four pin edges face one of two channels that logic
 can reach from the south, or to route around the pool on M5 with placement
-that keeps those nets short. The run was a scratch script, not a make target.
+that keeps those nets short. part-route-1 paired the macros by their shared
+write data instead, and its global route had no overflow. The run was a
+scratch script, not a make target.

@@ -38,7 +38,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains through the top's flops and the partitions are stitched after placement"
+reason = "the scan chains through the top's flops and the partitions are stitched after placement, which rewires each partition's scan_in pins to the chain's previous flop"
 
 # Resets
 [[crossing]]
