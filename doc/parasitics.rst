@@ -13,61 +13,113 @@ Per-layer RC
 ``flow/common/kit_layer_rc.tcl`` reads the kit's OpenRCX rules
 (``rcx_patterns.rules``) and writes ``build/kit/layer_rc.tcl``. A layer's
 resistance is the first entry of its ``RESOVER 0`` table. Its capacitance is
-taken for a minimum-width wire between the layers below and above it (M1
-has only M2 above, M9 only M8 below). We assume that a wire has a neighbour
-at minimum spacing on each side half the time and one track away otherwise,
-which is what a partition at about half track use sees. For each of the two
-spacings the ground and fringe term plus twice the coupling term is taken,
-and the two results are averaged. On M2, for example, the rules give 0.196
-fF/um at 18 nm spacing and 0.074 fF/um at 54 nm, so 0.135 fF/um. The rules
-hold no via resistance, so the platform's via values are kept.
+taken for a minimum-width wire between the layers below and above it (M1 has
+only M2 above, M9 only M8 below), with each track beside it taken with the
+layer's track use *u*, independently on each side: the nearest taken track is
+*k* tracks away with probability u(1-u)^(k-1), and the wire sees that
+distance's ground and fringe term (half of it for each side) plus its coupling
+term. The track use is a routed wire's view of its layer: the global router's
+demand over its adjusted capacity in each gcell, averaged with each gcell
+weighted by its demand, read by ``scripts/track_use.py`` from the flow's route
+guides and written in ``flow/common/track_use.mk`` (M2 to M5 from the
+partition of part-route-2, which holds most of those layers' wires; M6 and M7
+from the top of top-route-2). The derivation reads the kit and the router's
+guides, never an extraction. The rules hold no via resistance, so the
+platform's via values are kept.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
+     - Track use
      - Resistance (ohm/um)
      - Capacitance (fF/um)
+     - Both neighbours at minimum spacing (fF/um)
    * - M1
+     - 0.50
      - 31.3
-     - 0.153
+     - 0.144
+     - 0.209
    * - M2
+     - 0.81
      - 29.7
-     - 0.135
+     - 0.172
+     - 0.196
    * - M3
+     - 0.75
      - 31.3
-     - 0.141
-   * - M4
-     - 18.0
-     - 0.166
-   * - M5
-     - 19.0
-     - 0.167
-   * - M6
-     - 11.9
-     - 0.180
-   * - M7
-     - 12.5
+     - 0.171
      - 0.202
-   * - M8
-     - 8.4
-     - 0.165
-   * - M9
-     - 8.9
-     - 0.165
-   * - Signal wires (mean of M2 to M5)
-     - 24.5
-     - 0.152
-   * - Clock wires (M5)
+   * - M4
+     - 0.45
+     - 18.0
+     - 0.153
+     - 0.224
+   * - M5
+     - 0.51
      - 19.0
-     - 0.167
+     - 0.161
+     - 0.227
+   * - M6
+     - 0.73
+     - 11.9
+     - 0.208
+     - 0.249
+   * - M7
+     - 0.45
+     - 12.5
+     - 0.176
+     - 0.275
+   * - M8
+     - 0.50
+     - 8.4
+     - 0.159
+     - 0.222
+   * - M9
+     - 0.50
+     - 8.9
+     - 0.158
+     - 0.225
+   * - Signal wires (mean of M2 to M5)
+     -
+     - 24.5
+     - 0.164
+     -
+   * - Clock wires (M5)
+     -
+     - 19.0
+     - 0.161
+     -
 
 Vias are 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm
 (V8). The placement estimate (``estimate_parasitics -placement``) uses only
-the signal and clock figures. The per-layer figures serve the estimate after
-global routing, and give M8 and M9 the values that the platform leaves out.
-The platform's own figures are a correlation from other designs (its clock
-wire is 51 ohm/um) and are not used.
+the signal and clock figures. The estimate after global routing
+(``estimate_parasitics -global_routing``), which the flow's last repair before
+detailed routing times with, gives each guide segment its own layer's figures.
+M8 and M9 get the values that the platform leaves out. The platform's own
+figures are a correlation from other designs (its clock wire is 51 ohm/um) and
+are not used.
+
+Until part-route-2 the capacitance assumed a neighbour at minimum spacing half
+the time and one track away otherwise (0.135 to 0.167 fF/um on M2 to M5, 0.152
+for signal wires); the routed partition's wires averaged 0.166 fF/um.
+
+Slew and capacitance margins
+----------------------------
+
+A wire can still see both neighbours at minimum spacing. The widest gap
+between such a wire and the estimate over M2 to M5 (the layers of the signal
+average) is 46.6%, on M4 against its own figure.
+``flow/common/kit_stage_margins.tcl`` gives ``repair_design`` that gap at the
+floorplan and the same share of it as of the setup margin at later stages:
+31% after placement, 16% after the clock tree, 8% after global routing and
+none on the routed design, which is judged on its extraction. The partition's
+flow and the top's pass them as SLEW_MARGIN and CAP_MARGIN to each stage.
+
+The top also buffers every wire longer than a derived length
+(``flow/abarb_top/wire_length.tcl``, 116 um on M3 with the current figures):
+on top-route-2 the router ran vertical nets of up to 232 um on M2 and M3 in
+the channels, 7.4 kohm and 48 fF, which read 0.69 ns of slew at every corner.
 
 Stage margins
 -------------

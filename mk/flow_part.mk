@@ -141,7 +141,7 @@ part-clean:
 	rm -rf $(PART_WORK)
 
 # Clock tree, with setup and hold repair against the built tree
-$(eval $(call part_stamp,cts,$(PART_STAMPS)/place.sum $(PART_ROOT)/flow/common/post_cts.tcl,$(KIT_SETUP_MARGIN_CTS) $(KIT_DRV_MARGIN_CTS)))
+$(eval $(call part_stamp,cts,$(PART_STAMPS)/place.sum $(PART_ROOT)/flow/common/post_cts.tcl $(PART_ROOT)/flow/common/repair_design.tcl,$(KIT_SETUP_MARGIN_CTS) $(KIT_DRV_MARGIN_CTS)))
 
 $(PART_WORK)/4_cts.odb: $(PART_STAMPS)/cts.sum $(PART_WORK)/3_place.odb
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) \

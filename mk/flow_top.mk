@@ -25,6 +25,16 @@ NUM_CORES := 4
 
 -include $(KIT_DIR)/dont_use.mk $(KIT_DIR)/clock_cells.mk $(KIT_DIR)/stage_margins.mk
 
+# The longest wire that the top's repair leaves unbuffered
+# (flow/abarb_top/wire_length.tcl), from the kit's layer RC and the cells'
+# slew limit
+TOP_SLEW_LIBERTY := $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*))
+$(TOP_BUILD)/wire_length.mk: $(TOP_FLOW)/wire_length.tcl $(KIT_DIR)/layer_rc.tcl
+	@mkdir -p $(dir $@)
+	KIT_DIR=$(KIT_DIR) SLEW_LIBERTY=$(TOP_SLEW_LIBERTY) WIRE_LENGTH_MK=$@ tclsh $<
+-include $(TOP_BUILD)/wire_length.mk
+TOP_REPAIR := $(PROJECT_ROOT)/flow/common/repair_design.tcl
+
 STAMPS := $(TOP_BUILD)/stamps
 RESULTS := $(TOP_BUILD)/results
 REPORTS := $(TOP_BUILD)/reports
@@ -39,7 +49,7 @@ ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOM
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=$(NUM_CORES) CTS_BUF_LIST="$(KIT_CTS_BUF_LIST)" \
-  DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)"
+  DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH)
 
 .PHONY: part-abstract top-synth top-floorplan top-place top-floorplan-case FORCE
 .DELETE_ON_ERROR:
@@ -111,9 +121,9 @@ top-floorplan: $(RESULTS)/2_floorplan.odb
 # Placement
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc \
   $(TOP_FLOW)/report_place.tcl $(PART_VIEW_FILES) $(TOP_FLOW)/global_place.tcl \
-  $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+  $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(TOP_REPAIR)
 
-$(eval $(call stamp,place,$(PLACE_INPUTS),$(NUM_CORES) $(KIT_DRV_MARGIN_PLACE)))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(NUM_CORES) $(KIT_DRV_MARGIN_PLACE) $(TOP_MAX_WIRE_LENGTH)))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) SLEW_MARGIN=$(KIT_DRV_MARGIN_PLACE) CAP_MARGIN=$(KIT_DRV_MARGIN_PLACE) do-place
@@ -139,7 +149,7 @@ top-floorplan-case: $(PART_VIEWS)/abarb_part.lef
 	@echo "check_top_floorplan rejects tests/cases/top_floorplan_bad.def"
 
 # Clock tree, with setup and hold repair against the built tree
-CTS_INPUTS := $(RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/common/post_cts.tcl $(KIT_DIR)/stage_margins.mk
+CTS_INPUTS := $(RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/common/post_cts.tcl $(KIT_DIR)/stage_margins.mk $(TOP_REPAIR)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_CTS) $(KIT_DRV_MARGIN_CTS)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
@@ -148,7 +158,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 top-cts: $(RESULTS)/4_cts.odb
 
 # Global route and its repair
-GRT_INPUTS := $(RESULTS)/4_cts.odb $(TOP_FLOW)/fastroute.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(TOP_FLOW)/fastroute.tcl $(TOP_REPAIR)
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_GRT) $(KIT_DRV_MARGIN_GRT)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum

@@ -116,6 +116,13 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Design-rule repair
+# Each repair (after placement, after the tree and after global routing)
+# buffers wires longer than MAX_WIRE_LENGTH, which mk/flow_top.mk derives
+# (flow/abarb_top/wire_length.tcl), besides the kit's stepped margins.
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair_design.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/repair_design.tcl
+
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] repair_design.tcl]
 repair_design_helper
 
 # Hold repair may use the kit's delay cells (HB*xp67), which the platform's
