@@ -228,3 +228,91 @@ center the median. We expect the spread (under a third of the long nets
 within 10%) to come from coupling that a per-micron figure cannot follow,
 but that has not been measured. Neither change has been made: the kit
 scripts feed every stage of both levels, and a change reruns them all.
+
+Coupling from the top's M6
+--------------------------
+
+The partition routes M2 to M5 and the top routes M6 and M7 over it, but the
+partition's sign-off extraction sees nothing above M5, so the coupling of its
+M5 wires to the top's M6 is missing from its timing. ``make coupling-part``
+extracts the partition's final database with OpenRCX and the kit's rules
+three times: without M6, with a grounded wire on every M6 track over the whole
+die (the technology LEF's 64 nm pitch and 32 nm width, which covers half the
+area), and with the top's own M6 wires and straps over one copy. The top's
+shapes are taken from its final database over the copy with the most signal
+wire on M6, and the south row's shapes are mirrored (MX) into the partition's
+frame. Every added shape is a stripe of VSS. Each SPEF is timed at SS and FF
+in mode ``func`` with the partition's SDC and the LVT, SLVT and macro Liberty.
+The target fails if setup at SS under either cover, or hold at SS or FF with
+or without a cover, has negative slack. ``make coupling-cases`` runs it with
+``tests/cases/coupling_setup_margin.mk``, which asks for a whole period of
+setup slack, and passes only if the target then fails on setup.
+
+The figures below are from a scratch run on the final database of
+part-route-2, with the top's M6 cut from top-route-2 over ``g_part[5]``
+(north row, R0). That copy has 1,209 um of signal wire on M6 above it, the
+most of the six, which range from 408 to 1,209 um. The top's M6 straps
+cover about 5% of each copy. Without a cover the run gives the sign-off's
+own figures for part-route-2, so only the cover differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 above the partition
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Failing endpoints
+   * - none
+     - 6.0
+     - 18.7
+     - 0.3
+     - none
+   * - the top's M6 over ``g_part[5]``
+     - 5.5
+     - 18.7
+     - 0.2
+     - none
+   * - a grounded wire on every track
+     - 2.3
+     - 18.7
+     - -1.1
+     - 1 (hold at FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 above the partition
+     - Median increase, 1,823 nets on M5
+     - Total increase
+     - Median increase, 631 nets with over 20 um of M5
+     - Added per um of M5 (fF)
+   * - the top's M6 over ``g_part[5]``
+     - 0.3%
+     - 0.6%
+     - 0.7%
+     - 0.002
+   * - a grounded wire on every track
+     - 6.4%
+     - 8.7%
+     - 10.6%
+     - 0.025
+
+The increases are in the wire capacitance that the timer sees at SS. Setup
+is met under both covers. The worst setup slack, at the register file of
+bank 0 with and without a cover, drops by 3.7 ps under the full cover. Hold at FF fails under the full
+cover at one endpoint, the scan input of
+``u_release_queue.g_entry[2].stored[354]``, which is also the worst hold
+endpoint without a cover (0.3 ps). Its capture clock leaf
+(``clkbuf_leaf_20`` of that entry's gated clock) drives a long M5 wire and
+slows more than the launch side, so the check loses 1.4 ps. The top's actual
+M6 costs only 0.5 ps of setup and 0.1 ps of hold, because top-route-2 has
+little signal wire on M6 over any copy. A capture bus routed on M6 over the
+north row, as the floorplan plans it, would bring the cover closer to the
+full case, so the partition is held to that one. Its hold at FF is open
+until that endpoint gains margin.
+
+The cover is grounded. A top wire that switches against a partition wire
+raises its effective coupling for setup and lowers it for hold, and that is
+not modelled. M7, the top's vias and the ``shift`` mode are left out, and
+the typical corner is not timed.
