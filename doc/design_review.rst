@@ -126,7 +126,11 @@ variants are run by ``make model`` (protocol models page).
      - Gap time stops in a cycle without a record issued while the output is
        blocked or a record for the partition waits (Gap time base).
      - ``backpressure`` (long stalls with the missing record accepted),
-       ``overflow``
+       ``overflow``, ``stall_timeout`` (also within ``backpressure``). In
+       ``stall_timeout`` gaps across blocked stalls of three timeouts are
+       reported only once their unblocked time passes ``TIMEOUT``. The run
+       fails with the blocked stream left out of ``time_stop`` (bad case
+       ``stream_stop_removed``, ``make -f mk/bench.mk bench-cases``).
    * - A gap seen only through overflows was not reported at expiry. With
        10 to 14 lost and 15 to 30 overflowed, nothing was reported until the
        unit's next record, which might never come.
@@ -172,14 +176,20 @@ variants are run by ``make model`` (protocol models page).
        credit while the merged output is blocked. Its own partition keeps
        issuing duplicates from the other line, so its time runs, the gap is
        reported after ``TIMEOUT``, and the record is dropped when it arrives.
-       The case was worked from the RTL and has not been run.
+       The run ``held_behind`` shows it on the time base without
+       ``time_stop`` (bad case ``time_stop_removed``, ``make -f mk/bench.mk
+       bench-cases``).
      - high
      - Fixed. The top also sends each partition ``time_stop``, high while the
        merged output is blocked or a record for the partition waits behind
        another partition's, and time then stops whether or not the partition
        issues.
-     - ``backpressure``. No run yet holds a record behind another
-       partition's during a gap, so the fix rests on reading the RTL.
+     - ``held_behind`` (also within ``backpressure``). On each line a missing
+       record taken about 130 cycles into a gap of ``TIMEOUT`` 200 waits behind
+       partition q's record through a stall of 1,200 cycles, while its own
+       partition issues duplicates from the other line, and passes without
+       a report. The line wait alone is not tested, because while the stream
+       flows the round-robin merge soon frees q's credit.
    * - Coupling between the partition's M5 and the top's M6 is in neither
        sign-off extraction. The partition is extracted without the top's M6
        wires above it, and the top sees it only as an abstract.

@@ -102,10 +102,13 @@ module abarb_tb;
   longint last_accept = 0;
   longint last_output = 0;
   longint last_accept_unit [UNITS];
+  longint last_accept_running [UNITS];
   bit [31:0] next_seq [UNITS];
+  // running counts the cycles up to a report in which the merged output was not blocked
   typedef struct {
     int unit;
     longint at;
+    longint running;
   } gap_seen_t;
   gap_seen_t gap_log [$];
 
@@ -179,6 +182,18 @@ module abarb_tb;
     return -1;
   endfunction
 
+  function automatic longint gap_running(int unit, int which);
+    int count;
+    count = 0;
+    foreach (gap_log[index])
+      if (gap_log[index].unit == unit) begin
+        if (count == which)
+          return gap_log[index].running;
+        count++;
+      end
+    return -1;
+  endfunction
+
   function automatic void fail(string text);
     errors++;
     if (errors <= ERRORS_SHOWN)
@@ -188,6 +203,7 @@ module abarb_tb;
   initial begin
     foreach (last_accept_unit[unit]) begin
       last_accept_unit[unit] = -1;
+      last_accept_running[unit] = -1;
       next_seq[unit] = 0;
     end
   end
@@ -255,6 +271,7 @@ module abarb_tb;
         last_accept = cycle;
         unit = int'(line_data[line][297:288]);
         last_accept_unit[unit] = cycle;
+        last_accept_running[unit] = cycle - blocked_cycles;
         void'(line_queue[line].pop_front());
       end
       if (!line_valid[line] || moved) begin
@@ -283,7 +300,7 @@ module abarb_tb;
       end
       if (merge_data[319]) begin
         unit = int'(merge_data[297:288]);
-        gap_log.push_back('{unit: unit, at: cycle});
+        gap_log.push_back('{unit: unit, at: cycle, running: cycle - blocked_cycles});
       end
       if (log_outputs)
         output_log.push_back('{unit: int'(merge_data[297:288]),
@@ -738,6 +755,8 @@ module abarb_tb;
       "wrap": test_wrap();
       "same_unit": test_same_unit();
       "backpressure": test_backpressure();
+      "held_behind": test_held_behind();
+      "stall_timeout": test_stall_timeout();
       "ring": test_ring();
       "reset": test_reset();
       "corner": test_corner();

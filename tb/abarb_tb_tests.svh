@@ -333,7 +333,7 @@
     wait_lines(20000);
     drain();
     if (gap_count(unit) != reports)
-      fail($sformatf("unit %0d: gap reported although its missing record was accepted earlier_outputs a stall", unit));
+      fail($sformatf("unit %0d: gap reported although its missing record was accepted before a stall", unit));
   endtask
 
   // Window overflow, loss on both lines beyond the window, resynchronization
@@ -500,7 +500,7 @@
     put(0, units[0], 32'hFFFFFFFF, cycle + 3);
     put(1, units[0], 32'hFFFFFFFE, cycle + 5);
 
-    // a duplicate from earlier_outputs the wrap
+    // a duplicate from before the wrap
     put(0, units[1], 32'h00000002, cycle + 1);
     put(1, units[1], 32'hFFFFFFFF, cycle + 3);
 
@@ -640,6 +640,308 @@
     wait_lines(40000);
     stall_case(4 * UNITS_PER_PART + 11, 1, 700);
     finish_gaps();
+
+    // the time base against stalls, also runs of their own
+    test_held_behind();
+    test_stall_timeout();
+  endtask
+
+  // A record for partition p that waits in its line's port buffer behind a record for partition q,
+  // while q has no credit because the merged output is blocked. Partition p keeps issuing duplicates
+  // from the other line, yet its gap time must stand still while its record waits.
+  localparam int HELD_TIMEOUT = 200;
+  localparam int HELD_STALL = 1200;
+  localparam int HELD_FILL = 80;
+  localparam int HELD_STUCK = 64;
+
+  int fill_turn = 0;
+
+  // The next in-sequence record of one of four units of partition q
+  function automatic void put_fill(int line, int q, longint at);
+    int unit;
+    unit = q * UNITS_PER_PART + 100 + fill_turn % 4;
+    fill_turn++;
+    put(line, unit, next_seq[unit], at);
+    next_seq[unit]++;
+  endfunction
+
+  // The count of partition q's records that a line takes during a stall before it stops. The last
+  // of them waits in the port buffer behind the one before it, which has no credit.
+  task automatic fill_count(int line, int q, output int taken);
+    longint accepts;
+    longint start;
+    int stuck;
+    drain();
+    ready_mode = 3;
+    cycles(4);
+    accepts = line_accepts[line];
+    for (int index = 0; index < HELD_FILL; index++)
+      put_fill(line, q, cycle + 1);
+    stuck = 0;
+    start = cycle;
+    while (stuck < HELD_STUCK && cycle - start < 3000) begin
+      @(negedge core_clk);
+      stuck = line_valid[line] && !line_ready[line] ? stuck + 1 : 0;
+    end
+    taken = int'(line_accepts[line] - accepts);
+    if (stuck < HELD_STUCK)
+      fail($sformatf("line %s did not stop behind partition %0d's records in a stall (%0d taken)", line ? "B" : "A", q, taken));
+    ready_mode = 0;
+    wait_lines(20000);
+    drain();
+  endtask
+
+  task automatic held_case(int line, int p, int q);
+    int taken;
+    int unit;
+    int duplicates [3];
+    int reports;
+    int lead;
+    longint opened_at;
+    longint accepted_at;
+    longint stall_start;
+    longint other_before;
+    longint ready_rose;
+    string name [2] = '{"A", "B"};
+
+    for (int index = 0; index < 4; index++) begin
+      unit = q * UNITS_PER_PART + 100 + index;
+      open_unit(unit, cycle + 1);
+      next_seq[unit] = base_seq[unit] + 1;
+    end
+    unit = p * UNITS_PER_PART + 10 + line;
+    open_unit(unit, cycle + 1);
+    foreach (duplicates[index]) begin
+      duplicates[index] = p * UNITS_PER_PART + 20 + 3 * line + index;
+      open_unit(duplicates[index], cycle + 1);
+    end
+    fill_count(line, q, taken);
+
+    // the gap: record E+1 held, from the other line
+    reports = gap_count(unit);
+    put(1 - line, unit, base_seq[unit] + 2, cycle + 1);
+    wait_lines(100);
+    opened_at = last_accept_unit[unit];
+
+    // The stall starts so that the missing record is taken about 50 cycles before the timeout less
+    // 24 ticks. Behind taken-1 records for q it waits in the port buffer behind the last of them.
+    lead = HELD_TIMEOUT - LATE_TICKS - 50 - taken;
+    if (lead < 8)
+      lead = 8;
+    while (cycle < opened_at + lead)
+      @(posedge core_clk);
+    ready_mode = 3;
+    cycles(4);
+    stall_start = cycle;
+    for (int index = 0; index < taken - 1; index++)
+      put_fill(line, q, cycle + 1);
+    put(line, unit, base_seq[unit] + 1, cycle + 1);
+    other_before = line_accepts[1 - line];
+    for (int index = 0; index < HELD_STALL / 2; index++)
+      put(1 - line, duplicates[index % 3], base_seq[duplicates[index % 3]] - 1 - index, cycle + 1 + 2 * index);
+
+    // taken young, then held in the port buffer for the rest of the stall
+    while (last_accept_unit[unit] == opened_at && cycle - stall_start < 400)
+      @(posedge core_clk);
+    accepted_at = last_accept_unit[unit];
+    if (accepted_at == opened_at)
+      fail($sformatf("unit %0d: the missing record was not taken within 400 cycles of the stall", unit));
+    else if (accepted_at - opened_at >= HELD_TIMEOUT - LATE_TICKS - 1)
+      fail($sformatf("unit %0d: the missing record was taken %0d cycles after its gap opened, not before the timeout less 24 ticks",
+                     unit, accepted_at - opened_at));
+    cycles(4);
+    ready_rose = -1;
+    while (cycle < stall_start + HELD_STALL) begin
+      @(negedge core_clk);
+      if (line_ready[line] && ready_rose < 0)
+        ready_rose = cycle;
+    end
+    if (ready_rose >= 0)
+      fail($sformatf("line %s ready rose in cycle %0d of the stall, so unit %0d's record did not wait behind partition %0d's",
+                     name[line], ready_rose, unit, q));
+    if (line_accepts[1 - line] - other_before < HELD_STALL / 2 - 40)
+      fail($sformatf("line %s took %0d of %0d duplicates for partition %0d during the stall, so the partition did not keep issuing",
+                     name[1 - line], line_accepts[1 - line] - other_before, HELD_STALL / 2, p));
+    ready_mode = 0;
+    wait_lines(20000);
+    drain();
+    if (gap_count(unit) != reports)
+      fail($sformatf("unit %0d: gap reported in cycle %0d, although its missing record was taken %0d cycles after the gap opened (timeout %0d) and waited behind partition %0d's record on line %s from cycle %0d to the end of a %0d-cycle stall",
+                     unit, gap_time(unit, reports), accepted_at - opened_at, HELD_TIMEOUT, q, name[line], accepted_at,
+                     HELD_STALL));
+    else
+      $display("held_behind: unit %0d's missing record, taken %0d cycles after its gap opened, waited behind %0d records for partition %0d on line %s through a %0d-cycle stall and passed without a gap report",
+               unit, accepted_at - opened_at, taken - 1, q, name[line], HELD_STALL);
+  endtask
+
+  task automatic test_held_behind();
+    set_timing(HELD_TIMEOUT, 0);
+    held_case(0, 1, 4);
+    held_case(1, 5, 0);
+    finish_gaps();
+  endtask
+
+  // Gap time against stalls of the merged stream. Time stops in a cycle in which the merged output is
+  // blocked (merge_valid high, merge_ready low), and runs while merge_ready is low with nothing offered.
+  localparam int STALL_TIMEOUT = 200;
+
+  // A report no earlier than the timeout and at most one sweep later, counting only the cycles in
+  // which the merged output was not blocked
+  function automatic void check_running_report(int unit, int index, longint start, longint start_running, int timeout);
+    longint delay;
+    longint low;
+    longint high;
+    if (gap_count(unit) <= index) begin
+      fail($sformatf("unit %0d: gap report %0d missing", unit, index + 1));
+      return;
+    end
+    delay = gap_running(unit, index) - start_running;
+    low = longint'(timeout - 1);
+    high = longint'(timeout + 1) + 2048 + 40;
+    if (delay < low || delay > high)
+      fail($sformatf("unit %0d: gap report %0d taken in cycle %0d, %0d cycles after its timer started, %0d of them with the merged output not blocked, expected %0d to %0d",
+                     unit, index + 1, gap_time(unit, index), gap_time(unit, index) - start, delay, low, high));
+    else
+      $display("stall_timeout: unit %0d reported in cycle %0d, %0d cycles after its timer started, %0d of them unblocked",
+               unit, gap_time(unit, index), gap_time(unit, index) - start, delay);
+  endfunction
+
+  task automatic wait_new_reports(int units[$], int earlier [int], longint limit);
+    longint start;
+    bit done;
+    start = cycle;
+    forever begin
+      done = 1;
+      foreach (units[index])
+        if (gap_count(units[index]) <= earlier[units[index]])
+          done = 0;
+      if (done || cycle - start > limit)
+        break;
+      cycles(8);
+    end
+  endtask
+
+  task automatic test_stall_timeout();
+    int units[$];
+    int later[$];
+    int earlier [int];
+    longint opened [int];
+    longint opened_running [int];
+    int unit;
+    int first;
+    int blocker;
+    longint start;
+    longint blocked_before;
+    longint offered_at;
+    longint release_at;
+    logic [REC_W-1:0] offered;
+    record_t report;
+    set_timing(STALL_TIMEOUT, 0);
+
+    // A blocked stall of three timeouts, half a timeout into a gap in every partition. The gaps'
+    // time stands still, so each is reported only once its unblocked time passes the timeout.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      unit = p * UNITS_PER_PART + 40;
+      units.push_back(unit);
+      open_unit(unit, cycle + 1);
+    end
+    blocker = UNITS_PER_PART + 41;
+    drain();
+    foreach (units[index])
+      put(index % 2, units[index], base_seq[units[index]] + 2, cycle + 1);
+    wait_lines(100);
+    start = 0;
+    foreach (units[index]) begin
+      unit = units[index];
+      earlier[unit] = gap_count(unit);
+      opened[unit] = last_accept_unit[unit];
+      opened_running[unit] = last_accept_running[unit];
+      if (opened[unit] > start)
+        start = opened[unit];
+    end
+    while (cycle < start + STALL_TIMEOUT / 2)
+      @(posedge core_clk);
+    ready_mode = 3;
+    cycles(2);
+    blocked_before = blocked_cycles;
+    put(0, blocker, next_seq[blocker], cycle + 1);
+    next_seq[blocker]++;
+    cycles(3 * STALL_TIMEOUT);
+    if (blocked_cycles - blocked_before < 3 * STALL_TIMEOUT - 40)
+      fail($sformatf("the merged output was blocked in %0d of %0d cycles of the stall", blocked_cycles - blocked_before,
+                     3 * STALL_TIMEOUT));
+    ready_mode = 0;
+    wait_new_reports(units, earlier, STALL_TIMEOUT + 2048 + 400);
+    foreach (units[index]) begin
+      unit = units[index];
+      check_running_report(unit, earlier[unit], opened[unit], opened_running[unit], STALL_TIMEOUT);
+      put(1 - index % 2, unit, base_seq[unit] + 1, cycle + 1);
+    end
+    drain();
+
+    // A stall with nothing to send. Time runs, so the gap passes the timeout and its report is
+    // offered during the stall. While the report waits the output is blocked, and gaps that open
+    // then, one of them in the same partition, stand still until it is taken.
+    first = 2 * UNITS_PER_PART + 42;
+    later = '{3 * UNITS_PER_PART + 42, 5 * UNITS_PER_PART + 42, 2 * UNITS_PER_PART + 43};
+    open_unit(first, cycle + 1);
+    foreach (later[index])
+      open_unit(later[index], cycle + 1);
+    drain();
+    put(0, first, base_seq[first] + 2, cycle + 1);
+    wait_lines(100);
+    earlier[first] = gap_count(first);
+    opened[first] = last_accept_unit[first];
+    opened_running[first] = last_accept_running[first];
+    cycles(8);
+    ready_mode = 3;
+    cycles(2);
+    if (merge_valid)
+      fail("the merged stream was not idle at the start of the stall");
+    start = cycle;
+    while (!merge_valid && cycle - start < STALL_TIMEOUT + 2048 + 200)
+      @(negedge core_clk);
+    offered = merge_data;
+    offered_at = cycle + 1;
+    report = gap_record(first, base_seq[first] + 1, 1);
+    if (!merge_valid)
+      fail($sformatf("unit %0d: no gap report offered within %0d cycles of a stall with nothing else to send", first,
+                     STALL_TIMEOUT + 2048 + 200));
+    else if (offered != report)
+      fail($sformatf("the record offered during the stall is %s, expected %s", describe(offered), describe(report)));
+    else if (offered_at - opened[first] < STALL_TIMEOUT - 1 || offered_at - opened[first] > STALL_TIMEOUT + 1 + 2048 + 40)
+      fail($sformatf("unit %0d: gap report offered in cycle %0d, %0d cycles after its timer started, expected %0d to %0d", first,
+                     offered_at, offered_at - opened[first], STALL_TIMEOUT - 1, STALL_TIMEOUT + 1 + 2048 + 40));
+    foreach (later[index])
+      put(index % 2, later[index], base_seq[later[index]] + 2, cycle + 1);
+    wait_lines(100);
+    foreach (later[index]) begin
+      unit = later[index];
+      earlier[unit] = gap_count(unit);
+      opened[unit] = last_accept_unit[unit];
+      opened_running[unit] = last_accept_running[unit];
+    end
+    cycles(2 * STALL_TIMEOUT + 300);
+    release_at = cycle;
+    ready_mode = 0;
+    wait_new_reports(later, earlier, STALL_TIMEOUT + 2048 + 400);
+
+    // the waiting report is taken once merge_ready rises, ahead of everything else
+    if (gap_count(first) <= earlier[first])
+      fail($sformatf("unit %0d: the gap report offered during the stall was never taken", first));
+    else if (gap_time(first, earlier[first]) > release_at + 2)
+      fail($sformatf("unit %0d: the gap report offered during the stall was taken in cycle %0d, merge_ready rose in cycle %0d or %0d",
+                     first, gap_time(first, earlier[first]), release_at + 1, release_at + 2));
+    check_running_report(first, earlier[first], opened[first], opened_running[first], STALL_TIMEOUT);
+    foreach (later[index])
+      check_running_report(later[index], earlier[later[index]], opened[later[index]], opened_running[later[index]], STALL_TIMEOUT);
+
+    // late copies of the reported numbers are duplicates
+    put(1, first, base_seq[first] + 1, cycle + 1);
+    foreach (later[index])
+      put(1 - index % 2, later[index], base_seq[later[index]] + 1, cycle + 1);
+    drain();
+    $display("stall_timeout: %0d gaps reported after blocked stalls, counted in unblocked cycles", units.size() + later.size() + 1);
   endtask
 
   // Register ring accesses during traffic
