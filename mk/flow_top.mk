@@ -73,13 +73,15 @@ PART_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/
 PART_VIEW_FILES := $(PART_VIEWS)/abarb_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib) \
   $(PART_VIEWS)/scan_chains.json
 
-$(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SPEF) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS) $(PART_CLOCK_TREE)))
+$(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SPEF) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS) $(PART_VIEW_STAGE) $(PART_CLOCK_TREE)))
 
-# One session per corner, the slow one writes the LEF too
+# One session per corner, the slow one writes the LEF too. Each session
+# loads its corner's Liberty alone, so that the clock-to-output of one
+# corner never reaches another corner's view.
 $(PART_VIEWS)/abarb_part_%.lib: $(STAMPS)/part_views.sum
 	@mkdir -p $(PART_VIEWS) $(TOP_BUILD)/logs
 	PART_CORNER=$* PART_VIEWS_DIR=$(PART_VIEWS) PART_DATABASE=$(PART_DATABASE) PART_SDC=$(PART_SDC) \
-	PART_SPEF="$(PART_SPEF)" PART_CLOCK_TREE=$(PART_CLOCK_TREE) \
+	PART_SPEF="$(PART_SPEF)" PART_VIEW_STAGE=$(PART_VIEW_STAGE) PART_CLOCK_TREE=$(PART_CLOCK_TREE) \
 	PART_LIB_FILES="$(PART_LIB_$*) $(PART_MACRO_LIBS)" KIT_DIR=$(KIT_DIR) \
 	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_FLOW)/part_views.tcl > $(TOP_BUILD)/logs/part_views_$*.log 2>&1
 

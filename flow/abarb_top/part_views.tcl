@@ -18,35 +18,63 @@ if {$has_tree} {
   set ::clock_tree_built 1
 }
 
+# The final views are timed on the routed layout's own extraction.
+set stage final
+if {[info exists ::env(PART_VIEW_STAGE)]} {
+  set stage $::env(PART_VIEW_STAGE)
+}
+set spef ""
+if {[info exists ::env(PART_SPEF)]} {
+  set spef $::env(PART_SPEF)
+}
+if {$stage eq "final" && ![file readable $spef]} {
+  utl::error FLW 863 "part_views.tcl: the final views need the extraction, and PART_SPEF '$spef' is not readable"
+}
+
 # Partition constraints without port drivers, in the flow's mode, so that
 # the views keep the scan paths for the top's shift mode
 # write_timing_model adds the delay of a clock port's driving cell to every
-# arc, so the partition's own SDC is read with set_driving_cell switched off.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
+# arc, so the partition's own SDC is read with set_driving_cell switched off,
+# for the clock ports and the data inputs alike.
+# The port budgets are left out too: write_timing_model sets aside the
+# port delays, and the input margins below need delays of their own, which
+# OpenSTA can't put on a port that had one with a reference pin.
+foreach command {set_driving_cell set_input_delay set_output_delay} {
+  rename $command kept_$command
+  proc $command {args} {}
+}
 read_sdc $::env(PART_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+foreach command {set_driving_cell set_input_delay set_output_delay} {
+  rename $command {}
+  rename kept_$command $command
+}
 
-if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
-  read_spef $::env(PART_SPEF)
+# The output arcs carry the load in their tables, so the SDC's output load
+# is removed before the extraction is read. OpenSTA reduces each net's
+# parasitics with the load it has when first timed, and write_timing_model
+# removes the load after that, so a view written from a session timed with
+# the load counts it twice (27 ps on out_valid at SS).
+set_load 0 [all_outputs]
+if {$spef ne ""} {
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
 if {$has_tree} {
   set_propagated_clock [all_clocks]
 }
+set_clock_latency -source 0 [all_clocks]
 
-# Mean insertion delay of each clock, before the source latency is cleared
+# The view is written before any other timing query of the session.
+set lib_file $out_dir/abarb_part_$corner.lib
+write_timing_model -library_name abarb_part_$corner $lib_file
+
+# Mean insertion delay of each clock
 set insertion {}
 foreach clock {core_clk ring_clk} {
   dict set insertion $clock [expr {$has_tree ? [mean_clock_arrival $clock] : 0.0}]
   puts "part_views.tcl: $corner $clock mean insertion [dict get $insertion $clock] ps"
 }
-set_clock_latency -source 0 [all_clocks]
-
-set lib_file $out_dir/abarb_part_$corner.lib
-write_timing_model -library_name abarb_part_$corner $lib_file
 
 # Clock insertion delay for the top's clock tree
 # The top's tree builder balances a block's clock pin by its clock tree
@@ -70,6 +98,73 @@ foreach clock {core_clk ring_clk} {
   regsub -all {values\("[-0-9.e]+"\)} $group "values(\"$delay\")" group
   set text [string replace $text $start [expr {$end - 1}] $group]
 }
+
+# Input margins with the partition's derates
+# write_timing_model writes setup and hold margins without the SDC's
+# derates, and the top applies its derates to delay arcs only, so the
+# view's margins missed 5% of the paths on both sides of each check (about
+# 20 ps at SS). Each margin is measured again with the derates in place, as
+# write_timing_model defines it: the worst over the port's checks of data
+# arrival less capture clock latency plus the check itself (the other way
+# round for hold), from an input delay of 0 on the arc's clock.
+suppress_message STA 1010
+proc picoseconds {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc derated_margin {port clock rf side} {
+  set worst ""
+  foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]} continue
+    if {[get_name [$end target_clk]] ne $clock} continue
+    set data [picoseconds [$end data_arrival_time]]
+    set latency [picoseconds [$end target_clk_delay]]
+    set check [picoseconds [$end margin]]
+    set margin [expr {$side eq "max" ? $data - $latency + $check : $latency - $data + $check}]
+    if {$worst eq "" || $margin > $worst} {
+      set worst $margin
+    }
+  }
+  return $worst
+}
+
+set margins_set 0
+set position 0
+while {[regexp -indices -start $position {pin\("([^"]+)"\)\s*\{} $text whole name]} {
+  set start [lindex $whole 0]
+  set pin [string range $text {*}$name]
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set position [expr {$start + 4}]
+  set group [string range $text $start [expr {$end - 1}]]
+  if {![regexp {timing_type : (setup|hold)_rising} $group]} continue
+  set port [get_ports $pin]
+  set timings [split [string map {"timing()" "\x01"} $group] "\x01"]
+  set rewritten [list [lindex $timings 0]]
+  foreach timing [lrange $timings 1 end] {
+    if {[regexp {related_pin : "([^"]+)"} $timing -> related] && [regexp {timing_type : (setup|hold)_rising} $timing -> check]} {
+      set_input_delay 0 -clock [get_clocks $related] $port
+      foreach rf {rise fall} {
+        set pattern [format {%s_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $rf]
+        if {![regexp $pattern $timing table value]} continue
+        set margin [derated_margin $port $related $rf [expr {$check eq "setup" ? "max" : "min"}]]
+        if {$margin eq ""} {
+          utl::error FLW 864 "part_views.tcl: no $check path from $pin ($rf) in the flat timing of the view's session"
+        }
+        set new_table [string map [list "values(\"$value\")" "values(\"[format %.5f $margin]\")"] $table]
+        set timing [string map [list $table $new_table] $timing]
+        incr margins_set
+      }
+    }
+    lappend rewritten $timing
+  }
+  set group [join $rewritten "timing()"]
+  set text [string replace $text $start [expr {$end - 1}] $group]
+}
+puts "part_views.tcl: $corner $margins_set input margins with derates"
+
 set channel [open $lib_file w]
 puts -nonewline $channel $text
 close $channel
