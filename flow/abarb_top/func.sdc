@@ -42,6 +42,17 @@ if {$constraint_mode eq "func"} {
   # the flow does not repair its fan-out to the functional period. Its hold
   # stays, so that its loads remain constrained endpoints.
   set_false_path -setup -from [get_ports scan_en]
+
+  # The partition's views hold one table per arc, written from the late
+  # path. Against flat timing of the routed partition (make abstract-check,
+  # part-route-2) their outputs' clock-to-output reads up to 28.5 ps (SS) and
+  # 17.4 ps (FF) late for hold, about 7% of the arc, and up to 16 ps early for
+  # setup, about 4%. The flow therefore repairs the partitions' outputs with
+  # their early arcs 7% faster and their late arcs 4% slower than the view,
+  # on top of the 5% for variation, so that flat timing, which sign-off's
+  # reading through the views does not replace, is met too.
+  set_timing_derate -early -cell_delay [expr {0.95 * 0.93}] [get_cells -filter "ref_name == abarb_part" *]
+  set_timing_derate -late -cell_delay [expr {1.05 * 1.04}] [get_cells -filter "ref_name == abarb_part" *]
 }
 
 # Loads and drivers
