@@ -755,8 +755,8 @@ Clocks
 ``core_clk`` enters on the south edge within 60 um of the middle. With three
 columns the middle of the south row is P1, not a channel, so the tree runs
 north through one of the two channels beside P1 to the centre of the spine,
-where a balanced trunk goes east and west along the spine. The clock tree has
-not been built yet. The trunk feeds the
+where a balanced trunk goes east and west along the spine (see Clock tree of
+the top). The trunk feeds the
 spine's register groups and the ``core_clk`` pin of every partition, which
 faces the spine. Each partition has its own tree, and the top balances its
 own registers against the partition's insertion delay, taken from the

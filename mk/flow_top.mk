@@ -151,7 +151,7 @@ top-floorplan-case: $(PART_VIEWS)/abarb_part.lef
 	@echo "check_top_floorplan rejects tests/cases/top_floorplan_bad.def"
 
 # Clock tree, with setup and hold repair against the built tree
-CTS_INPUTS := $(RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/common/post_cts.tcl $(KIT_DIR)/stage_margins.mk $(TOP_REPAIR)
+CTS_INPUTS := $(RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(PROJECT_ROOT)/flow/common/post_cts.tcl $(KIT_DIR)/stage_margins.mk $(TOP_REPAIR)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_CTS) $(KIT_DRV_MARGIN_CTS)))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum

@@ -24,7 +24,8 @@ export SYNTH_BLACKBOXES = abarb_part
 # so ABC cannot rebalance the chain into a tree that runs every buffer's term
 # along the spine. The keep_hierarchy attribute comes from their RTL, because
 # slang names each instance's module apart and SYNTH_KEEP_MODULES takes
-# exact names.
+# exact names. The canonicalize hook drops the partition's parameters and
+# keeps the reset synchronizers' copies for each partition apart.
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -104,15 +105,19 @@ export SCAN_BLOCK_CHAINS = abarb_part $(PART_VIEWS)/scan_chains.json
 export ENABLE_DPO = 0
 
 # Clock tree
-# The partitions' clock pins carry their mean insertion delay as clock tree
-# paths in their views, which the tree builder balances the top's registers
-# against by default. Timing repair waits for the tree (post_cts.tcl), so that the
-# port budgets count from its mean arrival.
+# cts.tcl builds core_clk's trunk before the stock step and adds the nets
+# below it (register branches, clock gates' outputs, ring_clk) to CTS_ARGS,
+# so the tree builder buffers only those. After the step it balances the
+# top's registers against the partitions' insertion delay, which their views
+# give as clock tree paths, and then runs the repair script. Timing repair
+# waits for the tree, so that the port budgets count from its mean arrival.
 # The tree's nets get no non-default rule: in the crowded spine the global
 # router took them off one at a time, restarting its passes each time.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export CTS_REPAIR_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
