@@ -1,197 +1,674 @@
 A/B line arbiter: integration notes
 ===================================
 
-``abarb_top`` is a hard block of about 341 x 440 um (estimate, not yet
-placed at this size) with six partitions and 768 units. It takes the A and B
-lines and the capture bus on its west edge, gives the merged stream and the
-capture bus on its east edge, and has its clocks, resets, scan and register
-ring on its south edge. The ports and registers are specified on
-the interface page, and the design on the specification page. This page lists
-what the chip must provide and what it gets.
+``abarb_top`` is a hard block of 340.848 x 454.140 um that holds six copies of
+the hardened partition ``abarb_part`` around a central east-west spine. It
+takes the A and B lines and the capture bus on its west edge, gives the merged
+stream and the capture bus on its east edge, and has its clocks, resets, scan
+and register ring on its south edge. The chip feeds it from bumps over its M9.
+The ports and registers are specified on the interface page and the design in
+the specification. This page gives what the chip needs to place, supply, clock,
+reset, time and test the block.
 
-Clocks and resets
------------------
+Every figure names the run that made it. The frozen run is top-route-2 (on
+partition part-route-2), and the top is being rerun as top-route-3. Where a
+figure can only come from top-route-3, the line says so.
 
-.. list-table::
-   :header-rows: 1
+Placement and orientation
+-------------------------
 
-   * - Port
-     - Provide
-   * - ``core_clk``
-     - 850 MHz (1.176 ns) in functional mode, 100 MHz in scan shift
-   * - ``ring_clk``
-     - 100 MHz in both modes, asynchronous to ``core_clk``
-   * - ``core_rst_n``, ``ring_rst_n``
-     - active low and asynchronous, each held low for at least 16 cycles of
-       its own clock, with both clocks running
-   * - ``scan_en``
-     - 0 in functional mode, 1 while shifting
-
-Each reset is synchronized inside the block, so it may be asserted and
-released at any time, and the two are independent. After ``core_rst_n`` rises,
-``line_a_ready`` and ``line_b_ready`` stay low for about eight ``core_clk``
-cycles, until the partitions' input FIFOs have left reset. After a core reset
-the partitions' ``TIMEOUT`` and ``PRESCALE`` are back at their reset values
-and must be written again.
-
-Port timing
------------
-
-The budgets below are the external delays that the block's constraints assume
-in functional mode. They count from the mean clock arrival at the block's port
-registers, not from the clock pin, and the minimum delays are 0. Inputs are
-taken as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded with 10 fF.
+The die is 340.848 x 454.140 um (154,793 um2, within the specification's
+155,000 um2) with its origin at the lower left corner, and the core is inset by
+1.08 um on every side. The partitions stand in two rows
+of three. Each copy is 100.224 x 179.550 um, and its pin edge is its own south
+edge. The south row is placed MX, which mirrors the copy about its horizontal
+centre line, and the north row R0, so every pin edge faces the spine. The
+spine runs from y = 189.570 to 264.570 um (75 um).
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Copy
+     - Instance
+     - Place
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - P0
+     - ``g_part[0].u_part``
+     - south row, west
+     - MX
+     - 10.080, 10.020
+     - 110.304, 189.570
+   * - P1
+     - ``g_part[1].u_part``
+     - south row, middle
+     - MX
+     - 120.384, 10.020
+     - 220.608, 189.570
+   * - P2
+     - ``g_part[2].u_part``
+     - south row, east
+     - MX
+     - 230.544, 10.020
+     - 330.768, 189.570
+   * - P3
+     - ``g_part[3].u_part``
+     - north row, east
+     - R0
+     - 230.544, 264.570
+     - 330.768, 444.120
+   * - P4
+     - ``g_part[4].u_part``
+     - north row, middle
+     - R0
+     - 120.384, 264.570
+     - 220.608, 444.120
+   * - P5
+     - ``g_part[5].u_part``
+     - north row, west
+     - R0
+     - 10.080, 264.570
+     - 110.304, 444.120
+
+A point (x, y) of the partition's own frame lands at (x0 + x, y0 + y) in a
+north-row copy and at (x0 + x, 189.570 - y) in a south-row copy, where x0 and
+y0 are the copy's lower left corner. The plain channels are 10.080 um at the
+west and east edges and between P0 and P1, 9.936 um between P1 and P2 (the
+columns are rounded to whole sites), and 10.020 um at the south and north
+edges. The specification allows 12 um. ``flow/abarb_top/floorplan.tcl`` places
+the copies by query from the partition's abstract, and
+``flow/abarb_top/config.mk`` sizes the die from it (``PART_COLUMNS`` 3,
+``PART_CHANNEL`` 10, ``SPINE_HEIGHT`` 75).
+
+These figures were read from the routed database of top-route-2. The
+pin-placed database of top-route-3 has the same die, core and copies.
+
+Pin edges and layers
+--------------------
+
+Pins are placed by ``flow/abarb_top/pins.tcl`` within a window for each group,
+on M4 and M6 on the west and east edges (``IO_PLACER_H``) and on M5 and M7 on
+the south edge (``IO_PLACER_V``), at least two tracks apart. The north edge has
+no pins. The block has 2,179 signal pins, counted from the routed database of
+top-route-2. The pin placement of top-route-3 gives the same places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
      - Ports
-     - Input
-     - Output
-   * - Line A, line B
-     - ``line_*_valid``, ``line_*_data``, ``line_*_ready``
-     - 530 ps
-     - 530 ps
-   * - Merged stream
-     - ``merge_valid``, ``merge_data``, ``merge_ready``
-     - 470 ps
-     - 470 ps
-   * - Capture bus
-     - ``cap_in_*``, ``cap_out_*``
-     - 590 ps
-     - 590 ps
-   * - Register ring
-     - ``ring_in_*``, ``ring_out_*``
-     - 4 ns
-     - 4 ns
-
-``line_*_ready``, ``ring_in_ready``, ``merge_valid`` and ``merge_data`` come
-straight from flops. ``merge_ready`` drives only the enables of the output
-register and its skid entry, so the book builder may derive it from its own
-logic within the 470 ps. Scan ports get 30% of the core period at each end.
-
-Pin edges
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
+     - Edge and window
+     - Pins, and their span along the edge (um)
      - Layers
-   * - West, level with the central spine
-     - line A, line B
-     - M4, M6
-   * - West, level with the north row
-     - ``cap_in_valid``, ``cap_in_data``
-     - M4, M6
-   * - East, level with the central spine
-     - ``merge_valid``, ``merge_ready``, ``merge_data``
-     - M4, M6
-   * - East, level with the north row
-     - ``cap_out_valid``, ``cap_out_data``
-     - M4, M6
-   * - South, within 60 um of the middle
-     - clocks, resets, scan and the ring
-     - M5, M7
+   * - Line A
+     - ``line_a_valid``, ``line_a_ready``, ``line_a_data[319:0]``
+     - west, level with the spine
+     - 322, y 212.50 to 244.33
+     - 122 on M4, 200 on M6
+   * - Line B
+     - ``line_b_valid``, ``line_b_ready``, ``line_b_data[319:0]``
+     - west, level with the spine
+     - 322, y 206.03 to 243.60
+     - 278 on M4, 44 on M6
+   * - Capture in
+     - ``cap_in_valid``, ``cap_in_data[543:0]``
+     - west, level with the north row
+     - 545, y 265.62 to 299.92
+     - 358 on M4, 187 on M6
+   * - Merged stream
+     - ``merge_valid``, ``merge_ready``, ``merge_data[319:0]``
+     - east, level with the spine
+     - 322, y 216.21 to 241.68
+     - 122 on M4, 200 on M6
+   * - Capture out
+     - ``cap_out_valid``, ``cap_out_data[543:0]``
+     - east, level with the north row
+     - 545, y 265.62 to 298.67
+     - 345 on M4, 200 on M6
+   * - Clocks and scan inputs
+     - ``core_clk``, ``ring_clk``, ``scan_en``, ``scan_in[8:0]``
+     - south, within 60 um of the middle
+     - 12, x 110.51 to 111.56
+     - M5
+   * - Resets, ring and scan outputs
+     - ``core_rst_n``, ``ring_rst_n``, ``ring_in_*`` (50),
+       ``ring_out_*`` (50), ``scan_out[8:0]``
+     - south, within 60 um of the middle
+     - 111, x 163.34 to 177.42
+     - M7
 
-The exact pin places are in the block's LEF.
+``core_clk`` enters at x = 110.51 um, at the foot of the channel between P0
+and P1, where the top's clock trunk starts. A pin is a minimum-width stub at
+the die edge, 24 nm wide and 84 nm deep on M4 and M5 and 32 nm wide and 69 nm
+deep on M6 and M7. The exact places are in the block's LEF.
 
-Capture bus
------------
-
-``cap_out_valid`` follows ``cap_in_valid`` exactly three ``core_clk`` edges
-later, and while it is 1, ``cap_out_data`` is the ``cap_in_data`` of that same
-transfer. While ``cap_out_valid`` is 0 the data holds an older word, so the
-host DMA block must look at the data only with the valid. The bus has no
-ready, and its three register stages have no reset, so it keeps flowing
-through a core reset of the block. For the same reason the MAC cluster must
-drive ``cap_in_valid`` from power-up, reset included, and ``cap_out_valid`` is
-known three ``core_clk`` edges after that.
-
-Register ring
--------------
-
-The ring needs ``ring_clk`` and ``ring_rst_n`` only, and it answers during a
-core reset: a frame for a partition whose core domain is in reset waits in its
-node and is executed once the reset ends. Frames may be sent back to back.
-Each leaves ``ring_out`` once, in order. We bring it up as follows:
-
-#. Release both resets and read ``IDENT`` of node 0. It returns
-   ``0xABA80000`` plus the partition count.
-#. Read ``IDENT`` of nodes 1 to ``PARTITIONS``, which return ``0xABA90000``
-   plus the partition number. A frame to the next node number comes back with
-   done at 0, which shows the end of the ring.
-#. Write ``PRESCALE`` and then ``TIMEOUT`` in every partition. For example, a
-   timeout of 100 us at 850 MHz is ``PRESCALE`` = 84 (85 cycles, 100 ns a
-   tick) and ``TIMEOUT`` = 1000. ``TIMEOUT`` has 15 bits, so the longest
-   timeout is 32,767 ticks.
-#. Optionally write and read ``SCRATCH``, and read and clear the counters.
-
-Power and routing layers
+Bumps and supply current
 ------------------------
 
-The block routes signals on M2 to M7 and uses M6 and M7 over its partitions,
-so chip signals must not cross it. Its power grid runs on M5 to M9, with M8 and
-M9 carrying power only. The chip brings VDD and VSS from its bumps onto the
-block's M9 straps, which run every 43.2 um. The block's static drop budget is
-3% a rail from those straps, shared as 2% for the top and 1% for the
-partitions. Its macros take 19 mW a partition (114 mW for six). The logic's
-power follows from the workload run and is not measured yet.
+The block's supply pins are the bumps of the chip, in an array over the whole
+die. VDD and VSS alternate in a checkerboard, and a row of bumps passes over
+the middle row of each partition row, where the partitions' current comes up.
+The grid below them is described on the power grid and bumps page, and the
+pitch is derived there (Bump pitch). ``flow/abarb_top/pdn.tcl`` builds the
+array by query from the copies' places. The figures below are from the
+floorplan of top-route-3, the first run with the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pitch
+     - 36.768 um in x (a third of the column pitch) and 42.425 um in y (a
+       sixth of the distance between the two rows' middle rows)
+   * - Columns
+     - 9, at x = 23.42 um and every 36.768 um up to 317.57 um
+   * - Rows
+     - 11, at y = 14.95 um and every 42.425 um up to 439.19 um
+   * - Count
+     - 99: 49 VDD and 50 VSS. The bump at (23.42, 14.95) um is VSS.
+   * - Pad
+     - 16 x 16 um, centred on its row and column, above M9
+   * - Pin
+     - one block pin a bump, with a 2.0 x 16 um box on each M9 strap of its
+       net under the pad: 2 or 3 a bump, 114 boxes for VDD and 111 for VSS
+
+The sign-off of top-route-2 drew 295.7 mW in the workload run (mode ``func``,
+typical corner), of which the six partitions took 271.1 mW (45.18 mW each, the
+figure of the partition's own sign-off of part-route-2) and the top's own
+cells 24.6 mW. At 0.7 V that is 422 mA a rail, so a bump carries 8.6 mA on
+average and about 11.2 mA over a partition, where the current density is
+3.59 A/mm2 against 2.73 A/mm2 over the whole block.
+
+The static drop limit of 3% a rail is shared as 1% for the partition and 2%
+for the top. A scratch run on the top-route-2 database with this grid and
+these bumps in place of the old supply pins read 1.31% on VDD and 1.49% on
+VSS. The sign-off of top-route-2 itself was fed from 8 M9 straps and read
+12.2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Workload power
+     - figure from top-route-3 sign-off: to be filled
+     - top-route-3
+   * - Static drop, VDD and VSS, fed at the bumps
+     - figure from top-route-3 sign-off: to be filled
+     - top-route-3
+
+M6 and M7 over the partitions
+-----------------------------
+
+The partition routes and supplies itself on M1 to M5. Its LEF obstructs M1 to
+M5 over its whole outline and nothing above, and its supply pins are its M5
+straps. M6 and M7 over the partitions belong to the top, and M8 and M9 carry
+only the top's grid. The block as a whole uses every layer up to M9, so chip
+signals must not cross it.
+
+The top uses M6 and M7 over the partitions for two things:
+
+* Supply straps, which join the partitions' M5 pins from M6. Over every copy
+  a VDD and VSS pair of M6 straps (0.544 um wide, 0.096 um apart) repeats
+  every 5.4 um, with one pair straddling the copy's middle row, and M7 straps
+  (0.544 um, 0.192 um apart) repeat every 5.4 um. In the floorplan of
+  top-route-3 they cover 19.6% of M6 and 20.3% of M7 over each copy. That
+  leaves about 2,250 of the 2,805 M6 tracks (64 nm pitch, east-west) and
+  about 1,250 of the 1,566 M7 tracks (64 nm pitch, north-south) across a copy.
+  In top-route-2, with its older grid, the straps covered about 5% of each.
+* Signal wires. The plan puts the capture bus (545 nets) on M6 over the north
+  row, and the south pins reach the spine over P1. The router decides the
+  rest. In top-route-2 the top's signal wire over each copy was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - M6 (um)
+     - M7 (um)
+   * - P0
+     - 980
+     - 349
+   * - P1
+     - 769
+     - 10,355
+   * - P2
+     - 513
+     - 58
+   * - P3
+     - 432
+     - 1,354
+   * - P4
+     - 408
+     - 664
+   * - P5
+     - 1,209
+     - 1,351
+
+The long M7 over P1 is 121 nets that run across its full height, from the
+south edge channel, where the south pins and their buffers stand, to the
+spine.
+
+The partition's sign-off extraction sees nothing above M5, so the coupling of
+its M5 wires to the top's M6 is not in its own timing. We therefore time the
+partition with a grounded wire on every M6 track over the whole die. That cover
+takes half of the layer's area, more than the top's straps (19.6%) and signal
+wires, the capture bus included, take together. The method and its figures are
+under Coupling from the top's M6 in Parasitics and stage margins. On the final
+database of part-route-2 that cover leaves setup at SS at +2.3 ps and takes
+hold at FF to -1.1 ps at one endpoint (a scan input in the release queue),
+which is open. The top's actual M6 of top-route-2 over P5, the copy with the
+most, cost 0.5 ps of setup and 0.1 ps of hold. M7 and switching neighbours are
+not modelled.
+
+Clock arrival and insertion delay
+---------------------------------
+
+Each partition has its own tree behind its ``core_clk`` and ``ring_clk`` pins.
+Its Liberty view gives that tree's mean insertion delay as a clock tree path,
+and the top's tree is balanced so that the partitions' registers and the top's
+own registers see the same edge (the clock tree page). The port budgets below
+count from the mean clock arrival at the block's registers, and sign-off holds
+every port register within 5% of the period of that mean, 58.8 ps for
+``core_clk`` in mode ``func``. For the chip's own tree, the block's
+``core_clk`` pin is therefore a sink whose insertion delay is the top's mean
+register arrival in the table below, and the chip's registers on the port
+paths should be balanced to that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Partition ``core_clk`` insertion delay in its views
+     - 288.0 ps
+     - 223.7 ps
+     - 188.1 ps
+     - part-route-2
+   * - Partition ``ring_clk`` insertion delay in its views
+     - 44.5 ps
+     - 34.0 ps
+     - 28.3 ps
+     - part-route-2
+   * - Partition ``core_clk`` insertion delay in the views that top-route-3
+       reads, written from a later routing of the partition
+     - 243.9 ps
+     - 189.1 ps
+     - 159.0 ps
+     - partition views of top-route-3
+   * - Top ``core_clk`` mean register arrival (stock tree)
+     - 634.5 ps
+     - 500.6 ps
+     - 426.8 ps
+     - top-route-2 sign-off
+   * - Top ``core_clk`` port skew (limit 58.8 ps)
+     - 83.1 ps
+     - 89.2 ps
+     - 92.4 ps
+     - top-route-2 sign-off
+   * - Top ``ring_clk`` mean register arrival
+     - 309.1 ps
+     - 247.2 ps
+     - 212.6 ps
+     - top-route-2 sign-off
+   * - Top ``ring_clk`` port skew (limit 500 ps)
+     - 158.9 ps
+     - 140.2 ps
+     - 129.6 ps
+     - top-route-2 sign-off
+   * - Top ``core_clk`` mean register arrival and port skew, own tree,
+       placement estimates
+     - 590.1 ps and 11.4 ps
+     - not measured
+     - not measured
+     - scratch run on the top-route-2 placement
+   * - Top ``core_clk`` mean register arrival (own tree)
+     - figure from top-route-3 sign-off: to be filled
+     - figure from top-route-3 sign-off: to be filled
+     - figure from top-route-3 sign-off: to be filled
+     - top-route-3
+   * - Top ``core_clk`` port skew (own tree, limit 58.8 ps)
+     - figure from top-route-3 sign-off: to be filled
+     - figure from top-route-3 sign-off: to be filled
+     - figure from top-route-3 sign-off: to be filled
+     - top-route-3
+   * - Top ``ring_clk`` mean register arrival and port skew
+     - figure from top-route-3 sign-off: to be filled
+     - figure from top-route-3 sign-off: to be filled
+     - figure from top-route-3 sign-off: to be filled
+     - top-route-3
+
+In top-route-2 the stock tree left 10 of the 2,688 ``core_clk`` port registers
+over the limit, the worst being the line A input's write pointer at 717.6 ps
+at SS against the mean of 634.5 ps. Top-route-3 is the first routed run with
+the top's own tree (``cts.tcl``), which balances against the insertion delay of
+the views it reads. In shift mode the limit is 5% of 10 ns, 500 ps.
+
+Port budgets
+------------
+
+The budgets are the external delays that the block's constraints assume
+(``func.sdc`` and ``shift.sdc`` of the top), held to the specification's by
+sign-off. They count from the mean clock arrival at the registers of the
+port's clock. Every minimum delay is 0, inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs load 10 fF. In mode ``shift`` both clocks
+run at 10 ns and ``scan_en`` is held at 1, and the functional ports keep their
+functional budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - ``func`` input
+     - ``func`` output
+     - ``shift`` input
+     - ``shift`` output
+   * - Line A and line B (``line_*_valid``, ``line_*_data`` in,
+       ``line_*_ready`` out)
+     - ``core_clk``
+     - 530 ps
+     - 530 ps
+     - 530 ps
+     - 530 ps
+   * - Merged stream (``merge_ready`` in, ``merge_valid``, ``merge_data``
+       out)
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+     - 470 ps
+     - 470 ps
+   * - Capture in (``cap_in_valid``, ``cap_in_data``)
+     - ``core_clk``
+     - 590 ps
+     -
+     - 590 ps
+     -
+   * - Capture out (``cap_out_valid``, ``cap_out_data``)
+     - ``core_clk``
+     -
+     - 590 ps
+     -
+     - 590 ps
+   * - Register ring (``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_ready`` in, ``ring_in_ready``, ``ring_out_valid``,
+       ``ring_out_data`` out)
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+     - 4 ns
+     - 4 ns
+   * - Scan, chains 0 to 7 (``scan_in[7:0]``, ``scan_en`` in,
+       ``scan_out[7:0]`` out)
+     - ``core_clk``
+     - 352.8 ps (``scan_en`` held at 0)
+     - 352.8 ps
+     - 3.0 ns (``scan_en`` held at 1)
+     - 3.0 ns
+   * - Scan, chain 8 (``scan_in[8]`` in, ``scan_out[8]`` out)
+     - ``ring_clk``
+     - 352.8 ps
+     - 352.8 ps
+     - 3.0 ns
+     - 3.0 ns
+   * - Resets (``core_rst_n``, ``ring_rst_n``)
+     - none
+     - 1,176 ps from the pin to its synchronizer, no hold check
+     -
+     - 1,176 ps, no hold check
+     -
+
+The scan budgets are 30% of the core period at each end (the project's own,
+since the specification sets none). The resets enter two-flop synchronizers
+and are bounded rather than timed.
+
+As an example, ``merge_data`` has an output budget of 470 ps, so the block's
+own path from its output register to the pin must fit in 1,176 - 470 - 35 =
+671 ps at SS, counted from the mean arrival, and the book builder gets 470 ps
+from the pin to its register, which must be clocked at that same mean
+arrival. ``merge_ready`` may come from the book builder's logic within its
+470 ps, because it only drives the enables of the output register and its
+skid entry.
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each enters an
+``abarb_reset_sync`` beside the south pins, a two-flop synchronizer followed
+by a delay line, so that the top's logic and the partitions' deepest reset
+stage (``PART_RST_STAGES``, 2) enter and leave reset on the same edge. Every
+other reset in the block is synchronous. The two resets are independent and
+may be asserted and released at any time, but both clocks must run while
+either is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time at the pin
+     - What it must cover
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - 8 cycles from the pin to the deepest partition flop, and 8 for
+       stages that the floorplan may add
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles
+     - 9 cycles (12 with ``core_clk`` at 100 MHz) for the ring reset to reach
+       every node and for each node's acknowledge to settle across both
+       clocks
+
+The cycle counts are derived in the specification (Resets, Minimum lengths).
+A reset of one domain alone clears that domain and the handshakes that cross
+from it, and nothing else (the interface page, Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect at the ports
+   * - ``core_rst_n``
+     - Every record in the block, every unit's state, the partitions'
+       ``TIMEOUT`` and ``PRESCALE`` and all counters are cleared, so software
+       must write ``TIMEOUT`` and ``PRESCALE`` again. ``line_a_ready`` and
+       ``line_b_ready`` fall one edge before the line inputs enter reset and
+       rise only after the partitions' input FIFOs have left it, about 8
+       ``core_clk`` cycles after the release. ``merge_valid`` is low from the
+       edge on which the output register enters reset. The capture bus keeps
+       flowing and the ring keeps answering: a frame for a partition in
+       reset waits in its node and is executed afterwards.
+   * - ``ring_rst_n``
+     - Frames inside the ring are lost. ``ring_in_ready`` and
+       ``ring_out_valid`` are low until the ring has left reset. The core
+       side of each node's handshake is cleared through its own synchronizer,
+       and the core registers, counters and traffic keep going. A read and
+       clear whose frame is lost may still have cleared its counter.
+
+The capture pipe has no reset at all, so the MAC cluster must drive
+``cap_in_valid`` from power-up, and ``cap_out_valid`` is known three
+``core_clk`` edges later.
+
+Scan
+----
+
+Test is full scan with nine chains at the top: chains 0 to 7 on ``core_clk``
+and chain 8 on ``ring_clk``, from ``scan_in[n]`` to ``scan_out[n]``. The top
+stitches its own flops and the partitions' chains into them after global
+placement, in the order that the placement gives. Each partition has four
+``core_clk`` chains and one ``ring_clk`` chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition chain
+     - Clock
+     - Flops
+   * - 0
+     - ``core_clk``
+     - 1,475
+   * - 1
+     - ``core_clk``
+     - 1,223
+   * - 2
+     - ``core_clk``
+     - 1,444
+   * - 3
+     - ``core_clk``
+     - 1,391
+   * - 4
+     - ``ring_clk``
+     - 54
+
+These lengths are the same in part-route-2 and in the views that top-route-3
+reads. Every scan flop is an ``SDFHx1_ASAP7_75t_L``, which has only a QN
+output, so the chains invert at every flop. A bit comes out of ``scan_out``
+inverted once per flop of its chain, that is inverted when the chain's length
+is odd and true when it is even. The top's chains in top-route-2, from scan
+input to scan output, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Order from ``scan_in`` (top flops, partition chains as P copy.chain)
+     - Flops
+     - Inversions
+     - At ``scan_out``
+   * - 0
+     - ``core_clk``
+     - 1,331 top, P0.3, P0.2, P0.1, 24 top
+     - 5,413
+     - 5,413
+     - inverted
+   * - 1
+     - ``core_clk``
+     - 970 top, P0.0, 47 top, P5.0, 344 top, P1.0
+     - 5,786
+     - 5,786
+     - true
+   * - 2
+     - ``core_clk``
+     - 1,456 top, P4.3, P3.3, P2.3
+     - 5,629
+     - 5,629
+     - inverted
+   * - 3
+     - ``core_clk``
+     - 592 top, P5.3, P5.2, P5.1, 868 top
+     - 5,518
+     - 5,518
+     - true
+   * - 4
+     - ``core_clk``
+     - 1,480 top, P4.0, P4.1, P4.2
+     - 5,622
+     - 5,622
+     - true
+   * - 5
+     - ``core_clk``
+     - 890 top, P1.3, P1.2, P1.1, 620 top
+     - 5,568
+     - 5,568
+     - true
+   * - 6
+     - ``core_clk``
+     - P2.0, P2.1, P2.2, 1,190 top
+     - 5,332
+     - 5,332
+     - true
+   * - 7
+     - ``core_clk``
+     - 1,185 top, P3.0, P3.1, P3.2, 544 top
+     - 5,871
+     - 5,871
+     - inverted
+   * - 8
+     - ``ring_clk``
+     - 50 top, P0.4, 109 top, P5.4, P1.4, P4.4, P3.4, P2.4
+     - 483
+     - 483
+     - inverted
+
+That is 11,700 top flops and 45,222 in all. ``make scan-shift`` passed all nine
+chains on the top-route-2 netlists (and the partition's five on its own).
+Top-route-3 stitched its chains after its own placement to within 25 flops of
+these: 5,406, 5,772, 5,654, 5,517, 5,622, 5,570, 5,332, 5,872 and 489, with
+chain 8 visiting P4 before P1. Since the polarity at ``scan_out`` follows the
+length, chains 0, 2, 3 and 7 change polarity between the two runs, so test
+patterns must be generated from the chain report of the final database
+(``scan_chains.json``, written by the flow beside it).
+
+In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. The
+longest chain takes 5,872 shift cycles, 58.7 us a load. ``scan_en`` is also the
+test enable of every clock gate.
+
+Limits of the partition's abstract
+----------------------------------
+
+The top reads each partition through its LEF and Liberty views. Those views
+are written from the routed partition with its own extraction, one corner in
+each session, because ``write_timing_model`` with several corners loaded gives
+every view the slow corner's clock-to-output. The kit has one set of
+extraction rules, so the one SPEF serves every corner and the corners differ
+only in their Liberty. The views have these known limits:
+
+* An output arc is one table for early and late paths, written from the late
+  path. Against flat timing of the routed part-route-2 partition
+  (``make abstract-check``), output hold through the views reads about 20 ps
+  kinder (median 21.4 ps at SS, worst 28.5 ps at SS and 17.4 ps at FF), and
+  output setup up to 16.1 ps kinder at SS (20.6 ps at FF). Input arcs agree
+  within 0.1 ps. The check allows 5 ps and fails on the output arcs. The top's
+  flow repairs against the views with the partitions' early arcs 7% faster
+  and late arcs 4% slower, on top of the 5% variation derate. Sign-off's
+  modes do not carry that extra derate.
+* The kit's SRAM and register-file models (``fakeram_256x128``,
+  ``fakeregfile_64x64``) have a typical view only. The same view is read at
+  SS and FF, with twice the cells' derate (10%). Every figure that passes
+  through a macro, and every view of the partition, is an estimate for that
+  reason.
+* The partition is timed without the top's M6 above it except in the
+  coupling run described under M6 and M7 over the partitions.
+
+Because of the first limit, flat timing of the whole hierarchy
+(``make timing-flat``, the top's netlist and SPEF with the six partitions'
+netlists and SPEF) is the judge for every path between a partition and the
+top, and sign-off's figures on those paths through the views are estimates.
+On top-route-2 flat timing missed on paths from the partitions' outputs into
+the merge (setup into the grant registers, hold into the merge buffers), where
+the views read about 60 ps less hold miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, mode ``func``
+     - top-route-2
+     - top-route-3
+   * - Setup at SS
+     - -37.0 ps (4 endpoints)
+     - figure from top-route-3 sign-off: to be filled
+   * - Hold at SS
+     - -64.1 ps (1,454 endpoints)
+     - figure from top-route-3 sign-off: to be filled
+   * - Hold at FF
+     - -33.9 ps
+     - figure from top-route-3 sign-off: to be filled
 
 Hand-off views
 --------------
 
-The block is handed over with these views.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - the top with its partitions
-   * - LEF
-     - abstract of the top (and of the partition)
-   * - Liberty
-     - timing model of the top at the slow, typical and fast corners
-   * - Netlist
-     - Verilog of the top and the partition
-   * - SPEF
-     - parasitics of each level at each corner
-   * - SDC
-     - constraints in modes ``func`` and ``shift``
-
-The flow is driven by make targets in the checkout. Those that exist so far
-stop at placement.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-   * - ``make kit``
-     - don't-use list, clock cells, per-layer RC and stage margins, derived
-       from the installed kit
-   * - ``make part-synth``, ``make part-floorplan``, ``make part-place``
-     - the partition through synthesis, floorplan and placement
-   * - ``make part-abstract``
-     - the partition's LEF and its Liberty at the slow, typical and fast
-       corners, written from the placed partition
-   * - ``make top-synth``, ``make top-floorplan``, ``make top-place``
-     - the top through synthesis, floorplan and placement, with the
-       partition's abstract
-   * - ``make bench``, ``make bench-NAME``
-     - the testbench on the RTL, every run or one
-   * - ``make model``
-     - the Murphi protocol models
-   * - ``make ci``
-     - what CI runs on every landing
-
-Each Liberty view of the partition is written in a session with one corner
-loaded and from constraints without driving cells, so it holds no driver
-delay of ours. Because it comes from a placed database, it is an estimate
-until it is written from the routed partition. The targets that route both
-levels and build the other hand-off views are not written yet, so no GDS,
-SPEF, top-level Liberty or top-level LEF exists.
+``make handoff`` writes both levels' views from their final databases. The
+top is handed over as GDS (with the six partition copies merged in), a LEF
+abstract, a Verilog netlist, SPEF and an SDC for each of ``func`` and
+``shift``. The partition comes with its GDS, LEF, netlist, SPEF, Liberty at
+the slow, typical and fast corners, SDC for both modes and its chain report.
+The top's chain report is not among these views and is taken from the flow's
+results beside the final database. The top has no Liberty model of its own.
+The chip times it from its netlist and SPEF, with the partition's views or,
+for the paths between a partition and the top, with the partitions' netlists
+and SPEF as flat timing does.
