@@ -177,14 +177,26 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 top-route: $(RESULTS)/5_route.odb
 
 # Final database, extraction, netlist and GDS
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(NUM_CORES)))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/common/eco.tcl,$(NUM_CORES)))
 
 # The partition's GDS goes into the top's, and its memories' cells stay
 # empty, as in the partition.
 TOP_GDS_ARGS := ADDITIONAL_GDS=$(BUILD)/part/6_final.gds GDS_ALLOW_EMPTY='fake.*'
 
+# As in the partition, the final stage extracts the routed database, the ECO
+# repairs setup and slew against that extraction by threshold swaps that keep
+# every footprint and wire (flow/common/eco.tcl), and the final report
+# extracts again, writes the netlist and streams the GDS.
+TOP_ECO_ENV := ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+  ECO_SDC_FILE=$(TOP_FLOW)/func.sdc ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+  ECO_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib" \
+  DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" LAYER_PARASITICS_FILE=$(KIT_DIR)/layer_rc.tcl ECO_REPORT_DIR=$(REPORTS)
+
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish
+	$(TOP_ECO_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco.tcl > $(TOP_BUILD)/logs/6_eco.log 2>&1
+	grep FLW-088 $(TOP_BUILD)/logs/6_eco.log
+	$(ORFS) do-6_report
 	$(ORFS) $(TOP_GDS_ARGS) do-gds
 
 top-final: $(RESULTS)/6_final.odb
