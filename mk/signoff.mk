@@ -24,7 +24,8 @@ signoff-top:
 # The project's own checks on the final databases, each with its bad cases
 signoff-own:
 	@status=0; \
-	for step in checks checks-cases timing timing-cases scan-shift scan-shift-cases; do \
+	for step in checks checks-cases timing timing-cases scan-shift scan-shift-cases \
+	  coupling-part coupling-cases abstract-check abstract-check-case bench-cases; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff-own: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
