@@ -56,13 +56,13 @@ reason = "request and acknowledge toggles of the ring handshake"
 # The ring reset of each node, a ring_clk register, into core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_reset.part_rst"]
+from = ["u_ring_reset.*"]
 to = ["u_ring_head.u_node.u_reset_sync.stage_1"]
 reason = "ring node 0 brings its ring reset into core_clk through a two-stage abarb_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_reset.part_rst"]
+from = ["u_ring_reset.part_rst*"]
 to = ["g_part[*].u_part.ring_rst"]
 reason = "each partition's ring_rst pin goes to its ring-domain registers and, inside the partition, through its own two-stage abarb_sync into core_clk, which the partition's crossings check verifies"
 
