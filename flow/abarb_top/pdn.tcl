@@ -31,7 +31,12 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M6 carries the spine's horizontal signals: with 0.544 um straps there, and
+# the partitions' M6 every 5.4 um, the first global route of top-route-3
+# overflowed 2,220 on M6 in the spine, so M6 keeps top-route-2's 0.288 um
+# outside the partitions and M7, which signals hardly use, feeds it every
+# 5.4 um.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 4.0
 
 # M8 pairs straddle both partition rows' middle rows, 42 pitches apart, where
@@ -58,12 +63,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # Sign-off puts each partition's current at the middle of its M5 supply
 # pins, so a VDD and VSS pair of M6 straps straddles every partition's
-# middle row, and the others repeat at the partition's own strap pitch.
+# middle row, and the others repeat at twice the partition's own strap
+# pitch (at the pitch itself they took a fifth of M6 over the partitions,
+# and the spine's signals overflow onto it).
 # The offset places the first strap's centre line. M7 crosses that row
 # every 5.4 um to take the current up to the M8 pair above it.
 set partition_m6_width 0.544
 set partition_m6_spacing 0.096
-set partition_m6_pitch 5.4
+set partition_m6_pitch 10.8
 set partition_m6_offset [expr {fmod($part_height / 2 - ($partition_m6_width + $partition_m6_spacing) / 2, $partition_m6_pitch)}]
 define_pdn_grid -macro -cells abarb_part -name partition -voltage_domains CORE -grid_over_boundary \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
