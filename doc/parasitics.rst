@@ -162,14 +162,22 @@ Correlation
 -----------
 
 Two figures check these choices on the final routed database of each level.
-``make timing-rc`` compares each routed signal net's estimated capacitance
-with OpenRCX extraction under the same rules. The median ratio must lie within
-5% of one, and 90% of the nets longer than 20 um must lie within 10%.
-``make timing-margins`` times every endpoint on the post-CTS database (placement
-estimate, propagated clocks) and again on the final database with its
-extracted SPEF, both at SS with the flow's SDC. No endpoint that met the
-19 ps post-CTS margin may fail after routing. Each target writes its figures
-under ``build/timing`` even when a goal is missed, and fails in that case.
+``make timing-rc`` compares each routed signal net's capacitance in OpenRCX
+extraction under the kit's rules with the estimate that the flow's last repair
+before detailed routing times with: the estimate after global routing, each
+guide segment on its own layer with that layer's figures
+(``scripts/net_caps_grt.tcl`` routes the level's global-route database again
+with the level's own router settings, since the database's guides cannot be
+estimated from once read back). That estimate is the one judged, because it
+is the last one that decides repairs; the placement estimate (one averaged
+figure per micron), which decides every repair before global routing, is
+recorded beside it. The median ratio must lie within 5% of one, and 90% of
+the nets longer than 20 um must lie within 10%. ``make timing-margins`` times
+every endpoint on the post-CTS database (placement estimate, propagated
+clocks) and again on the final database with its extracted SPEF, both at SS
+with the flow's SDC. No endpoint that met the 19 ps post-CTS margin may fail
+after routing. Each target writes its figures under ``build/timing`` even
+when a goal is missed, and fails in that case.
 
 .. list-table::
    :header-rows: 1
@@ -179,55 +187,64 @@ under ``build/timing`` even when a goal is missed, and fails in that case.
      - Goal
      - Result
      - Run
-   * - Median ratio, estimated over extracted capacitance
+   * - Median ratio, estimate after global routing over extraction
      - partition
      - 0.95 to 1.05
-     - 0.882 (missed); 0.919 in part-route-1
-     - part-route-2, after its ECO
+     - 1.410 over 23,737 nets (missed); 1.030 over the 2,402 nets over 20 um
+     - part-route-3
    * -
      - top
      - 0.95 to 1.05
-     - not measured
+     - not measured with this estimate (top-route-4 not routed to the end)
      - none
-   * - Nets over 20 um within 10%
+   * - Nets over 20 um within 10%, estimate after global routing
      - partition
      - at least 90%
-     - 30.7% of 2,452 (missed); 34.4% of 2,385 in part-route-1
-     - part-route-2, after its ECO
+     - 47.2% (missed)
+     - part-route-3
    * -
      - top
      - at least 90%
-     - not measured
+     - not measured with this estimate
      - none
+   * - Median ratio and long nets within 10%, placement estimate (not judged)
+     - partition
+     - as above
+     - 0.953 and 40.8%; 0.882 and 30.7% in part-route-2, with the earlier
+       capacitance figures
+     - part-route-3
+   * -
+     - top
+     - as above
+     - 0.761 and 8.5%, with the earlier capacitance figures
+     - top-route-2
    * - Endpoints that met the post-CTS margin and fail after routing
      - partition
      - none
-     - none of 12,261 (met); 4 of 17,868 in part-route-1
-     - part-route-2, after its ECO
+     - none of 12,261 (met; the ECO swapped no cell for setup)
+     - part-route-3
    * -
      - top
      - none
-     - not measured
-     - none
+     - 6 endpoints, worst -48.4 ps (missed)
+     - top-route-2
 
-Each partition figure compares databases of one run: its post-CTS database
-and its final database with the flow's extraction. In part-route-1 the four
-endpoints that failed were the clock gates' ``SE`` pins on paths from
-``scan_en``, which the flow then still timed. In part-route-2 the median
-endpoint lost 2.1 ps from its post-CTS slack and the worst 115.4 ps. Two
-endpoints that met the margin failed by up to 24.4 ps before the post-route
-ECO swapped eight cells to SLVT, so the figure holds only with the ECO.
+The estimate after global routing reads twice the extraction on nets under
+2 um (12,908 of them on part-route-2's database), where each pin reaches the
+router's gcell centre (0.57 um gcells), and 1.0 to 1.05 on nets over 10 um.
+Over all nets its median is therefore set by the short nets, and the goal is
+missed for that reason. The spread of the long nets (10% to 90% between 0.78
+and 1.29 on part-route-3's partition) is coupling that a per-layer figure at
+an average track use cannot follow: on M3 a wire with both neighbours at
+minimum spacing has 0.202 fF/um and one with none within three tracks
+0.080 fF/um.
 
-In part-route-1, on long nets the extraction gave 0.166 fF per routed micron
-where the estimate assumes 0.152, while the estimated and routed lengths agree at the
-median to within 2%, so the per-layer capacitance is the part that misses.
-The estimate takes a minimum-width wire with a neighbour at minimum spacing
-half the time, and we expect the routed partition to have more neighbours
-than that. Raising the signal capacitance to the measured 0.166 fF/um would
-center the median. We expect the spread (under a third of the long nets
-within 10%) to come from coupling that a per-micron figure cannot follow,
-but that has not been measured. Neither change has been made: the kit
-scripts feed every stage of both levels, and a change reruns them all.
+Three estimates have been measured against the same kind of extraction of
+the partition: one averaged figure with neighbours at minimum spacing half
+the time (part-route-2: median 0.882, 30.7%), the per-layer figures at track
+use after global routing (part-route-3: 1.410, 47.2%) and the same figures in
+the placement estimate (part-route-3: 0.953, 40.8%). None brings 90% of the
+long nets within 10%.
 
 Coupling from the top's M6
 --------------------------

@@ -149,3 +149,23 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router)
      - 340.85 x 454.14 um, 32,344 cells, 8,139 taps
      - `top-route-2 <top_route_1.rst>`_
+   * - part-route-3
+     - ``abarb_part``, per-layer estimates, stepped margins
+     - GDS, sign-off PASS (28 checks)
+     - +8.4 (sign-off; the same before the ECO)
+     - 0
+     - +1.5 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off drc)
+     - 56.1%, 23,357 cells, 2,899 taps
+     - `part-route-3 <part_route_3.rst>`_
+   * - top-route-3
+     - ``abarb_top``, bump grid, own clock tree, part-route-3's views
+     - global route (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 2,391 (2,220 on M6 in the spine)
+     - not routed
+     - 32,044 cells placed, 8,139 taps
+     - `top-route-4 <top_route_4.rst>`_
