@@ -10,9 +10,13 @@ The ports and registers are specified on the interface page and the design in
 the specification. This page gives what the chip needs to place, supply, clock,
 reset, time and test the block.
 
-Every figure names the run that made it. The frozen run is top-route-2 (on
-partition part-route-2), and the top is being rerun as top-route-3. Where a
-figure can only come from top-route-3, the line says so.
+Every figure names the run that made it. The top's last routed and
+signed-off run is top-route-2 (on partition part-route-2). top-route-3 and
+top-route-4 (on partition part-route-3) carry the bump array, the top's own
+clock tree and the other fixes; top-route-3 stopped in global routing and
+top-route-4 had not finished detailed routing when this page was last
+written. Where a figure can only come from top-route-4's sign-off, the line
+says that it is not yet measured.
 
 Placement and orientation
 -------------------------
@@ -194,11 +198,11 @@ VSS. The sign-off of top-route-2 itself was fed from 8 M9 straps and read
      - Value
      - Run
    * - Workload power
-     - figure from top-route-3 sign-off: to be filled
-     - top-route-3
+     - not yet measured
+     - top-route-4
    * - Static drop, VDD and VSS, fed at the bumps
-     - figure from top-route-3 sign-off: to be filled
-     - top-route-3
+     - not yet measured
+     - top-route-4
 
 M6 and M7 over the partitions
 -----------------------------
@@ -219,6 +223,9 @@ The top uses M6 and M7 over the partitions for two things:
   leaves about 2,250 of the 2,805 M6 tracks (64 nm pitch, east-west) and
   about 1,250 of the 1,566 M7 tracks (64 nm pitch, north-south) across a copy.
   In top-route-2, with its older grid, the straps covered about 5% of each.
+  top-route-3's global route overflowed on M6 in the spine, so top-route-4
+  keeps one M6 pair every 10.8 um over the copies (about half the M6 of
+  top-route-3) and 0.288 um M6 straps outside them.
 * Signal wires. The plan puts the capture bus (545 nets) on M6 over the north
   row, and the south pins reach the spine over P1. The router decides the
   rest. In top-route-2 the top's signal wire over each copy was:
@@ -297,11 +304,11 @@ paths should be balanced to that arrival.
      - 28.3 ps
      - part-route-2
    * - Partition ``core_clk`` insertion delay in the views that top-route-3
-       reads, written from a later routing of the partition
+       and top-route-4 read, written from part-route-3
      - 243.9 ps
      - 189.1 ps
      - 159.0 ps
-     - partition views of top-route-3
+     - part-route-3
    * - Top ``core_clk`` mean register arrival (stock tree)
      - 634.5 ps
      - 500.6 ps
@@ -329,20 +336,20 @@ paths should be balanced to that arrival.
      - not measured
      - scratch run on the top-route-2 placement
    * - Top ``core_clk`` mean register arrival (own tree)
-     - figure from top-route-3 sign-off: to be filled
-     - figure from top-route-3 sign-off: to be filled
-     - figure from top-route-3 sign-off: to be filled
-     - top-route-3
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - top-route-4
    * - Top ``core_clk`` port skew (own tree, limit 58.8 ps)
-     - figure from top-route-3 sign-off: to be filled
-     - figure from top-route-3 sign-off: to be filled
-     - figure from top-route-3 sign-off: to be filled
-     - top-route-3
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - top-route-4
    * - Top ``ring_clk`` mean register arrival and port skew
-     - figure from top-route-3 sign-off: to be filled
-     - figure from top-route-3 sign-off: to be filled
-     - figure from top-route-3 sign-off: to be filled
-     - top-route-3
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - top-route-4
 
 In top-route-2 the stock tree left 10 of the 2,688 ``core_clk`` port registers
 over the limit, the worst being the line A input's write pointer at 717.6 ps
@@ -524,8 +531,8 @@ placement, in the order that the placement gives. Each partition has four
      - ``ring_clk``
      - 54
 
-These lengths are the same in part-route-2 and in the views that top-route-3
-reads. Every scan flop is an ``SDFHx1_ASAP7_75t_L``, which has only a QN
+These lengths are the same in part-route-2 and in part-route-3, whose views
+top-route-3 and top-route-4 read. Every scan flop is an ``SDFHx1_ASAP7_75t_L``, which has only a QN
 output, so the chains invert at every flop. A bit comes out of ``scan_out``
 inverted once per flop of its chain, that is inverted when the chain's length
 is odd and true when it is even. The top's chains in top-route-2, from scan
@@ -648,16 +655,16 @@ the views read about 60 ps less hold miss.
 
    * - Flat timing, mode ``func``
      - top-route-2
-     - top-route-3
+     - top-route-4
    * - Setup at SS
      - -37.0 ps (4 endpoints)
-     - figure from top-route-3 sign-off: to be filled
+     - not yet measured
    * - Hold at SS
      - -64.1 ps (1,454 endpoints)
-     - figure from top-route-3 sign-off: to be filled
+     - not yet measured
    * - Hold at FF
      - -33.9 ps
-     - figure from top-route-3 sign-off: to be filled
+     - not yet measured
 
 Hand-off views
 --------------
