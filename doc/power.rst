@@ -206,3 +206,19 @@ of the middle column are worst, with the broadcast register 0.4 mV behind. Check
 same database (every rail in one piece, fed at its bumps), and
 ``check_power_grid`` found no unconnected shape when the grid was built on the
 floorplan of top-route-2 as the flow builds it.
+
+Routing with the grid
+---------------------
+
+top-route-3 was the first run of the flow with this grid. Its global route
+ended with 2,391 overflow, 2,220 of it on M6 in the spine: the 0.544 um M6
+straps took about a tenth of M6's tracks there, and the M6 pairs every 5.4 um
+a fifth over the partitions, where the spine's horizontal signals spill over.
+top-route-4 therefore keeps top-route-2's 0.288 um M6 straps every 10.8 um
+outside the partitions and one 0.544 um pair every 10.8 um over them (the pair
+that straddles each partition's middle row stays), and M7 every 5.4 um feeds
+M6 at each crossing. Its global route had no overflow. The drop of that grid
+has not been measured on a routed database yet: sign-off's ``power`` and
+``ir`` need extracted nets, and top-route-4 had not finished detailed routing
+when this page was last written. The thinner M6 in the spine is expected to
+raise the spine's drop, where the worst VDD point of the scratch run lay.
