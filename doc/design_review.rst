@@ -194,7 +194,11 @@ variants are run by ``make model`` (protocol models page).
        sign-off extraction. The partition is extracted without the top's M6
        wires above it, and the top sees it only as an abstract.
      - medium
-     - Not built yet, planned for the routing milestone. The partition is to
-       be extracted also with grounded wires on the M6 tracks above it, and
-       must meet setup with that SPEF and hold with and without it.
-     - routing milestone (partition timed with and without the M6 cover)
+     - Built, and open. ``make coupling-part`` extracts the partition also
+       with a grounded wire on every M6 track above it and with the top's own
+       M6 over its densest copy, and times each at SS and FF. On part-route-3
+       setup misses by 6.8 ps on one path under the full cover (hold +0.4 ps
+       at FF); with the top's M6 of top-route-2 setup is +6.9 ps and hold
+       +1.4 ps.
+     - ``make coupling-part`` (bad case ``tests/cases/coupling_setup_margin.mk``,
+       ``make coupling-cases``)

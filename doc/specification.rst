@@ -668,7 +668,13 @@ counted from the one that takes the record on its line.
      - taken on ``merge_data``
      -
 
-That is 8 edges against the limit of 9, so one cycle is spare.
+That is 8 edges against the limit of 9. The one spare cycle is taken where
+the timeout scanner issued the record's unit in the cycle before, since the
+issue arbiter never issues one unit in two cycles running: the latency run
+reads 9 on one of its seeds. A grant that waits for a record to be held in
+its buffer before it counts it (tried for the grant path's setup miss in
+top-route-2) makes that case 10, so the merge grants a record on the edge its
+partition writes it.
 
 When the records of a line go to partition ``i mod PARTITIONS`` in turn, each
 line must take a record in every cycle. B repeats A, so the merged stream then

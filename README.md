@@ -48,7 +48,7 @@ been made.
 | SLVT share | at most 28% of instances | partition 0.5%, top 9.4% (top-route-2) | part-route-3, top-route-2, top-route-4 |
 | Static IR drop | 1% partition, 2% top | partition 0.69%; top 12.2% from 8 supply pins on M9 (top-route-2); the bump grid read 1.31% (VDD) and 1.49% (VSS) in a scratch run on top-route-2's database | part-route-3, top-route-2, top-route-4 |
 | Scan shift through every chain | pass | partition: 5 chains, 5,587 flops (part-route-3); top: 9 chains, 45,222 flops through the partitions' chains (top-route-2), all pass with the full pattern in Verilator | part-route-3, top-route-2, top-route-4 |
-| Flat timing across the hierarchy | met | setup -37.0 ps, hold -64.1 ps at SS on partition outputs into the merge (top-route-2; missed) | top-route-4 |
+| Flat timing across the hierarchy | met | setup -37.0 ps, hold -64.1 ps at SS on partition outputs into the merge (top-route-2; missed) | top-route-2 |
 | Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition 1.410 and 47.2%, top not measured with this estimate (missed); placement estimate: partition 0.953 and 40.8%, top 0.761 and 8.5% (top-route-2) | part-route-3, top-route-2, top-route-4 |
 | Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top 6 endpoints (top-route-2; missed) | part-route-3, top-route-2, top-route-4 |
 
