@@ -169,3 +169,13 @@ router's total, from a route of the placed database without a clock tree.
      - not routed
      - 32,044 cells placed, 8,139 taps
      - `top-route-4 <top_route_4.rst>`_
+   * - top-route-4
+     - ``abarb_top``, thinner M6 straps, M4 at 0.15 in global routing
+     - detailed route (stopped at 210 violations)
+     - met the 10 ps margin at global route
+     - 0 at global route
+     - repaired to the 10 ps margin at global route
+     - 0
+     - not finished
+     - 32,044 cells placed, 8,139 taps
+     - `top-route-4 <top_route_4.rst>`_

@@ -52,7 +52,8 @@ long wires.
 Detailed routing converged slowly: 35,008 violations after the first pass,
 12,603 and 11,913 after the next two (mostly spacing, end-of-line keep-out
 and shorts on M2 to M4 in the spine), then 3,948, 2,860, 2,401, 1,869, 1,604,
-1,449, 1,232, 742 and 610. The session stopped while it still ran, so this
+1,449, 1,232, 742, 610, 464, 306, 240 and 210 (each pass took 3 to 10
+minutes beside other runs). The session stopped while it still ran, so this
 run has no final database, extraction or sign-off, and none of its routed
 figures is known. Its global-route database is kept in the build folder, so
 the next run can start from detailed routing.
