@@ -36,7 +36,9 @@ Clocks and resets
      - Scan chain inputs (chains 0 to 7 on ``core_clk``, chain 8 on ``ring_clk``)
    * - ``scan_out[8:0]``
      - out
-     - Scan chain outputs, driven 0 until the chains are stitched
+     - Scan chain outputs. The RTL drives them 0; the flow stitches the
+       chains after placement, and in the final netlist each is the last
+       flop of its chain (order in the chain report of the hand-off)
 
 Both clocks must run while either reset is asserted. Each reset must be held
 low for its minimum length:

@@ -506,8 +506,9 @@ The partition ``abarb_part`` owns units ``part_index*128`` to
      - Ring frames out, on ``ring_clk``
    * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, in, out
-     - Four core chains and one ring chain, ``scan_out`` driven 0 until
-       stitched
+     - Four core chains and one ring chain; the RTL drives ``scan_out``
+       0, and the flow's stitching after placement connects each to the
+       last flop of its chain
 
 Timing budgets
 --------------
