@@ -21,7 +21,7 @@ PART_SDC ?= $(PROJECT_ROOT)/flow/abarb_part/func.sdc
 KIT_DIR ?= $(BUILD)/kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-NUM_CORES := 4
+NUM_CORES := 8
 
 -include $(KIT_DIR)/dont_use.mk $(KIT_DIR)/clock_cells.mk $(KIT_DIR)/stage_margins.mk
 
