@@ -37,7 +37,8 @@ HANDOFF_OPENROAD := timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -exi
 
 HANDOFF_PART_VIEWS := $(HANDOFF_PART)/abarb_part.gds $(HANDOFF_PART)/abarb_part.lef $(HANDOFF_PART)/abarb_part.v \
   $(HANDOFF_PART)/scan_chains.json \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/abarb_part_$(corner).lib $(HANDOFF_PART)/abarb_part_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/abarb_part_$(corner).lib $(HANDOFF_PART)/abarb_part_$(corner)_early.lib \
+    $(HANDOFF_PART)/abarb_part_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PART)/abarb_part_$(mode).sdc)
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/abarb_top.gds $(HANDOFF_TOP)/abarb_top.lef $(HANDOFF_TOP)/abarb_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/abarb_top_$(corner).spef) \
@@ -94,6 +95,24 @@ $(HANDOFF_PART)/abarb_part_%.lib: $(HANDOFF_PART_VIEW_INPUTS)
 	  PART_LIB_FILES="$(HANDOFF_LIBS_$*)" KIT_DIR=$(HANDOFF_KIT_DIR) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/abarb_top/part_views.tcl > $(HANDOFF_LOGS)/abarb_part_$*_lib.log 2>&1 \
 	  || { echo "FAIL handoff: abarb_part $* Liberty, see $(HANDOFF_LOGS)/abarb_part_$*_lib.log"; tail -n 3 $(HANDOFF_LOGS)/abarb_part_$*_lib.log; rm -f $@; exit 1; }
+	@echo "handoff: $@"
+
+# Early Liberty, one session a corner: the late view with each clocked
+# output's tables moved to the earliest arrival, for read_liberty -min
+# The rule is static, so that the late views' pattern, whose inputs all
+# exist, is not taken for these files.
+HANDOFF_PART_EARLY_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/abarb_part_$(corner)_early.lib)
+
+$(HANDOFF_PART_EARLY_VIEWS): $(HANDOFF_PART)/abarb_part_%_early.lib: $(HANDOFF_PART)/abarb_part_%.lib $(HANDOFF_ROOT)/scripts/part_view_early.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@env -u SIGNOFF_MODE PART_CORNER=$* PART_VIEWS_DIR=$(HANDOFF_PART) PART_LATE_VIEW=$< \
+	  PART_DATABASE=$(HANDOFF_PART_DIR)/6_final.odb PART_SPEF=$(HANDOFF_PART_DIR)/6_final.spef \
+	  PART_SDC=$(HANDOFF_ROOT)/flow/abarb_part/func.sdc \
+	  PART_LIB_FILES="$(HANDOFF_LIBS_$*)" KIT_DIR=$(HANDOFF_KIT_DIR) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/part_view_early.tcl > $(HANDOFF_LOGS)/abarb_part_$*_early_lib.log 2>&1 \
+	  || { grep '^FAIL' $(HANDOFF_LOGS)/abarb_part_$*_early_lib.log || echo "FAIL handoff: abarb_part $* early Liberty, see $(HANDOFF_LOGS)/abarb_part_$*_early_lib.log"; rm -f $@; exit 1; }
+	@test -s $@ || { echo "FAIL handoff: the $* early session wrote no $@"; exit 1; }
+	@grep '^part_view_early: $* early less late' $(HANDOFF_LOGS)/abarb_part_$*_early_lib.log
 	@echo "handoff: $@"
 
 $(HANDOFF_PART)/abarb_part.lef: $(HANDOFF_PART)/abarb_part_slow.lib
@@ -171,19 +190,24 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_PART_VIEWS) $(HANDOFF_TOP_VIEWS)
 # timing of its routed layout on every port path. A view must agree within
 # 5 ps, below the specification's 8 ps hold uncertainty, so that what the
 # view hides from the top stays smaller than the margin that sign-off adds.
-# ABSTRACT_VIEWS names the views to judge.
-ABSTRACT_VIEWS ?= $(HANDOFF_ROOT)/build/part_views
+# ABSTRACT_VIEWS names the views to judge. Hold is judged from the early
+# views in ABSTRACT_EARLY_VIEWS and setup from the late views. An empty
+# ABSTRACT_EARLY_VIEWS judges both from the late views alone.
+ABSTRACT_VIEWS ?= $(HANDOFF_PART)
+ABSTRACT_EARLY_VIEWS ?= $(ABSTRACT_VIEWS)
 ABSTRACT_PART_DIR ?= $(HANDOFF_PART_DIR)
 ABSTRACT_DIR ?= $(HANDOFF_ROOT)/build/abstract_check
 ABSTRACT_TOLERANCE_PS ?= 5
 ABSTRACT_CORNERS := slow fast
 
-# $(call abstract_env,CORNER,VIEW,OUT)
+# $(call abstract_env,CORNER,VIEW,OUT[,EARLY VIEW])
+abstract_early_lib = $(if $(ABSTRACT_EARLY_VIEWS),$(ABSTRACT_EARLY_VIEWS)/abarb_part_$(1)_early.lib)
 abstract_env = ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(2) ABSTRACT_OUT=$(3) ABSTRACT_TOLERANCE_PS=$(ABSTRACT_TOLERANCE_PS) \
+  ABSTRACT_EARLY_LIB="$(if $(4),$(4),$(call abstract_early_lib,$(1)))" \
   ABSTRACT_LIBS="$(HANDOFF_LIBS_$(1))" ABSTRACT_DATABASE=$(ABSTRACT_PART_DIR)/6_final.odb \
   ABSTRACT_SPEF=$(ABSTRACT_PART_DIR)/6_final.spef ABSTRACT_SDC=$(HANDOFF_ROOT)/flow/abarb_part/func.sdc
 
-.PHONY: abstract-check abstract-check-case
+.PHONY: abstract-check abstract-check-case abstract-check-case-late abstract-check-case-early
 
 abstract-check:
 	@mkdir -p $(ABSTRACT_DIR)
@@ -208,6 +232,13 @@ ABSTRACT_CASE_DIR := $(ABSTRACT_DIR)/cases
 ABSTRACT_CASE_SCOPE := ABSTRACT_PORTS=out_valid ABSTRACT_CHECKS=output_setup
 
 abstract-check-case:
+	@status=0; \
+	for case in late early; do \
+	  $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) abstract-check-case-$$case || status=1; \
+	done; \
+	exit $$status
+
+abstract-check-case-late:
 	@mkdir -p $(ABSTRACT_CASE_DIR)
 	@tclsh $(HANDOFF_ROOT)/tests/cases/abstract_shifted_arc.tcl $(ABSTRACT_VIEWS)/abarb_part_slow.lib \
 	  $(ABSTRACT_CASE_DIR)/shifted_slow.lib out_valid 30
@@ -222,3 +253,26 @@ abstract-check-case:
 	  || { echo "abstract-check-case: no out_valid setup failure in $(ABSTRACT_CASE_DIR)/shifted.log"; tail -n 3 $(ABSTRACT_CASE_DIR)/shifted.log; exit 1; }
 	@grep 'beyond tolerance' $(ABSTRACT_CASE_DIR)/shifted.log
 	@echo "abstract-check-case: the shifted out_valid arc is rejected as expected"
+
+# Bad case of the early view: out_valid's clock arc 20 ps late, which makes
+# hold at the top kinder than flat timing. On that arc alone, the early view
+# must pass the output hold comparison and the shifted copy must fail it.
+ABSTRACT_EARLY_CASE_SCOPE := ABSTRACT_PORTS=out_valid ABSTRACT_CHECKS=output_hold
+
+abstract-check-case-early:
+	@mkdir -p $(ABSTRACT_CASE_DIR)
+	@test -n "$(ABSTRACT_EARLY_VIEWS)" || { echo "abstract-check-case: ABSTRACT_EARLY_VIEWS is empty"; exit 1; }
+	@tclsh $(HANDOFF_ROOT)/tests/cases/abstract_shifted_arc.tcl $(call abstract_early_lib,slow) \
+	  $(ABSTRACT_CASE_DIR)/shifted_slow_early.lib out_valid 20
+	@env -u SIGNOFF_MODE $(ABSTRACT_EARLY_CASE_SCOPE) $(call abstract_env,slow,$(ABSTRACT_VIEWS)/abarb_part_slow.lib,$(ABSTRACT_CASE_DIR)/unshifted_early.txt) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/abstract_check.tcl > $(ABSTRACT_CASE_DIR)/unshifted_early.log 2>&1 \
+	  || { echo "abstract-check-case: the early view itself fails on out_valid, see $(ABSTRACT_CASE_DIR)/unshifted_early.log"; exit 1; }
+	@if env -u SIGNOFF_MODE $(ABSTRACT_EARLY_CASE_SCOPE) \
+	  $(call abstract_env,slow,$(ABSTRACT_VIEWS)/abarb_part_slow.lib,$(ABSTRACT_CASE_DIR)/shifted_early.txt,$(ABSTRACT_CASE_DIR)/shifted_slow_early.lib) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/abstract_check.tcl > $(ABSTRACT_CASE_DIR)/shifted_early.log 2>&1; then \
+	  echo "abstract-check-case: the check passed the shifted early arc"; exit 1; fi
+	@grep -q '^FAIL abstract_check slow: [0-9]* arcs differ' $(ABSTRACT_CASE_DIR)/shifted_early.log \
+	  && grep -q 'beyond tolerance out_valid output_hold' $(ABSTRACT_CASE_DIR)/shifted_early.log \
+	  || { echo "abstract-check-case: no out_valid hold failure in $(ABSTRACT_CASE_DIR)/shifted_early.log"; tail -n 3 $(ABSTRACT_CASE_DIR)/shifted_early.log; exit 1; }
+	@grep 'beyond tolerance' $(ABSTRACT_CASE_DIR)/shifted_early.log
+	@echo "abstract-check-case: the shifted early out_valid arc is rejected as expected"

@@ -21,11 +21,12 @@ signoff-part:
 signoff-top:
 	signoff run signoff/abarb_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/abarb_top
 
-# The project's own checks on the final databases, each with its bad cases
+# The project's own checks on the final databases, each with its bad cases.
+# The hand-off views are built before the abstract check, which judges them.
 signoff-own:
 	@status=0; \
 	for step in checks checks-cases timing timing-cases scan-shift scan-shift-cases \
-	  coupling-part coupling-cases abstract-check abstract-check-case bench-cases; do \
+	  coupling-part coupling-cases handoff abstract-check abstract-check-case bench-cases; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff-own: $$step failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -8,8 +8,16 @@
 # pin, and every input's setup and hold margin. An output arc is read at
 # the pin's capacitance in the view plus the SDC's port load (10 fF). A
 # difference beyond the tolerance in either direction fails.
+#
+# With an early view (ABSTRACT_EARLY_LIB), which the top reads with
+# read_liberty -min, hold and the earliest output arrival are judged from
+# that view, and setup and the latest arrival from the late view.
 set corner $::env(ABSTRACT_CORNER)
 set view $::env(ABSTRACT_LIB)
+set early_view ""
+if {[info exists ::env(ABSTRACT_EARLY_LIB)] && $::env(ABSTRACT_EARLY_LIB) ne ""} {
+  set early_view $::env(ABSTRACT_EARLY_LIB)
+}
 set out_file $::env(ABSTRACT_OUT)
 set tolerance $::env(ABSTRACT_TOLERANCE_PS)
 set port_load 10.0
@@ -27,65 +35,90 @@ proc fail {message} {
   exit 1
 }
 
-set inputs [concat $::env(ABSTRACT_LIBS) $::env(ABSTRACT_DATABASE) $::env(ABSTRACT_SPEF) $::env(ABSTRACT_SDC) $view]
+set inputs [concat $::env(ABSTRACT_LIBS) $::env(ABSTRACT_DATABASE) $::env(ABSTRACT_SPEF) $::env(ABSTRACT_SDC) $view $early_view]
 foreach file $inputs {
   if {![file readable $file]} {
     fail "missing $file"
   }
 }
 
-# View
+# Views
 # The timing model's Liberty has one pin group per bit and one timing group
 # per arc, with a table on the load or a scalar.
-set channel [open $view]
-set text [read $channel]
-close $channel
-if {![regexp {library\s*\(\s*"?([^")\s]+)} $text -> library_name]} {
-  fail "$view has no library group"
-}
-set arcs {}
-set positions [regexp -all -indices -inline {pin\("([^"]+)"\)\s*\{} $text]
-set starts {}
-foreach {whole name} $positions {
-  lappend starts [lindex $whole 0] [string range $text {*}$name]
-}
-lappend starts [string length $text] {}
-foreach {start pin} [lrange $starts 0 end-2] {next_start -} [lrange $starts 2 end] {
-  set group [string range $text $start [expr {$next_start - 1}]]
-  set capacitance 0.0
-  regexp {\n\s*capacitance\s*:\s*([-0-9.eE+]+)} $group -> capacitance
-  foreach timing [lrange [split [string map {"timing()" "\x01"} $group] "\x01"] 1 end] {
-    if {![regexp {related_pin\s*:\s*"([^"]+)"} $timing -> related]} continue
-    if {![regexp {timing_type\s*:\s*(\w+)} $timing -> type]} continue
-    if {$type ni {rising_edge setup_rising hold_rising}} continue
-    foreach table {cell_rise cell_fall rise_constraint fall_constraint} {
-      if {![regexp "$table\\(\[^)\]*\\)\\s*\\{(\[^\}\]*)\\}" $timing -> body]} continue
-      set index {}
-      regexp {index_1\("([^"]*)"\)} $body -> index
-      if {![regexp {values\("([^"]*)"\)} $body -> values]} {
-        fail "$pin $type $table has no values"
+proc read_view {view} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp {library\s*\(\s*"?([^")\s]+)} $text -> library_name]} {
+    fail "$view has no library group"
+  }
+  set arcs {}
+  set capacitances {}
+  set positions [regexp -all -indices -inline {pin\("([^"]+)"\)\s*\{} $text]
+  set starts {}
+  foreach {whole name} $positions {
+    lappend starts [lindex $whole 0] [string range $text {*}$name]
+  }
+  lappend starts [string length $text] {}
+  foreach {start pin} [lrange $starts 0 end-2] {next_start -} [lrange $starts 2 end] {
+    set group [string range $text $start [expr {$next_start - 1}]]
+    set capacitance 0.0
+    regexp {\n\s*capacitance\s*:\s*([-0-9.eE+]+)} $group -> capacitance
+    foreach timing [lrange [split [string map {"timing()" "\x01"} $group] "\x01"] 1 end] {
+      if {![regexp {related_pin\s*:\s*"([^"]+)"} $timing -> related]} continue
+      if {![regexp {timing_type\s*:\s*(\w+)} $timing -> type]} continue
+      if {$type ni {rising_edge setup_rising hold_rising}} continue
+      foreach table {cell_rise cell_fall rise_constraint fall_constraint} {
+        if {![regexp "$table\\(\[^)\]*\\)\\s*\\{(\[^\}\]*)\\}" $timing -> body]} continue
+        set index {}
+        regexp {index_1\("([^"]*)"\)} $body -> index
+        if {![regexp {values\("([^"]*)"\)} $body -> values]} {
+          fail "$pin $type $table has no values"
+        }
+        set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+        dict set arcs $pin $type $rf [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,] $related]
       }
-      set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
-      dict set arcs $pin $type $rf [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,] $related]
+    }
+    dict set capacitances $pin $capacitance
+  }
+  if {[info exists ::env(ABSTRACT_PORTS)]} {
+    dict for {pin types} $arcs {
+      set kept 0
+      foreach pattern $::env(ABSTRACT_PORTS) {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $pin]} {
+          set kept 1
+        }
+      }
+      if {!$kept} {
+        dict unset arcs $pin
+      }
     }
   }
-  dict set capacitances $pin $capacitance
+  if {[dict size $arcs] == 0} {
+    fail "no clocked arcs in $view"
+  }
+  return [list $library_name $arcs $capacitances]
 }
-if {[info exists ::env(ABSTRACT_PORTS)]} {
+
+lassign [read_view $view] library_name arcs capacitances
+set early_arcs $arcs
+if {$early_view ne ""} {
+  lassign [read_view $early_view] early_name early_arcs early_capacitances
+  if {$early_name eq $library_name} {
+    fail "$early_view has the late view's library name $library_name"
+  }
+  if {[lsort [dict keys $early_arcs]] ne [lsort [dict keys $arcs]]} {
+    fail "$early_view and $view differ in their clocked pins"
+  }
   dict for {pin types} $arcs {
-    set kept 0
-    foreach pattern $::env(ABSTRACT_PORTS) {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] $pin]} {
-        set kept 1
-      }
+    if {[lsort [dict keys $types]] ne [lsort [dict keys [dict get $early_arcs $pin]]]} {
+      fail "$early_view and $view differ in the arcs of $pin"
     }
-    if {!$kept} {
-      dict unset arcs $pin
+    if {[dict get $capacitances $pin] != [dict get $early_capacitances $pin]} {
+      fail "$early_view and $view differ in the capacitance of $pin"
     }
   }
-}
-if {[dict size $arcs] == 0} {
-  fail "no clocked arcs in $view"
+  set library_name "$library_name and $early_name"
 }
 
 # Value of an arc at a load, linear between the table's points and beyond
@@ -177,8 +210,9 @@ set missing_paths {}
 foreach pin $data_inputs {
   foreach rf {rise fall} {
     foreach {type side check} {setup_rising max setup hold_rising min hold} {
-      if {![dict exists $arcs $pin $type $rf]} continue
-      lassign [dict get $arcs $pin $type $rf] index values related
+      set view_arcs [if {$side eq "max"} {set arcs} {set early_arcs}]
+      if {![dict exists $view_arcs $pin $type $rf]} continue
+      lassign [dict get $view_arcs $pin $type $rf] index values related
       set view_value [lindex $values 0]
       set_input_delay 0 -clock [get_clocks $related] [get_ports $pin]
       set ends [find_timing_paths -${rf}_from [get_ports $pin] -path_delay $side \
@@ -212,9 +246,9 @@ dict for {pin types} $arcs {
   set load [expr {[dict get $capacitances $pin] + $port_load}]
   foreach rf {rise fall} {
     if {![dict exists $types rising_edge $rf]} continue
-    set arc [dict get $types rising_edge $rf]
-    set value [table_value $arc $load]
     foreach {side check derate} [list min hold $early_derate max setup $late_derate] {
+      set view_arcs [if {$side eq "max"} {set arcs} {set early_arcs}]
+      set value [table_value [dict get $view_arcs $pin rising_edge $rf] $load]
       set end [lindex [find_timing_paths -${rf}_to $port -path_delay $side] 0]
       if {$end eq ""} {
         lappend missing_paths "$pin $check $rf"
