@@ -625,12 +625,33 @@ every view the slow corner's clock-to-output. The kit has one set of
 extraction rules, so the one SPEF serves every corner and the corners differ
 only in their Liberty. The views have these known limits:
 
-* An output arc is one table for early and late paths, written from the late
-  path. Against flat timing of the routed part-route-2 partition
-  (``make abstract-check``), output hold through the views reads about 20 ps
-  kinder (median 21.4 ps at SS, worst 28.5 ps at SS and 17.4 ps at FF), and
-  output setup up to 16.1 ps kinder at SS (20.6 ps at FF). Input arcs agree
-  within 0.1 ps. The check allows 5 ps and fails on the output arcs. The top's
+* ``write_timing_model`` writes one table per output arc, from the late path
+  only. The hand-off therefore adds an early view at each corner,
+  ``abarb_part_<corner>_early.lib``: the same cell, pins, areas, clock pins
+  and input checks, with each clocked output's delay tables moved to the
+  earliest arrival at the pin's own load (without derates, as the late view
+  is written) and its transition tables scaled by the early to late slew.
+  A top reads the late view and then the early one for early paths only,
+  for example ``read_liberty -corner slow abarb_part_slow.lib`` followed by
+  ``read_liberty -corner slow -min abarb_part_slow_early.lib``; OpenSTA then
+  takes every hold path through the partition from the early view (tried on
+  a small netlist: a 50 ps shift of the early view moved only the min
+  arrival). Against flat timing of part-route-3's routed partition
+  (``make abstract-check`` on views written by ``make handoff`` into a
+  scratch folder), output hold through the early view reads from 14.6 ps
+  earlier to 0.2 ps later than flat timing at SS (median 0.8 ps earlier) and
+  up to 18.5 ps earlier at FF; output setup through the late view reads up to
+  16.1 ps (SS) and 20.4 ps (FF) earlier than flat timing, on the same outputs
+  (worst ``out_data[254]``), which points at the wire between the output's
+  driver and its pin: the table's load slope is the driver's alone. 181 of
+  708 output hold arcs at SS and 251 at FF, and 203 and 270 output setup
+  arcs, still differ by more than the check's 5 ps, so the check fails.
+  Input checks agree within 0.1 ps. The early view is not yet read by the
+  top's own flow; the earlier figures below are those of the single view.
+* With the single late view, against flat timing of the routed part-route-2
+  partition (``make abstract-check``), output hold read about 20 ps kinder
+  (median 21.4 ps at SS, worst 28.5 ps at SS and 17.4 ps at FF), and on
+  part-route-3 up to 35.3 ps (SS) and 17.2 ps (FF) kinder. The top's
   flow repairs against the views with the partitions' early arcs 7% faster
   and late arcs 4% slower, on top of the 5% variation derate. Sign-off's
   modes do not carry that extra derate.
@@ -674,8 +695,8 @@ top is handed over as GDS (with the six partition copies merged in), a LEF
 abstract, a Verilog netlist, SPEF and an SDC for each of ``func`` and
 ``shift``. The partition comes with its GDS, LEF, netlist, SPEF, Liberty at
 the slow, typical and fast corners, SDC for both modes and its chain report.
-The top's chain report is not among these views and is taken from the flow's
-results beside the final database. The top has no Liberty model of its own.
+The partition also comes with an early Liberty view at each corner (see
+Limits of the partition's abstract), and the top with its chain report. The top has no Liberty model of its own.
 The chip times it from its netlist and SPEF, with the partition's views or,
 for the paths between a partition and the top, with the partitions' netlists
 and SPEF as flat timing does.

@@ -21,7 +21,7 @@ HANDOFF_MODES := func shift
 
 # Inputs
 HANDOFF_PART_INPUTS := $(addprefix $(HANDOFF_PART_DIR)/,6_final.odb 6_final.gds 6_final.v 6_final.spef scan_chains.json)
-HANDOFF_TOP_INPUTS := $(addprefix $(HANDOFF_TOP_DIR)/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
+HANDOFF_TOP_INPUTS := $(addprefix $(HANDOFF_TOP_DIR)/,6_final.odb 6_final.gds 6_final.v 6_final.spef scan_chains.json)
 HANDOFF_INPUTS := $(HANDOFF_PART_INPUTS) $(HANDOFF_TOP_INPUTS) $(HANDOFF_KIT_DIR)/layer_rc.tcl
 
 # Liberty of the kit, one corner a session
@@ -41,6 +41,7 @@ HANDOFF_PART_VIEWS := $(HANDOFF_PART)/abarb_part.gds $(HANDOFF_PART)/abarb_part.
     $(HANDOFF_PART)/abarb_part_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PART)/abarb_part_$(mode).sdc)
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/abarb_top.gds $(HANDOFF_TOP)/abarb_top.lef $(HANDOFF_TOP)/abarb_top.v \
+  $(HANDOFF_TOP)/scan_chains.json \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/abarb_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/abarb_top_$(mode).sdc)
 
@@ -150,6 +151,12 @@ $(HANDOFF_TOP)/abarb_top.gds: $(HANDOFF_TOP_DIR)/6_final.gds
 	print(f"handoff: {sys.argv[1]}: {copies} copies of abarb_part with shapes on {shapes} layers"); \
 	sys.exit(0 if copies == int(sys.argv[2]) and shapes > 0 else 1)' $@ $(HANDOFF_PARTITIONS) \
 	  || { echo "FAIL handoff: $@ does not hold $(HANDOFF_PARTITIONS) merged copies of abarb_part"; rm -f $@; exit 1; }
+
+# The top's chain report: each chain's order through the top's flops and the
+# partitions' own chains, as the flow stitched it
+$(HANDOFF_TOP)/scan_chains.json: $(HANDOFF_TOP_DIR)/scan_chains.json
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_TOP)/abarb_top.v: $(HANDOFF_TOP_DIR)/6_final.v
 	@mkdir -p $(@D)
