@@ -308,6 +308,85 @@
     end
     finish_gaps();
     $display("timeouts: %0d units reported within the bounds", units.size() + 2);
+    timeout_long_prescale();
+    timeout_busy_line();
+  endtask
+
+  // PRESCALE of 64 and more, so the prescaler counts through its bits 6 and 7
+  localparam int LONG_PRESCALE_TIMEOUT = 3;
+
+  task automatic timeout_long_prescale();
+    int units[$];
+    int prescale [PARTITIONS];
+    int earlier [int];
+    int unit;
+    longint limit;
+
+    limit = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      prescale[p] = 64 + 37 * p;
+      ring_queue.push_back(make_frame(CMD_WRITE, p + 1, REG_TIMEOUT, LONG_PRESCALE_TIMEOUT));
+      ring_queue.push_back(make_frame(CMD_WRITE, p + 1, REG_PRESCALE, prescale[p]));
+      if (2 * ((LONG_PRESCALE_TIMEOUT + 1) * (prescale[p] + 1) + 2048) > limit)
+        limit = 2 * ((LONG_PRESCALE_TIMEOUT + 1) * (prescale[p] + 1) + 2048);
+      unit = p * UNITS_PER_PART + 28;
+      units.push_back(unit);
+      open_unit(unit, cycle + 1);
+    end
+    ring_wait();
+    drain();
+    foreach (units[index]) begin
+      earlier[units[index]] = gap_count(units[index]);
+      put(index % 2, units[index], base_seq[units[index]] + 2, cycle + 1);
+    end
+    wait_lines(100);
+    foreach (units[index])
+      opened[units[index]] = last_accept_unit[units[index]];
+    wait_new_reports(units, earlier, limit);
+    foreach (units[index]) begin
+      unit = units[index];
+      check_report_time(unit, earlier[unit], opened[unit], LONG_PRESCALE_TIMEOUT, prescale[unit / UNITS_PER_PART]);
+    end
+    finish_gaps();
+  endtask
+
+  // Gap time runs in a cycle that issues a record. Line B sends partition 0 a duplicate in every
+  // cycle and line A does the same for the last partition, so both issue a record in nearly every
+  // cycle and their scanners visit only when urgent.
+  localparam int BUSY_TIMEOUT = 400;
+  localparam int BUSY_RECORDS = 2700;
+
+  task automatic timeout_busy_line();
+    int units[$];
+    int earlier [int];
+    int parts [2] = '{PARTITIONS - 1, 0};
+    int unit;
+    int other;
+
+    set_timing(BUSY_TIMEOUT, 0);
+    for (int line = 0; line < 2; line++)
+      for (int index = 0; index < 4; index++)
+        open_unit(parts[line] * UNITS_PER_PART + 56 + index, cycle + 1);
+    drain();
+    for (int line = 0; line < 2; line++) begin
+      unit = parts[line] * UNITS_PER_PART + 56;
+      units.push_back(unit);
+      earlier[unit] = gap_count(unit);
+      put(line, unit, base_seq[unit] + 2, cycle + 1);
+    end
+    wait_lines(100);
+    foreach (units[index])
+      opened[units[index]] = last_accept_unit[units[index]];
+    for (int line = 0; line < 2; line++)
+      for (int index = 0; index < BUSY_RECORDS; index++) begin
+        other = parts[line] * UNITS_PER_PART + 57 + index % 3;
+        put(line, other, base_seq[other] - 1 - index, cycle + 1 + index);
+      end
+    wait_new_reports(units, earlier, BUSY_TIMEOUT + 2048 + 200);
+    foreach (units[index])
+      check_report_time(units[index], earlier[units[index]], opened[units[index]], BUSY_TIMEOUT, 0);
+    wait_lines(2 * BUSY_RECORDS);
+    finish_gaps();
   endtask
 
   // The missing record arrives during a stall of the merged stream longer than the timeout
@@ -447,6 +526,24 @@
     put(0, units[6], base_seq[units[6]] + 1105, cycle + 1);
     drain();
 
+    // resynchronization after a saturated mark, ended by a record with d = 0, which passes without a report
+    units.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      unit = p * UNITS_PER_PART + 14;
+      units.push_back(unit);
+      open_unit(unit, cycle + 1);
+    end
+    drain();
+    foreach (units[index])
+      put(index % 2, units[index], base_seq[units[index]] + 3000, cycle + 1);
+    wait_reports(units, 1, 3000);
+    foreach (units[index]) begin
+      start = base_seq[units[index]];
+      put(1 - index % 2, units[index], start + 2 + MARK_REACH, cycle + 1);
+      put(index % 2, units[index], start + 3 + MARK_REACH, cycle + 3);
+    end
+    drain();
+
     // a stall longer than the timeout with the missing record already accepted
     set_timing(200, 0);
     stall_case(2 * UNITS_PER_PART + 7, 0, 1500);
@@ -526,6 +623,8 @@
     finish_gaps();
   endtask
 
+  localparam int BURST_RECORDS = 48;
+
   // One unit at its full rate, and same-unit records two cycles apart
   task automatic test_same_unit();
     int unit;
@@ -535,6 +634,7 @@
     bit [31:0] start;
     int records;
     int offset;
+    longint slowest;
     set_timing(50, 0);
 
     // one record every second cycle over both lines
@@ -600,6 +700,31 @@
       put(1, unit, start + index, at + index);
     end
     wait_lines(4000);
+
+    // Each line sends one partition a duplicate in every cycle, over eight of its units, so its credits
+    // come back in the cycles in which it sends. Every partition on both lines, each at full rate but
+    // for the scanner's urgent visits. Duplicates leave nothing on the merged stream, which could not
+    // carry two records a cycle.
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int index = 0; index < 8; index++)
+        open_unit(p * UNITS_PER_PART + 112 + index, cycle + 1);
+    drain();
+    slowest = 0;
+    for (int round = 0; round < PARTITIONS; round++) begin
+      at = cycle + 2;
+      for (int line = 0; line < 2; line++)
+        for (int index = 0; index < BURST_RECORDS; index++) begin
+          unit = ((round + line) % PARTITIONS) * UNITS_PER_PART + 112 + index % 8;
+          put(line, unit, next_seq[unit] - 32'd100000 - 32'(index / 8) - 1, at + index);
+        end
+      wait_lines(400);
+      if (cycle - at > slowest)
+        slowest = cycle - at;
+      if (cycle - at > BURST_RECORDS * 16 / 15 + 8)
+        fail($sformatf("lines A and B took %0d records each for partitions %0d and %0d in %0d cycles, not one a cycle",
+                       BURST_RECORDS, round, (round + 1) % PARTITIONS, cycle - at));
+    end
+    $display("one partition a line: %0d records a line in at most %0d cycles", BURST_RECORDS, slowest);
     finish_gaps();
   endtask
 
