@@ -108,12 +108,17 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set middle [expr {$die_width / 2}]
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set strip 12.0
 set north_strip [list [expr {$spine_top - $strip}] $spine_top]
 set south_strip [list $spine_bottom [expr {$spine_bottom + $strip}]]
 set bank_strip [list [expr {$spine_top - 2 * $strip}] [expr {$spine_top - $strip}]]
-set middle_strip [list [expr {$spine_middle - 6}] [expr {$spine_middle + 6}]]
+# The middle strip stands halfway between the south merge buffers and the
+# capture banks, so that the logic and repair buffers that gather around it
+# find the same room above it as below. Centred on the spine, it left 7.5 um
+# under the banks, and top-route-4's detailed routing stalled at about 200
+# violations there, in bins of 90 to 100% cell area and up to 23 pins per um2.
+set middle_center [expr {([lindex $south_strip 1] + [lindex $bank_strip 0]) / 2}]
+set middle_strip [list [expr {$middle_center - 6}] [expr {$middle_center + 6}]]
 set buffer_width [expr {$part_width - 4}]
 set bank_width 32.0
 set stage_width 30.0
