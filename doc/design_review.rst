@@ -202,3 +202,29 @@ variants are run by ``make model`` (protocol models page).
        +1.4 ps.
      - ``make coupling-part`` (bad case ``tests/cases/coupling_setup_margin.mk``,
        ``make coupling-cases``)
+   * - One broadcast register drives all six partitions. Each of its 590
+       data bits is one net across the width of the die, so its driver and
+       the long-wire buffers of its east and west branches stand beside the
+       register. In the spine's middle strip those cells, with the line
+       inputs' registers, filled bins of 10 x 5 um to 90 to 100% of their
+       area, with up to 23 pins per um2, and the top's detailed routing
+       stalled there: top-route-4 kept about 200 violations after 15 passes
+       at 6 to 10 minutes each, 80% of them at x 80 to 120 um.
+     - high
+     - Open. The floorplan was tried three ways. Recentring the middle strip
+       between the south merge buffers and the capture banks (top-route-5)
+       cleared the second pile, under the middle capture bank, and cut the
+       long-wire buffers from 1,683 to 998, but not this one. Moving the
+       broadcast beside the middle column (scratch run) stretched the
+       line inputs' 590 nets to about 100 um, and their own 417 wire buffers
+       formed a new pile at the line inputs' east end, while the broadcast's
+       drivers and long-wire buffers piled at its new west end; its global
+       route was still in its extra passes against overflow at the 17th when
+       it was stopped.
+       Regions of the whole band's height (scratch run) left the registers
+       packed along the band's edge, and one repair buffer found no site.
+       The fix at the cause is one copy of the broadcast register per
+       column, each driving the two partitions of its column, as the RTL
+       already copies the valids and time holds; it is an RTL change with
+       its bench, equivalence and a new top run, not yet made.
+     - top-route-4, top-route-5 (detailed routing)
