@@ -209,7 +209,8 @@ variants are run by ``make model`` (protocol models page).
        inputs' registers, filled bins of 10 x 5 um to 90 to 100% of their
        area, with up to 23 pins per um2, and the top's detailed routing
        stalled there: top-route-4 kept about 200 violations after 15 passes
-       at 6 to 10 minutes each, 80% of them at x 80 to 120 um.
+       at 6 to 10 minutes each, and in top-route-5, 953 of the 977 violations
+       left after ten passes lay at x 80 to 120 um.
      - high
      - Open. The floorplan was tried three ways. Recentring the middle strip
        between the south merge buffers and the capture banks (top-route-5)

@@ -43,8 +43,11 @@ Detailed routing
 ----------------
 
 Violations after each pass: 33,151, 12,343, 11,050, 3,584, 2,502, 1,918,
-1,379, 1,199, 977, 815, 731, 576, 442, 419, 352, then 2,498 at the 17th
-pass, where the router widens its windows. The pile under the middle bank
-is gone; 80% of the violations left after the 10th pass lie at x 80 to
-120 um around the broadcast's drivers, the first pile of top-route-4 (see
-the design review's row on the broadcast).
+1,720, 1,471, 1,379, 1,199, 977, 815, 731, 576, 442, 419, 352, then 2,498
+at the 18th pass, where the router works in wider windows; the 19th pass
+had not ended after 25 minutes when the run was stopped, 2 h 30 min after
+detailed routing began. Up to the 9th pass each count lies below
+top-route-4's; from the 11th the two runs are level. The pile under the
+middle bank is gone: of the 977 violations in the report after the 10th
+pass, 953 lie at x 80 to 120 um around the broadcast's drivers, the first
+pile of top-route-4 (see the design review's row on the broadcast).
