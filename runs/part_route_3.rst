@@ -84,6 +84,16 @@ routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical,
 sdc, constrained, exceptions, goals); frozen, antenna, rebuilt, levels and
 faults had nothing to judge. Its figures are in ``runs/signoff.csv``.
 
+Sign-off again after the bench's new directed tests (commit 0d1c342, the
+same database): ``signoff run signoff/abarb_part.toml -j 4`` read SIGNOFF
+PASS with 29 checks passed (the record check too; it was run without
+``--record``), in 23 min 49 s. Mutants: 29 of 30 and 17 of 20 in control
+logic (28 and 15 before); the survivors are 19 (a write value that no write
+stores), 96 (the time base's reset, which every trusted start cancels), 102
+(the time hold's term in the scanner, not yet shown by a test) and 109 (a
+32-bit counter's saturation, out of reach of a short run). Coverage 99.4%
+of lines and 99.4% of branches. The other figures are unchanged.
+
 What is open or was not checked
 -------------------------------
 
