@@ -7,6 +7,10 @@ read_db $::env(ECO_DATABASE)
 foreach lib $::env(ECO_LIB_FILES) {
   read_liberty $lib
 }
+# The database has its clock tree, so the constraints count the port budgets
+# from the tree's mean arrival, as sign-off does; without the flag they count
+# from an ideal clock and every port path is off by the insertion delay.
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
@@ -72,7 +76,13 @@ if {!$reroute} {
   }
   close $channel
   foreach name [dict keys $drivers] {
+    # A hardened block's output (a partition at the top) keeps its driver,
+    # and the database escapes the brackets of a generated instance's name.
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set master [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
     set twin_cell [get_lib_cells -quiet */$twin]
