@@ -9,7 +9,7 @@ top level and one hardened partition (`abarb_part`, 128 units) placed six
 times, with 36 SRAM macros, and serves as the lead vehicle of our
 OpenROAD-flow-scripts production flow.
 
-![The top level with its six partitions at global routing (top-route-4)](runs/top_route_4.png)
+![The top level with its six partitions, routed with 352 router violations left (top-route-5)](runs/top_route_5.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, integration notes in `doc/integration.rst`, the clock
@@ -20,57 +20,84 @@ and their correlation in `doc/parasitics.rst`.
 ## Status
 
 The design is **not signed off**. The partition is: part-route-3 reads
-SIGNOFF PASS at `abarb_part` with 28 checks passed. The top is not: its last
-routed and signed-off run, top-route-2, fails on setup, hold, slew, port
-skew, IR drop and equivalence. top-route-4 carries a fix for each (a bump
-array and M6 to M9 grid, the top's own clock tree, stepped repair margins
-and long-wire buffering, partition views without the doubled output load,
-the kept reset copies) and passed global routing with no overflow and no
-setup violation at its margin, but had not finished detailed routing when
-this page was last written, so its routed figures are not known. Every miss
-stands in `signoff/pending` with its figure. Each figure below names the
-run that made it; the run records in `runs/` give the commit. No release has
-been made.
+SIGNOFF PASS at `abarb_part`, with 29 checks passed in its latest run (the
+bench's new directed tests included). The top is not. Its latest run,
+top-route-5, is routed with 352 router violations left: its detailed routing
+was stopped after 16 passes, since its last passes took 10 to 25 minutes
+each without converging in one pile of cells beside the broadcast register
+(design review, the broadcast row). Sign-off was run on it without drc and
+lvs (`signoff run signoff/abarb_top.toml --only
+function,logic,timing,layout,project`): setup, hold, port skew, IR drop, the
+kept registers, power, placement and the function checks pass; slew on 106
+pins, clock slew on 18 pins, the router's violations and the rewired
+partition `scan_in` pins (a `tool:` row) stay open, each in
+`signoff/pending` with its figure. Each figure below names the run that made
+it; the run records in `runs/` give the commit. No release has been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps (the same before the post-route ECO); top -48.4 ps on 6 endpoints (top-route-2); top-route-4 met its 10 ps margin at global routing | part-route-3, top-route-2, top-route-4 |
-| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps; top -29.1 ps at FF (3 endpoints), -3.5 ps at SS (14) (top-route-2) | part-route-3, top-route-2, top-route-4 |
-| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 83.1 ps (top-route-2); the new tree read 11.4 ps on placement estimates (scratch run) | part-route-3, top-route-2, top-route-4 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps (the same before the post-route ECO); top +15.9 ps after its ECO (+1.4 ps before it), through the partitions' views; flat +8.4 ps, inside the partitions (top-route-2: -48.4 ps) | part-route-3, top-route-5 |
+| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps; top +1.8 ps at FF and +15.0 ps at SS through the views (top-route-2: -29.1 ps); flat -2.2 ps at SS on 3 endpoints and -1.4 ps at FF on 2 (missed) | part-route-3, top-route-5 |
+| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 40.2 ps at SS with its own clock structure (top-route-2: 83.1 ps) | part-route-3, top-route-5 |
 | Line rate, even workload | 1,000 per 1,000 cycles | 1,000 | bench run `workload` |
 | In-sequence latency | at most 9 cycles | 8 (9 where the timeout scanner issued the same unit in the cycle before) | bench run `latency` |
 | Capture bus latency | exactly 3 cycles | 3 | bench run `capture` |
-| Line and branch coverage | 90% | 99.4% and 99.4% | sign-off of part-route-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 and 15 of 20 in control logic | sign-off of part-route-3 |
-| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; part-route-3 has 23,357 cells | top-route-4, part-route-3 |
+| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | sign-off of part-route-3 (session 4) and of top-route-5 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | sign-off of part-route-3 (session 4) and of top-route-5 |
+| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-5's top has 37,260 placed cells by sign-off's count, and part-route-3 23,357 cells | top-route-2, top-route-5, part-route-3 |
 | Partition outline | 1:1.8 at 54%, at most 18,000 um2 | 100.22 x 179.55 um (1:1.79, 17,995 um2), 56.1% routed | part-route-3 |
-| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-2, top-route-4 |
-| SLVT share | at most 28% of instances | partition 0.5%, top 9.4% (top-route-2) | part-route-3, top-route-2, top-route-4 |
-| Static IR drop | 1% partition, 2% top | partition 0.69%; top 12.2% from 8 supply pins on M9 (top-route-2); the bump grid read 1.31% (VDD) and 1.49% (VSS) in a scratch run on top-route-2's database | part-route-3, top-route-2, top-route-4 |
-| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops (part-route-3); top: 9 chains, 45,222 flops through the partitions' chains (top-route-2), all pass with the full pattern in Verilator | part-route-3, top-route-2, top-route-4 |
-| Flat timing across the hierarchy | met | setup -37.0 ps, hold -64.1 ps at SS on partition outputs into the merge (top-route-2; missed) | top-route-2 |
+| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-2, top-route-5 |
+| SLVT share | at most 28% of instances | partition 0.5%, top 9.4% (top-route-2); not measured on top-route-5 | part-route-3, top-route-2 |
+| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.33% on VDD and 1.56% on VSS from the bump array (top-route-2: 12.2% from 8 supply pins) | part-route-3, top-route-5 |
+| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops (part-route-3); top: 9 chains, 45,234 flops through the partitions' chains (top-route-5), all pass with the full pattern in Verilator | part-route-3, top-route-5 |
+| Flat timing across the hierarchy | met | setup met in both modes; hold -2.2 ps at SS (3 endpoints) and -1.4 ps at FF (2), partition outputs into the merge buffers (missed; top-route-2: -37.0 and -64.1 ps) | top-route-5 |
 | Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition 1.410 and 47.2%, top not measured with this estimate (missed); placement estimate: partition 0.953 and 40.8%, top 0.761 and 8.5% (top-route-2) | part-route-3, top-route-2, top-route-4 |
 | Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top 6 endpoints (top-route-2; missed) | part-route-3, top-route-2, top-route-4 |
 
 ## Closed and open
 
 Closed in this state: the partition's sign-off (part-route-3, with setup
-met before its ECO and slew, the last open item of part-route-2, within the
-limit); the partition's stage margin; the bench's two gap-timer cases
+met before its ECO and slew within the limit); the partition's stage
+margin; at the top, in top-route-5's sign-off without drc and lvs: setup,
+hold, port skew (the top's own clock structure), IR drop (the bump array and
+M6 to M9 grid), the kept reset copies and credit counters (rtl registers),
+power, placement and every function check; the bench's two gap-timer cases
 (`held_behind`, `stall_timeout`) with their bad RTL; scan shift on both
 levels' final netlists; the locked outline goals at both levels.
 
-Open, each in `signoff/pending` with its figure and cause: every top item
-until top-route-4 is routed and signed off; the capacitance correlation at
-both levels (three estimates measured on the partition, none brings 90% of
-long nets within 10%); the partition's setup under a grounded wire on every
-M6 track (-6.8 ps on one path); the partition's Liberty against flat timing
-on its output arcs (`make abstract-check`: output hold up to 35 ps kinder in
-the view, one table serving early and late paths); flat timing at the top;
-the equivalence of the partitions' rewired `scan_in` pins, which sign-off
-cannot express (`tool:` row, scan shift and gatesim stand in). The hand-off
-views are built by `make handoff`, and the integration notes are in
-`doc/integration.rst`; release 1.0 has not been made.
+Open, each in `signoff/pending` with its figure and cause:
+
+- the top's detailed routing: 352 violations left after 16 passes, 345 of
+  them in one pile beside the broadcast register's drivers, where each of
+  590 data bits starts a net across the die (design review, the broadcast
+  row); the fix at the cause, one broadcast copy per column, is an RTL
+  change not yet made, and drc and lvs were not run on top-route-5;
+- slew over the limit on 106 top pins, on wires from the south edge channel
+  up the column channels, which have no rows for repeaters, and clock slew on
+  18 clock pins at TT;
+- flat timing at the top: hold -2.2 ps at SS and -1.4 ps at FF on partition
+  outputs into the merge buffers;
+- the capacitance correlation at both levels (three estimates measured on
+  the partition, none brings 90% of long nets within 10%);
+- the partition's setup under a grounded wire on every M6 track (-6.8 ps on
+  one path; with the top's own M6 of top-route-5 it meets setup by 7.8 ps
+  and hold by 1.3 ps);
+- the partition's Liberty against flat timing on its output arcs
+  (`make abstract-check`; the hand-off's early views bring output hold
+  within 15 ps, and output setup reads up to 16 ps early);
+- the equivalence of the partitions' rewired `scan_in` pins, which sign-off
+  cannot express (`tool:` rows; scan shift and gatesim stand in).
+
+Surviving mutants: partition 19, 96 and 109, which no output can show in a
+short run (a write value that no write stores, the time base's reset that
+every trusted start cancels, a 32-bit counter's saturation), and 102 (the
+time hold's term in the scanner), for which no test has been written; at
+the top (top-route-5's draw) 6 (as partition 19), 3 and 30 (clock-gate
+enables, which only save power), 101 (a release term that is false whenever
+a new head is written) and 28 (line B's blocked flag, not yet shown by a
+test).
+The hand-off views are built by `make handoff`, and the integration notes are
+in `doc/integration.rst`; release 1.0 has not been made.
 
 ## RTL
 
@@ -126,7 +153,7 @@ The protocol models run outside CI with `make model`.
 | `make timing`, `make timing-cases` | flat timing across both levels and the two correlations, and their bad cases |
 | `make scan-shift`, `make scan-shift-cases` | the scan shift simulation of both levels in Verilator, and its bad cases |
 | `make coupling-part`, `make coupling-cases` | the partition extracted and timed with the top's M6 above it, and its bad case |
-| `make abstract-check`, `make abstract-check-case` | the partition's Liberty against flat timing of its port paths at SS and FF, and its bad case |
+| `make abstract-check`, `make abstract-check-case` | the partition's hand-off Liberty (late views for setup, early views for hold) against flat timing of its port paths at SS and FF, and its bad cases |
 | `make bench-cases` | the bench's gap-timer runs on RTL with the time_stop fix taken out, which must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
