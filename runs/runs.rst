@@ -179,3 +179,13 @@ router's total, from a route of the placed database without a clock tree.
      - not finished
      - 32,044 cells placed, 8,139 taps
      - `top-route-4 <top_route_4.rst>`_
+   * - top-route-5
+     - ``abarb_top``, middle strip recentred
+     - GDS with 352 router violations (detailed routing stopped after 16 passes); sign-off without drc and lvs
+     - +15.9 (sign-off, after the ECO)
+     - 0
+     - +15.0 (+1.8 at FF)
+     - 0
+     - 352 (router)
+     - 37,260 placed cells by sign-off's count, 75.8%
+     - `top-route-5 <top_route_5.rst>`_

@@ -51,3 +51,85 @@ top-route-4's; from the 11th the two runs are level. The pile under the
 middle bank is gone: of the 977 violations in the report after the 10th
 pass, 953 lie at x 80 to 120 um around the broadcast's drivers, the first
 pile of top-route-4 (see the design review's row on the broadcast).
+
+The measured database: detailed routing stopped at 16 passes
+-------------------------------------------------------------
+
+To measure the routed top in the session, detailed routing was run again
+from the same global-route database with the router's pass limit at 16
+(``DETAILED_ROUTE_END_ITERATION=16`` on the flow's command line, not in the
+committed configuration), with the same counts pass by pass, and ended with
+352 violations, 345 of them at x 90 to 115 um, y 220 to 240 um. Fill, the
+final extraction, the footprint-keeping ECO and the GDS followed by hand with
+the flow's own commands (the final stage's recipe). The ECO first stopped on
+a partition instance among the slew drivers and had timed the port paths
+from an ideal clock (setup -444.5 ps and hold -482.2 ps on the ports); both
+were fixed (commit 2648225), and it then read setup +1.4 ps and hold -8.7 ps
+at SS before its swaps and setup +15.9 ps after them, with 106 slew
+violations left.
+
+Sign-off: ``signoff run signoff/abarb_top.toml -j 10 --only
+function,logic,timing,layout,project`` (drc and lvs left out, 18 min 44 s)
+read 20 checks passed and failed rtl, routing, ir, slack, clocks and record,
+with equiv and electrical open. ir, slack and the port-skew items of clocks
+failed only on pending rows that nothing failed under any more (removed
+since), and rtl on its registers row likewise; record fails because the
+figures differ from top-route-2's recorded run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-2
+     - top-route-5
+   * - Setup at SS (sign-off, through the views)
+     - -48.4 ps
+     - +15.9 ps
+   * - Hold at FF / SS
+     - -29.1 ps / -3.5 ps
+     - +1.8 ps / +15.0 ps
+   * - Port skew, core_clk at SS
+     - 83.1 ps
+     - 40.2 ps (limit 58.8)
+   * - IR drop, VDD / VSS
+     - 12.2% / 11.9%
+     - 1.33% / 1.56% (limit 2%)
+   * - Slew over 0.32 ns at SS
+     - 1,304 pins, worst 0.693 ns
+     - 106 pins, worst 0.727 ns
+   * - Capacitance over the limit at SS
+     - about 90 pins
+     - 23 pins, worst 27.2 fF against 23.04
+   * - Clock slew at TT
+     - not among its pending items
+     - 18 pins over, worst 177.8 ps
+   * - Router violations
+     - 0
+     - 352
+   * - Flat timing, func (make timing-flat)
+     - setup -37.0 ps, hold -64.1 ps at SS
+     - setup +8.4 ps, hold -2.2 ps at SS (3 endpoints), -1.4 ps at FF (2)
+   * - Power at TT (workload)
+     - about 296 mW
+     - 299.4 mW
+   * - Scan shift (make scan-shift-top)
+     - 9 chains, 45,222 flops, pass
+     - 9 chains, 45,234 flops, pass
+
+The worst slews are on wires from the south edge channel up the column
+channels into the spine (wire11789, wire11663, wire7600: about 190 um up and
+50 um across, driven by a long-wire buffer at each end), where the channels
+have no rows for a repeater in between. The worst setup path is the merge's
+skid entry into its output clock gate; the worst hold paths run from
+partition 4's outputs into its merge buffer.
+
+With the partition (make coupling-part on top-route-5's M6 over its densest
+copy, g_part[5], 871 um of signal wire): setup +7.8 ps at SS, hold +1.3 ps at
+FF, and +1.5 ps at FF without a cover; a grounded wire on every M6 track
+still costs the one path 6.8 ps of setup.
+
+What was not checked: drc and lvs (the route is known to hold shorts); the
+SLVT share and the capacitance correlation at the top were not measured on
+this database when this record was written.
+
+The picture ``top_route_5.png`` shows the final database.
