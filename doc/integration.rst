@@ -14,9 +14,10 @@ Every figure names the run that made it. The top's last routed and
 signed-off run is top-route-2 (on partition part-route-2). top-route-3 and
 top-route-4 (on partition part-route-3) carry the bump array, the top's own
 clock tree and the other fixes; top-route-3 stopped in global routing and
-top-route-4 had not finished detailed routing when this page was last
-written. Where a figure can only come from top-route-4's sign-off, the line
-says that it is not yet measured.
+top-route-4 in detailed routing. top-route-5, with the middle strip
+recentred, is routed with 352 router violations left (detailed routing
+stopped after 16 passes) and was signed off without drc and lvs; its
+figures stand below where it measured them.
 
 Placement and orientation
 -------------------------
@@ -198,11 +199,11 @@ VSS. The sign-off of top-route-2 itself was fed from 8 M9 straps and read
      - Value
      - Run
    * - Workload power
-     - not yet measured
-     - top-route-4
+     - 299.4 mW at TT
+     - top-route-5 sign-off
    * - Static drop, VDD and VSS, fed at the bumps
-     - not yet measured
-     - top-route-4
+     - 1.33% (9.3 mV) and 1.56% (10.9 mV)
+     - top-route-5 sign-off
 
 M6 and M7 over the partitions
 -----------------------------
@@ -336,26 +337,27 @@ paths should be balanced to that arrival.
      - not measured
      - scratch run on the top-route-2 placement
    * - Top ``core_clk`` mean register arrival (own tree)
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - top-route-4
+     - 565.2 ps
+     - 440.5 ps
+     - 370.6 ps
+     - top-route-5 sign-off
    * - Top ``core_clk`` port skew (own tree, limit 58.8 ps)
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - top-route-4
-   * - Top ``ring_clk`` mean register arrival and port skew
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - top-route-4
+     - 40.2 ps
+     - 33.1 ps
+     - 29.6 ps
+     - top-route-5 sign-off
+   * - Top ``ring_clk`` mean register arrival and port skew (limit 500 ps)
+     - 330.0 ps and 211.9 ps
+     - 263.4 ps and 175.1 ps
+     - 227.4 ps and 155.5 ps
+     - top-route-5 sign-off
 
 In top-route-2 the stock tree left 10 of the 2,688 ``core_clk`` port registers
 over the limit, the worst being the line A input's write pointer at 717.6 ps
-at SS against the mean of 634.5 ps. Top-route-3 is the first routed run with
-the top's own tree (``cts.tcl``), which balances against the insertion delay of
-the views it reads. In shift mode the limit is 5% of 10 ns, 500 ps.
+at SS against the mean of 634.5 ps. top-route-5 is the first routed run
+with the top's own tree (``cts.tcl``) to reach sign-off: no port register
+over the limit, 40.2 ps at SS. The tree balances against the insertion delay
+of the views it reads. In shift mode the limit is 5% of 10 ns, 500 ps.
 
 Port budgets
 ------------
@@ -676,16 +678,17 @@ the views read about 60 ps less hold miss.
 
    * - Flat timing, mode ``func``
      - top-route-2
-     - top-route-4
+     - top-route-5
    * - Setup at SS
      - -37.0 ps (4 endpoints)
-     - not yet measured
+     - +8.4 ps (inside the partitions)
    * - Hold at SS
      - -64.1 ps (1,454 endpoints)
-     - not yet measured
+     - -2.2 ps (3 endpoints, partition 4's and 0's outputs into their merge
+       buffers)
    * - Hold at FF
      - -33.9 ps
-     - not yet measured
+     - -1.4 ps (2 endpoints)
 
 Hand-off views
 --------------

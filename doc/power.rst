@@ -217,8 +217,9 @@ a fifth over the partitions, where the spine's horizontal signals spill over.
 top-route-4 therefore keeps top-route-2's 0.288 um M6 straps every 10.8 um
 outside the partitions and one 0.544 um pair every 10.8 um over them (the pair
 that straddles each partition's middle row stays), and M7 every 5.4 um feeds
-M6 at each crossing. Its global route had no overflow. The drop of that grid
-has not been measured on a routed database yet: sign-off's ``power`` and
-``ir`` need extracted nets, and top-route-4 had not finished detailed routing
-when this page was last written. The thinner M6 in the spine is expected to
-raise the spine's drop, where the worst VDD point of the scratch run lay.
+M6 at each crossing. Its global route had no overflow. top-route-5 carries
+the same grid and is the first routed database with it (352 router
+violations left, see its run record): sign-off read 1.33% (9.3 mV) on VDD,
+worst at partition 0, and 1.56% (10.9 mV) on VSS, worst at partition 4,
+against the limit of 2% and against 1.31% and 1.49% in the scratch run with
+the thicker M6. Workload power at TT was 299.4 mW.
