@@ -178,6 +178,9 @@ clocks) and again on the final database with its extracted SPEF, both at SS
 with the flow's SDC. No endpoint that met the 19 ps post-CTS margin may fail
 after routing. Each target writes its figures under ``build/timing`` even
 when a goal is missed, and fails in that case.
+The top's figures come from top-route-5, whose routed database still holds
+352 router violations (shorts among them) in one pile beside the broadcast
+register, so its extraction there is an estimate too.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +198,9 @@ when a goal is missed, and fails in that case.
    * -
      - top
      - 0.95 to 1.05
-     - not measured with this estimate (top-route-4 not routed to the end)
-     - none
+     - 0.915 over 39,319 nets (missed); 0.846 over the 19,181 nets over
+       20 um
+     - top-route-5
    * - Nets over 20 um within 10%, estimate after global routing
      - partition
      - at least 90%
@@ -205,8 +209,8 @@ when a goal is missed, and fails in that case.
    * -
      - top
      - at least 90%
-     - not measured with this estimate
-     - none
+     - 26.7% (missed)
+     - top-route-5
    * - Median ratio and long nets within 10%, placement estimate (not judged)
      - partition
      - as above
@@ -216,8 +220,9 @@ when a goal is missed, and fails in that case.
    * -
      - top
      - as above
-     - 0.761 and 8.5%, with the earlier capacitance figures
-     - top-route-2
+     - 0.793 and 13.9%; 0.761 and 8.5% in top-route-2, with the earlier
+       capacitance figures
+     - top-route-5
    * - Endpoints that met the post-CTS margin and fail after routing
      - partition
      - none
@@ -226,8 +231,8 @@ when a goal is missed, and fails in that case.
    * -
      - top
      - none
-     - 6 endpoints, worst -48.4 ps (missed)
-     - top-route-2
+     - none of 28,283 (met; 6 endpoints in top-route-2)
+     - top-route-5
 
 The estimate after global routing reads twice the extraction on nets under
 2 um (12,908 of them on part-route-2's database), where each pin reaches the
