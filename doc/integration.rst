@@ -699,7 +699,12 @@ abstract, a Verilog netlist, SPEF and an SDC for each of ``func`` and
 ``shift``. The partition comes with its GDS, LEF, netlist, SPEF, Liberty at
 the slow, typical and fast corners, SDC for both modes and its chain report.
 The partition also comes with an early Liberty view at each corner (see
-Limits of the partition's abstract), and the top with its chain report. The top has no Liberty model of its own.
-The chip times it from its netlist and SPEF, with the partition's views or,
-for the paths between a partition and the top, with the partitions' netlists
-and SPEF as flat timing does.
+Limits of the partition's abstract), and the top with its chain report. The
+top has no Liberty model of its own. The chip times it from its netlist and
+SPEF, with the partition's views or, for the paths between a partition and
+the top, with the partitions' netlists and SPEF as flat timing does.
+
+The last ``make handoff`` built every view from part-route-3 and top-route-5
+(12 min 45 s, with two threads) in the build folder of this session;
+it has not been run from a clean checkout. top-route-5's GDS and SPEF carry
+its 352 router violations, so its views are not for tape-out.
