@@ -76,7 +76,8 @@ The top came out far above the plan's 15,000 instances. Its registers alone
 come to about 13,900 flops with 8 partitions, and most of them are merge
 buffers (8 x 4 x 296 = 9,472). The capture pipe adds 3 x 545 = 1,635, the
 line inputs' port buffers 1,280, the output register and skid entry 640, and
-the broadcast register about 610. The buffers' read logic, the merge bus and
+the broadcast register about 1,800 (three copies of each line's record, one
+per column, and the valids). The buffers' read logic, the merge bus and
 the spine's repeaters come on top, and 16,532 taps and endcaps were placed,
 partly in channel rows that are now cut (see Top floorplan). With 6 partitions the merge buffers hold 6 x 4 x 296 = 7,104
 flops.
@@ -113,10 +114,15 @@ partition without credit stalls the whole line.
 Broadcast
 ~~~~~~~~~
 
-The broadcast register sits just east of the line inputs. For each line it
-holds the record without the partition bits of the unit (295 bits) and one
-valid per partition, and it drives all partitions' ``line_*`` inputs along the
-spine. The same unit registers one ``time_hold`` per partition. It is high
+The broadcast register follows the line inputs. For each line it holds the
+record without the partition bits of the unit (295 bits) once for each
+column of partitions, and one valid per partition. Each column's copy stands
+between the two partitions of its column and drives only their ``line_*``
+inputs; it loads when either of them is sent a record, the only cycle in
+which a partition reads it. A single register for all partitions made each
+of its 590 bits one net across the die, and the top's detailed routing did
+not converge beside its drivers (design review, the broadcast row). The same
+unit registers one ``time_hold`` per partition. It is high
 two cycles after the merged output is blocked, and in every cycle after the
 first in which a checked record for that partition waits in either line's
 port buffer. The partition uses it to stop its gap time (see Timeout scanner
@@ -607,9 +613,10 @@ The budgets count from the mean clock arrival at the registers.
      - Top's path
      - Top's share
    * - ``line_*_valid``, ``line_*_data``, ``time_hold``, ``core_rst``
-     - the broadcast register near the west end (or the top's reset flop for
-       the partition), at most about 240 um to the farthest pin, about 220 ps
-       with clock to output and fan-out
+     - the broadcast register's copy of the partition's column (the valid,
+       ``time_hold`` and the top's reset flop near the west end), at most
+       about 240 um to the farthest pin, about 220 ps with clock to output
+       and fan-out
      - 600 ps input
    * - ``out_credit``
      - a flop in the partition's merge buffer region, under its pin edge
@@ -958,11 +965,14 @@ The global route with the chain and 6 partitions has not been run yet.
 
 The spine's cells stand in four bands of 12 um. From south to north they are
 the south row's merge buffers, the middle band with the line inputs, the
-broadcast register, the chain stages at their columns and the output register,
-the three capture banks, and the north row's merge buffers. Rows in the
-channels between the partitions are cut, because those channels carry only
-wires. Rows stay in the edge channels beside the north row, for the capture
-bus's port buffers, and in the south edge channel, for the south pins.
+chain stages at their columns and the output register, the three capture
+banks, and the north row's merge buffers. The broadcast register's column
+copies stand between the first two bands, each under its column's line pins.
+Rows stay in the edge channels beside the north row, for the capture bus's
+port buffers, in the south edge channel, for the south pins, and in the
+channels between the south row's partitions, for the repeaters of the wires
+that climb from the south edge to the spine. The north row's channels carry
+no such wire, and their rows are cut.
 
 The capture bus (545 nets) runs on M6 over the north row between its banks.
 The row is about 180 um tall, which gives about 1,950 usable M6 tracks, so the

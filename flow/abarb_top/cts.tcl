@@ -452,8 +452,30 @@ foreach pin $ring_spine_sinks {
     lappend ring_registers $pin
   }
 }
+# The spine's registers form one branch for each column, as the ring
+# reset's copies stand beside their partitions across the whole spine. One
+# branch for them all left three copies, 120 um apart, on one leaf net,
+# which the repair after the tree buffered as a long wire: 177.8 ps of clock
+# slew at TT on top-route-5 (limit 60 ps).
+set ring_branches [list foot [list $ring_foot_sinks $ring_foot_net]]
+set ring_columns {}
+foreach pin $ring_registers {
+  set x [lindex [pin_location $pin] 0]
+  set column [lindex $columns 0]
+  foreach centre $columns {
+    if {abs($x - $centre) < abs($x - $column)} {
+      set column $centre
+    }
+  }
+  dict lappend ring_columns $column $pin
+}
+set index 0
+foreach column [lsort -real [dict keys $ring_columns]] {
+  lappend ring_branches spine_[incr index] [list [dict get $ring_columns $column] $ring_spine_net]
+}
 set ring_nets {}
-foreach {branch pins net} [list foot $ring_foot_sinks $ring_foot_net spine $ring_registers $ring_spine_net] {
+foreach {branch members} $ring_branches {
+  lassign $members pins net
   if {![llength $pins]} continue
   set x [mean [lmap pin $pins { lindex [pin_location $pin] 0 }]]
   set y [mean [lmap pin $pins { lindex [pin_location $pin] 1 }]]

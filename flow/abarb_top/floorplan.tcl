@@ -53,18 +53,23 @@ puts [format "floorplan: die %.3f x %.3f um, column channels %.3f um, edge chann
 # Rows in the spine and the edge channels
 #
 # Every top cell belongs in the spine, apart from the port buffers, which
-# stand in the edge channels beside their pins. The channels between the
-# partitions carry only wires, so their rows would hold nothing but taps and
-# endcaps, and they are cut. Rows within the partitions' halo go too, or
-# tapcell would leave stubs of them. Global placement diverged (GPL-0307)
-# with rows in the spine alone, because the port buffers had no row near
-# their pins.
+# stand in the edge channels beside their pins, and the repeaters of the
+# wires between the south edge and the spine. Those wires (the ring head's
+# outputs, the scan chains' ends, the reset) climb the column channels for
+# about 190 um, beyond the longest unbuffered wire, so the channels between
+# the south partitions keep rows for their repeaters: top-route-5, whose
+# column channels had none, read up to 0.727 ns of slew on them. The north
+# row's channels carry no such wire and are cut. Rows within the
+# partitions' halo go too, or tapcell would leave stubs of them. Global
+# placement diverged (GPL-0307) with rows in the spine alone, because the
+# port buffers had no row near their pins.
 set halo $::env(MACRO_ROWS_HALO_Y)
 set south_band [list [expr {round(($row_channel - $halo) * $dbu)}] [expr {round(($spine_bottom + $halo) * $dbu)}]]
 set north_band [list [expr {round(($spine_top - $halo) * $dbu)}] [expr {round(($spine_top + $part_height + $halo) * $dbu)}]]
 set west_end [expr {round(([column_left 0] - $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
 set east_start [expr {round(([column_left [expr {$columns - 1}]] + $part_width + $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
 set removed 0
+set channel_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set in_band 0
@@ -92,8 +97,21 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $site [expr {$right - $east_sites * $site_width}] $y $orient HORIZONTAL \
       $east_sites $site_width
   }
+  if {[$box yMin] < [lindex $south_band 1]} {
+    for {set column 0} {$column < $columns - 1} {incr column} {
+      set low [expr {round(([column_left $column] + $part_width + $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+      set high [expr {round(([column_left [expr {$column + 1}]] - $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+      set first [expr {$left + (($low - $left + $site_width - 1) / $site_width) * $site_width}]
+      set sites [expr {($high - $first) / $site_width}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_channel_$column $site $first $y $orient HORIZONTAL $sites $site_width
+        incr channel_rows
+      }
+    }
+  }
 }
-puts [format "floorplan: %d rows cut to the edge channels, %d rows in all" $removed [llength [$block getRows]]]
+puts [format "floorplan: %d rows cut to the channels, %d rows in the south column channels, %d rows in all" \
+  $removed $channel_rows [llength [$block getRows]]]
 
 # Spine registers
 #
@@ -159,8 +177,32 @@ proc region {name x_low x_high y_range members} {
 }
 
 # Line inputs and broadcast
-region line_inputs [expr {$core_left + 16}] [expr {$core_left + 96}] $middle_strip [concat [named u_line_a.*] [named u_line_b.*]]
-region broadcast [expr {$core_left + 96}] [expr {$core_left + 146}] $middle_strip [named u_broadcast.*]
+# The broadcast registers the records once for each column (abarb_broadcast),
+# and each copy stands under its column's line pins, which take the west 59%
+# of a partition's pin edge, in the band between the south merge buffers and
+# the middle strip. One register for all six partitions, beside the line
+# inputs, put 590 die-wide nets and their long-wire buffers into 50 x 12 um,
+# where top-route-4 and top-route-5's detailed routing stalled. The valids
+# and time holds join the copy of their partition's column. The line inputs
+# take the middle strip as far as the first merge stage.
+region line_inputs [expr {$core_left + 16}] [expr {$core_left + 136}] $middle_strip [concat [named u_line_a.*] [named u_line_b.*]]
+set copy_band [list [expr {[lindex $south_strip 1] + 1.5}] [expr {[lindex $middle_strip 0] - 1.5}]]
+set copy_width [expr {0.59 * $part_width}]
+set column_members [dict create]
+foreach inst [named u_broadcast.*] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_broadcast\.g_column\[(\d+)\]\.} $name -> column]} {
+  } elseif {[regexp {^u_broadcast\.[a-z_]+\[(\d+)\]} $name -> index]} {
+    set column [expr {$index < $columns ? $index : 2 * $columns - 1 - $index}]
+  } else {
+    set column 0
+  }
+  dict lappend column_members $column $inst
+}
+for {set column 0} {$column < $columns} {incr column} {
+  set members [expr {[dict exists $column_members $column] ? [dict get $column_members $column] : {}}]
+  region broadcast_$column [expr {[column_left $column] + 2}] [expr {[column_left $column] + 2 + $copy_width}] $copy_band $members
+}
 
 # Merge buffers under their partitions, chain stages at their columns
 foreach name $partitions {

@@ -1,4 +1,4 @@
-# abarb_top floorplan with known faults: a 20 um channel, a south partition in R0 whose pin edge faces away from the spine, a row in the channel between two partitions, a line pin on the north edge and a pin on M8
+# abarb_top floorplan with known faults: a 20 um channel, a south partition in R0 whose pin edge faces away from the spine, a row over a partition, a line pin on the north edge and a pin on M8
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -8,6 +8,7 @@ DIEAREA ( 0 0 ) ( 341064 440100 ) ;
 ROW ROW_0 asap7sc7p5t 1080 200070 N DO 6296 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 111024 100170 N DO 100 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 100170 N DO 160 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 50004 100170 N DO 100 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
 - g_part[0].u_part abarb_part + FIXED ( 10017 10230 ) FS ;
 - g_part[1].u_part abarb_part + FIXED ( 120366 10230 ) FS ;
