@@ -187,7 +187,10 @@ TOP_GDS_ARGS := ADDITIONAL_GDS=$(BUILD)/part/6_final.gds GDS_ALLOW_EMPTY='fake.*
 # repairs setup and slew against that extraction by threshold swaps that keep
 # every footprint and wire (flow/common/eco.tcl), and the final report
 # extracts again, writes the netlist and streams the GDS.
-TOP_ECO_ENV := ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+# The ECO's own timing read the worst port path (merge_ready into the skid
+# entry's clock gate) 15.6 ps kinder than sign-off on top-route-6 (+13.5 ps
+# against -2.1 ps), so the top's setup swaps go on until 20 ps are spare.
+TOP_ECO_ENV := ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SETUP_SPARE_PS=20 \
   ECO_SDC_FILE=$(TOP_FLOW)/func.sdc ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
   ECO_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib" \
   DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" LAYER_PARASITICS_FILE=$(KIT_DIR)/layer_rc.tcl ECO_REPORT_DIR=$(REPORTS)

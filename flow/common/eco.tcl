@@ -29,14 +29,18 @@ utl::info FLW 881 "eco: before, setup WNS [format %.1f [expr {[sta::worst_slack_
 set reroute [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {!$reroute} {
   # Setup: along the worst path, the slowest LVT cell that has an SLVT twin
-  # takes it, one cell at a time, until the path has 5 ps to spare for the
-  # difference between this extraction and sign-off's. Delay cells stay,
-  # since hold needs them. The resizer's own footprint-preserving repair
-  # crashed here without a repair_design before it (signal 11 in
-  # RepairSetup), and repair_design would add buffers.
+  # takes it, one cell at a time, until the path has ECO_SETUP_SPARE_PS
+  # (5 ps unless set) to spare for the difference between this timing and
+  # sign-off's. Delay cells stay, since hold needs them. The resizer's own
+  # footprint-preserving repair crashed here without a repair_design before
+  # it (signal 11 in RepairSetup), and repair_design would add buffers.
+  set spare 5
+  if {[info exists ::env(ECO_SETUP_SPARE_PS)]} {
+    set spare $::env(ECO_SETUP_SPARE_PS)
+  }
   for {set step 0} {$step < 50} {incr step} {
     set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-    if {$path eq "" || [get_property $path slack] >= 5} break
+    if {$path eq "" || [get_property $path slack] >= $spare} break
     set best ""
     set best_delay -1
     set previous 0
