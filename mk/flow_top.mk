@@ -73,7 +73,7 @@ PART_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/
 PART_VIEW_FILES := $(PART_VIEWS)/abarb_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib) \
   $(PART_VIEWS)/scan_chains.json
 
-$(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SPEF) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS) $(PART_VIEW_STAGE) $(PART_CLOCK_TREE)))
+$(eval $(call stamp,part_views,$(PART_DATABASE) $(PART_SPEF) $(PART_SDC) $(TOP_FLOW)/part_views.tcl $(PROJECT_ROOT)/scripts/part_view_outputs.tcl $(KIT_DIR)/layer_rc.tcl,$(PART_VT) $(PART_MACRO_LIBS) $(PART_VIEW_STAGE) $(PART_CLOCK_TREE)))
 
 # One session per corner, the slow one writes the LEF too. Each session
 # loads its corner's Liberty alone, so that the clock-to-output of one

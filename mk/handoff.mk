@@ -86,7 +86,8 @@ $(HANDOFF_PART)/abarb_part_%.spef: $(HANDOFF_PART_DIR)/6_final.spef
 # M7 over the partition and joins its M5 straps from M6, so the abstract
 # must leave those layers free.
 HANDOFF_PART_VIEW_INPUTS := $(HANDOFF_PART_DIR)/6_final.odb $(HANDOFF_PART_DIR)/6_final.spef \
-  $(HANDOFF_ROOT)/flow/abarb_part/func.sdc $(HANDOFF_ROOT)/flow/abarb_top/part_views.tcl $(HANDOFF_KIT_DIR)/layer_rc.tcl
+  $(HANDOFF_ROOT)/flow/abarb_part/func.sdc $(HANDOFF_ROOT)/flow/abarb_top/part_views.tcl \
+  $(HANDOFF_ROOT)/scripts/part_view_outputs.tcl $(HANDOFF_KIT_DIR)/layer_rc.tcl
 
 $(HANDOFF_PART)/abarb_part_%.lib: $(HANDOFF_PART_VIEW_INPUTS)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -214,7 +215,7 @@ abstract_env = ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(2) ABSTRACT_OUT=$(3) ABSTRACT
   ABSTRACT_LIBS="$(HANDOFF_LIBS_$(1))" ABSTRACT_DATABASE=$(ABSTRACT_PART_DIR)/6_final.odb \
   ABSTRACT_SPEF=$(ABSTRACT_PART_DIR)/6_final.spef ABSTRACT_SDC=$(HANDOFF_ROOT)/flow/abarb_part/func.sdc
 
-.PHONY: abstract-check abstract-check-case abstract-check-case-late abstract-check-case-early
+.PHONY: abstract-check abstract-check-case abstract-check-case-late abstract-check-case-early abstract-check-case-outputs
 
 abstract-check:
 	@mkdir -p $(ABSTRACT_DIR)
@@ -240,7 +241,7 @@ ABSTRACT_CASE_SCOPE := ABSTRACT_PORTS=out_valid ABSTRACT_CHECKS=output_setup
 
 abstract-check-case:
 	@status=0; \
-	for case in late early; do \
+	for case in late early outputs; do \
 	  $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) abstract-check-case-$$case || status=1; \
 	done; \
 	exit $$status
@@ -283,3 +284,22 @@ abstract-check-case-early:
 	  || { echo "abstract-check-case: no out_valid hold failure in $(ABSTRACT_CASE_DIR)/shifted_early.log"; tail -n 3 $(ABSTRACT_CASE_DIR)/shifted_early.log; exit 1; }
 	@grep 'beyond tolerance' $(ABSTRACT_CASE_DIR)/shifted_early.log
 	@echo "abstract-check-case: the shifted early out_valid arc is rejected as expected"
+
+# Bad case of the output-table step (scripts/part_view_outputs.tcl): the slow
+# view with out_data[254]'s delay tables 1 ps late no longer starts from the
+# partition's flat timing at the pin's capacitance, and the step run alone on
+# it must refuse it.
+abstract-check-case-outputs:
+	@mkdir -p $(ABSTRACT_CASE_DIR)
+	@tclsh $(HANDOFF_ROOT)/tests/cases/abstract_shifted_arc.tcl $(ABSTRACT_VIEWS)/abarb_part_slow.lib \
+	  $(ABSTRACT_CASE_DIR)/shifted_outputs_slow.lib 'out_data[254]' 1
+	@if env -u SIGNOFF_MODE PART_CORNER=slow PART_LATE_VIEW=$(ABSTRACT_CASE_DIR)/shifted_outputs_slow.lib \
+	  PART_OUTPUT_VIEW=$(ABSTRACT_CASE_DIR)/shifted_outputs_rewritten.lib \
+	  PART_DATABASE=$(ABSTRACT_PART_DIR)/6_final.odb PART_SPEF=$(ABSTRACT_PART_DIR)/6_final.spef \
+	  PART_SDC=$(HANDOFF_ROOT)/flow/abarb_part/func.sdc PART_LIB_FILES="$(HANDOFF_LIBS_slow)" KIT_DIR=$(HANDOFF_KIT_DIR) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/part_view_outputs.tcl > $(ABSTRACT_CASE_DIR)/shifted_outputs.log 2>&1; then \
+	  echo "abstract-check-case: the output-table step passed the shifted out_data[254]"; exit 1; fi
+	@grep -q '^FAIL part_view_outputs: .*out_data\[254\] rise' $(ABSTRACT_CASE_DIR)/shifted_outputs.log \
+	  || { echo "abstract-check-case: no refusal of out_data[254] in $(ABSTRACT_CASE_DIR)/shifted_outputs.log"; tail -n 3 $(ABSTRACT_CASE_DIR)/shifted_outputs.log; exit 1; }
+	@grep '^FAIL part_view_outputs' $(ABSTRACT_CASE_DIR)/shifted_outputs.log
+	@echo "abstract-check-case: the shifted out_data[254] tables are refused as expected"

@@ -169,6 +169,14 @@ set channel [open $lib_file w]
 puts -nonewline $channel $text
 close $channel
 
+# Clocked output tables from flat timing at each of their loads
+# write_timing_model takes an output's load slope and slew from the cell
+# that drives it, without the wire from that cell to the pin, so with the
+# SDC's 10 fF the view read the arrival of out_data[254] 13 to 15 ps early
+# at SS and 19 ps at FF. The step times the partition again without
+# derates, so it comes after every derated measurement above.
+source [file join [file dirname [file normalize [info script]]] .. .. scripts part_view_outputs.tcl]
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/abarb_part.lef
 }
