@@ -18,16 +18,16 @@ abarb_part,wire_length_um,207176
 abarb_top,bench_capture_latency_cycles,3
 abarb_top,bench_in_sequence_latency_cycles,8
 abarb_top,bench_line_rate_permille,1000
-abarb_top,cell_area_um2,6681.18
+abarb_top,cell_area_um2,7770.54
 abarb_top,core_area_um2,153080
 abarb_top,die_area_um2,154793
 abarb_top,excepted_endpoints,704
 abarb_top,exceptions,8
-abarb_top,hold_slack_ns,-0.029116
+abarb_top,hold_slack_ns,0.003221
 abarb_top,max_delays_ns,1.176
 abarb_top,period_ns,1.176
-abarb_top,power_mw,295.655
-abarb_top,setup_slack_ns,-0.048388
-abarb_top,synth_cells,24120
-abarb_top,timed_endpoints,56518
-abarb_top,wire_length_um,1.16222e+06
+abarb_top,power_mw,291.337
+abarb_top,setup_slack_ns,0.010387
+abarb_top,synth_cells,26551
+abarb_top,timed_endpoints,61294
+abarb_top,wire_length_um,1.20934e+06

@@ -34,8 +34,12 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The RTL ties each partition's scan_in pins to 0, and the stitching after
+# placement drives them from the chain's previous flop. With scan_en at 0 a
+# partition's scan_in pins reach only the scan inputs of its flops, which
+# the scan mux then ignores, so the comparison holds them at the RTL's 0.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "abarb_part/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains through the top's flops and the partitions are stitched after placement, which rewires each partition's scan_in pins to the chain's previous flop"
