@@ -71,11 +71,17 @@ the tree builder's buffers.
 
 ``ring_clk`` has a small tree of its own, laid out like the trunk of
 ``core_clk``: a BUFx16f at the foot of the same channel and one at the
-spine's edge, a BUFx4 beside each partition's ``ring_clk`` pin, and two
-register branches (BUFx12f), one for the synchronizer and ring port at the
-foot and one for the ring head in the spine, below which the tree builder
-buffers the registers and the outputs of the two clock gates. Its port
-budgets are 4 ns, so it is not balanced against ``core_clk``.
+spine's edge, a BUFx4 beside each partition's ``ring_clk`` pin, and
+register branches (BUFx12f): one for the synchronizer and ring port at the
+foot, and one for each column's registers in the spine, below which the
+tree builder buffers the registers and the outputs of the two clock gates.
+One branch for every spine register left three of the ring reset's copies,
+120 um apart, on one leaf, which the repair after the tree buffered as a
+long wire (177.8 ps of clock slew at TT on top-route-5). With a branch for
+each column, top-route-6 still has two copies across one column on one
+leaf (75 and 68 ps), and a ring head register that global placement put
+into a south column channel's rows (126.6 ps; ``signoff/pending``). Its
+port budgets are 4 ns, so it is not balanced against ``core_clk``.
 
 Choices
 -------

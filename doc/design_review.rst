@@ -212,7 +212,7 @@ variants are run by ``make model`` (protocol models page).
        at 6 to 10 minutes each, and in top-route-5, 953 of the 977 violations
        left after ten passes lay at x 80 to 120 um.
      - high
-     - Open. The floorplan was tried three ways. Recentring the middle strip
+     - Closed on top-route-6. The floorplan was tried three ways first. Recentring the middle strip
        between the south merge buffers and the capture banks (top-route-5)
        cleared the second pile, under the middle capture bank, and cut the
        long-wire buffers from 1,683 to 998, but not this one. Moving the
@@ -224,8 +224,29 @@ variants are run by ``make model`` (protocol models page).
        it was stopped.
        Regions of the whole band's height (scratch run) left the registers
        packed along the band's edge, and one repair buffer found no site.
-       The fix at the cause is one copy of the broadcast register per
-       column, each driving the two partitions of its column, as the RTL
-       already copies the valids and time holds; it is an RTL change with
-       its bench, equivalence and a new top run, not yet made.
-     - top-route-4, top-route-5 (detailed routing)
+       The fix at the cause, one copy of the broadcast register per
+       column, each driving the two partitions of its column and
+       clock-gated on their valids, is in the RTL (abarb_broadcast), with
+       one floorplan region per copy under its column's line pins. The
+       bench passes with it, and the mutants' survivors are those of
+       top-route-5 (3, 6, 28, 30, 101). On top-route-6's global-route
+       database the densest 10 x 5 um bin of the spine covers 85% of its
+       area (top-route-5: 101%, and 8 bins over 85% against 1); the line
+       inputs' long-wire buffers now gather below the line inputs' region
+       (up to 1,096 signal pins in a bin, as before). Detailed routing
+       ended with no violation after 13 passes in 58 minutes (top-route-5
+       still had 731 after 13), and drc and lvs pass at the top. Left by it:
+       the inverter after each copy's scan flop is an INVx1 that drives the
+       column's two partition pins, and 53 of them break the slew limit
+       after routing (see the open items of top-route-6).
+     - top-route-4, top-route-5, top-route-6 (detailed routing, sign-off)
+   * - The rows in the south row's column channels are there for the
+       repeaters of the wires between the south edge and the spine, but any
+       cell may take them. On top-route-6 global placement put ring head
+       registers into a channel, and one clock leaf of 9 registers spread
+       over 100 um of it reached 126.6 ps of slew at TT (limit 60 ps).
+     - medium
+     - Open. Keep registers out of the channels (a region for the south
+       edge's registers, or the channel rows for buffers only), and give
+       the ring reset copies a branch each.
+     - top-route-6 (sign-off, clocks)

@@ -639,17 +639,26 @@ only in their Liberty. The views have these known limits:
   takes every hold path through the partition from the early view (tried on
   a small netlist: a 50 ps shift of the early view moved only the min
   arrival). Against flat timing of part-route-3's routed partition
-  (``make abstract-check`` on views written by ``make handoff`` into a
-  scratch folder), output hold through the early view reads from 14.6 ps
-  earlier to 0.2 ps later than flat timing at SS (median 0.8 ps earlier) and
-  up to 18.5 ps earlier at FF; output setup through the late view reads up to
-  16.1 ps (SS) and 20.4 ps (FF) earlier than flat timing, on the same outputs
-  (worst ``out_data[254]``), which points at the wire between the output's
-  driver and its pin: the table's load slope is the driver's alone. 181 of
-  708 output hold arcs at SS and 251 at FF, and 203 and 270 output setup
-  arcs, still differ by more than the check's 5 ps, so the check fails.
-  Input checks agree within 0.1 ps. The early view is not yet read by the
+  (``make abstract-check`` on the views of the last ``make handoff``),
+  every arc agrees within 0.8 ps at SS and 0.3 ps at FF (4,038 arcs at
+  each corner, none beyond the check's 5 ps), once the output tables come
+  from flat timing (next item). The early view is not yet read by the
   top's own flow; the earlier figures below are those of the single view.
+* ``write_timing_model`` builds a clocked output's delay table from the
+  arrival at the pin's own capacitance plus the driving cell's own delay
+  slope, and its transition table from the driving cell's slew, so the wire
+  from the driver to the pin is left out as soon as the top adds a load.
+  With the SDC's 10 fF, output setup read up to 16.1 ps (SS) and 20.4 ps
+  (FF) earlier than flat timing (worst ``out_data[254]``, whose pin sees a
+  207 ps slew where the table gave 127 ps), and 384 and 521 of the 4,038
+  arcs differed by more than 5 ps. ``scripts/part_view_outputs.tcl``, run
+  in the same session after ``write_timing_model``, times the partition
+  again at each load of each output's table (its extraction read again
+  after each load) and writes the delay and transition tables from flat
+  timing; a view whose value at the pin's own capacitance differs from flat
+  timing by more than 0.5 ps is refused (bad case ``make -f mk/handoff.mk
+  abstract-check-case-outputs``). top-route-6 was built with the views
+  written before this step; the next top run reads the new ones.
 * With the single late view, against flat timing of the routed part-route-2
   partition (``make abstract-check``), output hold read about 20 ps kinder
   (median 21.4 ps at SS, worst 28.5 ps at SS and 17.4 ps at FF), and on
@@ -679,16 +688,20 @@ the views read about 60 ps less hold miss.
    * - Flat timing, mode ``func``
      - top-route-2
      - top-route-5
+     - top-route-6
    * - Setup at SS
      - -37.0 ps (4 endpoints)
+     - +8.4 ps (inside the partitions)
      - +8.4 ps (inside the partitions)
    * - Hold at SS
      - -64.1 ps (1,454 endpoints)
      - -2.2 ps (3 endpoints, partition 4's and 0's outputs into their merge
        buffers)
+     - +7.8 ps (partition 4's outputs into its merge buffer)
    * - Hold at FF
      - -33.9 ps
      - -1.4 ps (2 endpoints)
+     - +1.5 ps (inside the partitions)
 
 Hand-off views
 --------------
@@ -704,7 +717,8 @@ top has no Liberty model of its own. The chip times it from its netlist and
 SPEF, with the partition's views or, for the paths between a partition and
 the top, with the partitions' netlists and SPEF as flat timing does.
 
-The last ``make handoff`` built every view from part-route-3 and top-route-5
-(12 min 45 s, with two threads) in the build folder of this session;
-it has not been run from a clean checkout. top-route-5's GDS and SPEF carry
-its 352 router violations, so its views are not for tape-out.
+The last ``make handoff`` built every view from part-route-3 and top-route-6
+(21 min 21 s) in the build folder; it has not been run from a clean
+checkout. top-route-6 is routed with no violation and passes drc and lvs,
+but its slew and clock slew items are open (``signoff/pending``), so its
+views are not for tape-out.

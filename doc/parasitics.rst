@@ -178,9 +178,9 @@ clocks) and again on the final database with its extracted SPEF, both at SS
 with the flow's SDC. No endpoint that met the 19 ps post-CTS margin may fail
 after routing. Each target writes its figures under ``build/timing`` even
 when a goal is missed, and fails in that case.
-The top's figures come from top-route-5, whose routed database still holds
-352 router violations (shorts among them) in one pile beside the broadcast
-register, so its extraction there is an estimate too.
+The top's figures come from top-route-6, routed with no violation (make
+timing on its final database after the second ECO pass; top-route-5's, in
+brackets where given, had 352 router violations in one pile).
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +198,9 @@ register, so its extraction there is an estimate too.
    * -
      - top
      - 0.95 to 1.05
-     - 0.915 over 39,319 nets (missed); 0.846 over the 19,181 nets over
-       20 um
-     - top-route-5
+     - 0.913 over 41,425 nets (missed); 0.848 over the 21,690 nets over
+       20 um (top-route-5: 0.915 and 0.846)
+     - top-route-6
    * - Nets over 20 um within 10%, estimate after global routing
      - partition
      - at least 90%
@@ -209,8 +209,8 @@ register, so its extraction there is an estimate too.
    * -
      - top
      - at least 90%
-     - 26.7% (missed)
-     - top-route-5
+     - 26.6% (missed; top-route-5: 26.7%)
+     - top-route-6
    * - Median ratio and long nets within 10%, placement estimate (not judged)
      - partition
      - as above
@@ -220,9 +220,9 @@ register, so its extraction there is an estimate too.
    * -
      - top
      - as above
-     - 0.793 and 13.9%; 0.761 and 8.5% in top-route-2, with the earlier
-       capacitance figures
-     - top-route-5
+     - 0.788 and 12.7%; 0.793 and 13.9% in top-route-5, 0.761 and 8.5% in
+       top-route-2, with the earlier capacitance figures
+     - top-route-6
    * - Endpoints that met the post-CTS margin and fail after routing
      - partition
      - none
@@ -231,8 +231,9 @@ register, so its extraction there is an estimate too.
    * -
      - top
      - none
-     - none of 28,283 (met; 6 endpoints in top-route-2)
-     - top-route-5
+     - none of 30,647 (met; 1 before the ECO's 20 ps setting, the merge_ready
+       port path; 6 endpoints in top-route-2)
+     - top-route-6
 
 The estimate after global routing reads twice the extraction on nets under
 2 um (12,908 of them on part-route-2's database), where each pin reaches the

@@ -189,3 +189,13 @@ router's total, from a route of the placed database without a clock tree.
      - 352 (router)
      - 37,260 placed cells by sign-off's count, 75.8%
      - `top-route-5 <top_route_5.rst>`_
+   * - top-route-6
+     - ``abarb_top``, broadcast once per column, south channel rows
+     - GDS, routed clean; sign-off with every check (runs A and B)
+     - +10.4 (sign-off, run B)
+     - 0
+     - +21.3 (+3.2 at FF)
+     - 0
+     - 0 (router and drc)
+     - 39,444 placed cells by sign-off's count, 75.8%
+     - `top-route-6 <top_route_6.rst>`_

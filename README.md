@@ -9,7 +9,7 @@ top level and one hardened partition (`abarb_part`, 128 units) placed six
 times, with 36 SRAM macros, and serves as the lead vehicle of our
 OpenROAD-flow-scripts production flow.
 
-![The top level with its six partitions, routed with 352 router violations left (top-route-5)](runs/top_route_5.png)
+![The top level with its six partitions, routed with no violation (top-route-6)](runs/top_route_6.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, integration notes in `doc/integration.rst`, the clock
@@ -20,79 +20,72 @@ and their correlation in `doc/parasitics.rst`.
 ## Status
 
 The design is **not signed off**. The partition is: part-route-3 reads
-SIGNOFF PASS at `abarb_part`, with 29 checks passed in its latest run (the
-bench's new directed tests included). The top is not. Its latest run,
-top-route-5, is routed with 352 router violations left: its detailed routing
-was stopped after 16 passes, since its last passes took 10 to 25 minutes
-each without converging in one pile of cells beside the broadcast register
-(design review, the broadcast row). Sign-off was run on it without drc and
-lvs (`signoff run signoff/abarb_top.toml --only
-function,logic,timing,layout,project`): setup, hold, port skew, IR drop, the
-kept registers, power, placement and the function checks pass; slew on 106
-pins, clock slew on 18 pins, the router's violations and the rewired
-partition `scan_in` pins (a `tool:` row) stay open, each in
-`signoff/pending` with its figure. Each figure below names the run that made
-it; the run records in `runs/` give the commit. No release has been made.
+SIGNOFF PASS at `abarb_part`, with 29 checks passed in its latest run
+(repeated on top-route-6's RTL). The top is not. Its latest run,
+top-route-6, with the broadcast register once per column, is routed with no
+violation, and sign-off with every check (`signoff run
+signoff/abarb_top.toml --record`) passed 24 checks, drc and lvs among them,
+with setup +10.4 ps and hold +3.2 ps. Slew on 53 pins and clock slew at TT
+on 43 pins stay open, each in `signoff/pending` with its figure and cause.
+Each figure below names the run that made it; the run records in `runs/`
+give the commit. No release has been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps (the same before the post-route ECO); top +15.9 ps after its ECO (+1.4 ps before it), through the partitions' views; flat +8.4 ps, inside the partitions (top-route-2: -48.4 ps) | part-route-3, top-route-5 |
-| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps; top +1.8 ps at FF and +15.0 ps at SS through the views (top-route-2: -29.1 ps); flat -2.2 ps at SS on 3 endpoints and -1.4 ps at FF on 2 (missed) | part-route-3, top-route-5 |
-| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 40.2 ps at SS with its own clock structure (top-route-2: 83.1 ps) | part-route-3, top-route-5 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps (the same before the post-route ECO); top +10.4 ps after its ECO, through the partitions' views (-2.1 ps with the ECO's first setting, top-route-6 run A); flat +8.4 ps, inside the partitions (top-route-2: -48.4 ps) | part-route-3, top-route-6 |
+| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps; top +3.2 ps at FF and +21.3 ps at SS through the views (top-route-2: -29.1 ps); flat +7.8 ps at SS and +1.5 ps at FF (top-route-5: -2.2 and -1.4 ps) | part-route-3, top-route-6 |
+| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 30.7 ps at SS with its own clock structure (top-route-2: 83.1 ps) | part-route-3, top-route-6 |
 | Line rate, even workload | 1,000 per 1,000 cycles | 1,000 | bench run `workload` |
 | In-sequence latency | at most 9 cycles | 8 (9 where the timeout scanner issued the same unit in the cycle before) | bench run `latency` |
 | Capture bus latency | exactly 3 cycles | 3 | bench run `capture` |
-| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | sign-off of part-route-3 (session 4) and of top-route-5 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | sign-off of part-route-3 (session 4) and of top-route-5 |
-| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-5's top has 37,260 placed cells by sign-off's count, and part-route-3 23,357 cells | top-route-2, top-route-5, part-route-3 |
+| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | sign-off of part-route-3 and of top-route-6 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | sign-off of part-route-3 and of top-route-6 |
+| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-6's top has 39,444 placed cells by sign-off's count, and part-route-3 23,357 cells | top-route-2, top-route-6, part-route-3 |
 | Partition outline | 1:1.8 at 54%, at most 18,000 um2 | 100.22 x 179.55 um (1:1.79, 17,995 um2), 56.1% routed | part-route-3 |
-| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-2, top-route-5 |
-| SLVT share | at most 28% of instances | partition 0.5%, top 9.4% (top-route-2); not measured on top-route-5 | part-route-3, top-route-2 |
-| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.33% on VDD and 1.56% on VSS from the bump array (top-route-2: 12.2% from 8 supply pins) | part-route-3, top-route-5 |
-| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops (part-route-3); top: 9 chains, 45,234 flops through the partitions' chains (top-route-5), all pass with the full pattern in Verilator | part-route-3, top-route-5 |
-| Flat timing across the hierarchy | met | setup met in both modes; hold -2.2 ps at SS (3 endpoints) and -1.4 ps at FF (2), partition outputs into the merge buffers (missed; top-route-2: -37.0 and -64.1 ps) | top-route-5 |
-| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition 1.410 and 47.2%, top 0.915 and 26.7% (missed); placement estimate: partition 0.953 and 40.8%, top 0.793 and 13.9% | part-route-3, top-route-5 |
-| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 28,283, and no endpoint fails after routing (worst routed slack +15.9 ps; top-route-2: 6 endpoints) | part-route-3, top-route-5 |
+| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-2, top-route-6 |
+| SLVT share | at most 28% of instances | partition 0.5%, top 9.4% (top-route-2); not measured on top-route-5 or top-route-6 | part-route-3, top-route-2 |
+| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.31% on VDD and 1.54% on VSS from the bump array (top-route-2: 12.2% from 8 supply pins) | part-route-3, top-route-6 |
+| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops (part-route-3); top: 9 chains, 46,414 flops through the partitions' chains (top-route-6), all pass with the full pattern in Verilator | part-route-3, top-route-6 |
+| Flat timing across the hierarchy | met | met in both modes: func setup +8.4 ps (inside the partitions), hold +7.8 ps at SS and +1.5 ps at FF (top-route-5: hold -2.2 and -1.4 ps; top-route-2: -37.0 and -64.1 ps) | top-route-6 |
+| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition 1.410 and 47.2%, top 0.913 and 26.6% (missed); placement estimate: partition 0.953 and 40.8%, top 0.788 and 12.7% | part-route-3, top-route-6 |
+| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 (top-route-2: 6 endpoints) | part-route-3, top-route-6 |
 
 ## Closed and open
 
 Closed in this state: the partition's sign-off (part-route-3, with setup
 met before its ECO and slew within the limit); the partition's stage
-margin; at the top, in top-route-5's sign-off without drc and lvs: setup,
-hold, port skew (the top's own clock structure), IR drop (the bump array and
-M6 to M9 grid), the kept reset copies and credit counters (rtl registers),
-power, placement and every function check; the bench's two gap-timer cases
+margin; at the top, in top-route-6's sign-off with every check: detailed
+routing with no violation, drc and lvs, setup, hold, port skew (the top's
+own clock structure), IR drop (the bump array and M6 to M9 grid), the kept
+reset copies and credit counters, power, placement, levels and every
+function check; equivalence and the rtl check with the partitions' rewired
+`scan_in` pins held at the RTL's 0 (a run of those two checks); flat
+timing and the stage margin at the top; the partition's Liberty against
+flat timing (`make abstract-check`: no arc beyond 5 ps at SS or FF, with
+the output tables from flat timing); the bench's two gap-timer cases
 (`held_behind`, `stall_timeout`) with their bad RTL; scan shift on both
 levels' final netlists; the locked outline goals at both levels.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the top's detailed routing: 352 violations left after 16 passes, 345 of
-  them in one pile beside the broadcast register's drivers, where each of
-  590 data bits starts a net across the die (design review, the broadcast
-  row); the fix at the cause, one broadcast copy per column, is an RTL
-  change not yet made, and drc and lvs were not run on top-route-5;
-- slew over the limit on 106 top pins, on wires from the south edge channel
-  up the column channels, which have no rows for repeaters, and clock slew on
-  18 clock pins at TT;
-- flat timing at the top: hold -2.2 ps at SS and -1.4 ps at FF on partition
-  outputs into the merge buffers;
+- slew over the limit on 53 top pins: the inverter after each broadcast
+  copy's scan flop, an INVx1 that drives its column's two partition pins
+  (worst 0.411 ns), and capacitance on 1 pin; an ECO that resizes needs the
+  router, which stopped on pins without access points (`runs/top_route_6.rst`);
+- clock slew on 43 clock pins at TT: ring head registers that global
+  placement put into the new column-channel rows, two gated leaves and two
+  ring reset copies;
 - the capacitance correlation at both levels (three estimates measured on
   the partition, none brings 90% of long nets within 10%);
 - the partition's setup under a grounded wire on every M6 track (-6.8 ps on
   one path; with the top's own M6 of top-route-5 it meets setup by 7.8 ps
-  and hold by 1.3 ps);
-- the partition's Liberty against flat timing on its output arcs
-  (`make abstract-check`; the hand-off's early views bring output hold
-  within 15 ps, and output setup reads up to 16 ps early);
-- the equivalence of the partitions' rewired `scan_in` pins, which sign-off
-  cannot express (`tool:` rows; scan shift and gatesim stand in).
+  and hold by 1.3 ps).
 
 Surviving mutants: partition 19, 96 and 109, which no output can show in a
 short run (a write value that no write stores, the time base's reset that
 every trusted start cancels, a 32-bit counter's saturation), and 102 (the
 time hold's term in the scanner), for which no test has been written; at
-the top (top-route-5's draw) 6 (as partition 19), 3 and 30 (clock-gate
+the top (top-route-6's draw) 6 (as partition 19), 3 and 30 (clock-gate
 enables, which only save power), 101 (a release term that is false whenever
 a new head is written) and 28 (line B's blocked flag, not yet shown by a
 test).
@@ -107,7 +100,10 @@ register each and the reset synchronizers' per-partition copies are kept
 through synthesis (sign-off's rtl check of top-route-2 found 620 registers
 merged or renamed), in commit 80412dd. The same commit's registered-only
 merge grant, for the grant path's setup miss of top-route-2, made the
-in-sequence latency 10 in one case and was taken back in commit 5df69bf.
+in-sequence latency 10 in one case and was taken back in commit 5df69bf. For the top's detailed routing, which did not converge
+beside the single broadcast register (design review, the broadcast row),
+the broadcast registers the records once for each column of partitions
+since commit e14abcf; bench, mutants and equivalence were run on it.
 
 ## Tools
 
@@ -120,11 +116,11 @@ kit's Liberty at run time.
 
 Where sign-off cannot express the design, the item stands in
 `signoff/pending` with a reason that starts with `tool:`, and the project's
-own check that stands in is named there: the partitions' `scan_in` pins that
-the top's chain stitching rewires after synthesis cannot be listed under
-`[[inserted]]`, which takes only the top's own ports, so `make scan-shift`
-(every chain of both final netlists) and gatesim with `scan_en` at 0 stand in
-for the equivalence of those pins.
+own check that stands in is named there. No such row is open: the
+partitions' `scan_in` pins that the top's chain stitching rewires after
+synthesis, once such a row, are held at the RTL's 0 in the top's
+`[[inserted]]` entry, since with `scan_en` at 0 they reach only scan inputs
+that the flops ignore; `make scan-shift` tests the chains themselves.
 
 ## Test
 
