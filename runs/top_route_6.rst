@@ -160,6 +160,19 @@ reads the top's RTL, which had changed). equiv and rtl were open on their
 ``[[inserted]]`` (the RTL's tie-off) made both pass in a run of those two
 checks, and the rows were removed.
 
+Run C: ``signoff run signoff/abarb_top.toml -j 8`` on run B's database
+after commit f0601d0 (the broadcast's column mask as one vector, since
+Icarus Verilog takes no packed array parameter; the logic is unchanged) and
+with the ``[[inserted]]`` hold (59 min, beside the partition's sign-off and
+a CI run): 26 checks passed, equiv and rtl among them, clocks and
+electrical open on their rows, and levels and record failed. The
+partition's sign-off, repeated for the RTL change (SIGNOFF PASS, 29
+checks), ran at the same time and emptied its report folder as it began:
+run C's power read 24.6 mW, without the partitions' share (run B: 291.3
+mW), and levels found no partition run that had judged its GDS. The two
+were not run one after the other again in this session, so run B's figures
+stand as the record.
+
 What is open on run B and why:
 
 - Slew on 53 pins: the inverter after each broadcast copy's scan flop

@@ -25,8 +25,11 @@ SIGNOFF PASS at `abarb_part`, with 29 checks passed in its latest run
 top-route-6, with the broadcast register once per column, is routed with no
 violation, and sign-off with every check (`signoff run
 signoff/abarb_top.toml --record`) passed 24 checks, drc and lvs among them,
-with setup +10.4 ps and hold +3.2 ps. Slew on 53 pins and clock slew at TT
-on 43 pins stay open, each in `signoff/pending` with its figure and cause.
+with setup +10.4 ps and hold +3.2 ps. A later run on the same database
+(run C) passed 26 checks, equiv and rtl among them, but read its power and
+levels while the partition's sign-off was rewriting its report (see
+`runs/top_route_6.rst`). Slew on 53 pins and clock slew at TT on 43 pins
+stay open, each in `signoff/pending` with its figure and cause.
 Each figure below names the run that made it; the run records in `runs/`
 give the commit. No release has been made.
 
@@ -126,7 +129,7 @@ that the flops ignore; `make scan-shift` tests the chains themselves.
 
     .ci/run
 
-which runs `make ci` (about 15 minutes on this machine): sign-off's lock,
+which runs `make ci` (13 to 18 minutes on this machine, the last 18 min 19 s beside two sign-off runs): sign-off's lock,
 design, bench, mutants and coverage checks at the top and lock, design and
 bench at the partition; the partition flow through global placement with the
 project's floorplan and chain check (and its bad case); `signoff run --early`
