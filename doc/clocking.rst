@@ -54,6 +54,27 @@ stock tree builder then buffers the branch nets and every clock gate's
 output, and nothing above them, since ``cts.tcl`` names only those nets in
 ``CTS_ARGS``.
 
+Leaves
+------
+
+Before the balance, ``cts.tcl`` reshapes the tree builder's leaves. On
+top-route-6 the 43 registers over the clock slew limit at TT (60 ps) all sat
+on leaf nets that were long for their load, for two causes read there. The
+legalizer keeps every cell that is not in a region's group out of the
+region, and the tree builder's buffers join no group: merge buffer 4's entry
+0 had its leaf buffer 18 um below its 23 registers (109 ps). And the tree
+builder's clustering leaves some leaves wide: line A's entry 0 spread 17
+registers over 50 um (110 ps), and its H-tree takes the ring's few registers
+without clustering (a ring head leaf 100 um along a channel, 126.6 ps). A
+sink cluster diameter of 20 um, tried on the same placement, still left
+leaves of 68 um. Every leaf whose registers' clock pins spanned a
+half-perimeter under 40 um stayed under 54 ps (517 leaves). So each leaf
+whose clock pins span more than 40 um is cut across its longer side into
+two halves, the second driven by a copy of the leaf's buffer from the same
+input net, until no leaf is wider; then every leaf buffer, with the tree
+builder's dummy loads on its net, stands at its registers' centre and joins
+their region's group.
+
 Balance
 -------
 
@@ -78,10 +99,11 @@ tree builder buffers the registers and the outputs of the two clock gates.
 One branch for every spine register left three of the ring reset's copies,
 120 um apart, on one leaf, which the repair after the tree buffered as a
 long wire (177.8 ps of clock slew at TT on top-route-5). With a branch for
-each column, top-route-6 still has two copies across one column on one
+each column, top-route-6 still had two copies across one column on one
 leaf (75 and 68 ps), and a ring head register that global placement put
-into a south column channel's rows (126.6 ps; ``signoff/pending``). Its
-port budgets are 4 ns, so it is not balanced against ``core_clk``.
+into a south column channel's rows on a leaf 100 um long (126.6 ps); the
+leaf split above takes both apart. Its port budgets are 4 ns, so it is not
+balanced against ``core_clk``.
 
 Choices
 -------

@@ -160,7 +160,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 top-cts: $(RESULTS)/4_cts.odb
 
 # Global route and its repair
-GRT_INPUTS := $(RESULTS)/4_cts.odb $(TOP_FLOW)/fastroute.tcl $(TOP_REPAIR)
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(TOP_FLOW)/fastroute.tcl $(TOP_REPAIR) $(PROJECT_ROOT)/flow/common/grt_repair.tcl
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(NUM_CORES) $(KIT_SETUP_MARGIN_GRT) $(KIT_DRV_MARGIN_GRT)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum

@@ -127,6 +127,8 @@ export HOLD_SLACK_MARGIN = 10
 # (flow/abarb_top/wire_length.tcl), besides the kit's stepped margins.
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair_design.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/repair_design.tcl
+# and once more on the stage's final routes (flow/common/grt_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/grt_repair.tcl
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4

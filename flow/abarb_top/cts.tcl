@@ -259,7 +259,131 @@ proc balance_core_clock {} {
   }
 }
 
+# Leaves
+# On top-route-6, 43 registers broke the clock slew limit at TT (60 ps), all
+# on leaf nets that are long for their load. Two causes were read there:
+# - The legalizer keeps every cell that is not in a region's group out of
+#   the region, and the tree builder's buffers join no group: merge buffer
+#   4's entry 0 had its leaf buffer 18 um below its 23 registers, and read
+#   109 ps at TT.
+# - The tree builder's clustering leaves some leaves wide: line A's entry
+#   0 spread 17 registers over 50 um (110 ps), and its H-tree takes the
+#   ring's few registers without clustering (a ring head leaf 100 um along
+#   a channel, 126.6 ps; ring reset copies across a column, 75 ps). A sink
+#   cluster diameter of 20 um, tried on the same placement, still left
+#   leaves of 68 um.
+# Every leaf net whose registers' clock pins spanned a half-perimeter under
+# 40 um kept them under 54 ps (517 nets). So after the tree, each leaf whose
+# clock pins span more than that is cut across its longer side into two
+# halves, the second driven by a copy of the leaf's buffer from the same
+# input net, until no leaf is wider; then every leaf buffer, with the tree
+# builder's dummy loads on its net, stands at its registers' centre and
+# joins their region's group. The balance below measures the result.
+set ::leaf_span 40.0
+
+# The clock pins of registers and clock gates on a net; a net that reaches
+# a partition is left alone
+proc leaf_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { return {} }
+    if {[$master getName] in $::env(CTS_BUF_LIST) || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc span_of {iterms} {
+  set xs [lmap t $iterms { lindex [iterm_xy $t] 0 }]
+  set ys [lmap t $iterms { lindex [iterm_xy $t] 1 }]
+  return [list [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+    [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+}
+proc join_group {inst group} {
+  if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+# A leaf buffer at its registers' centre, in their group; the net's other
+# loads that are no clock pins (the tree builder's dummy loads) beside it
+proc settle_leaf {driver pins} {
+  set x [expr {round([mean [lmap t $pins { lindex [iterm_xy $t] 0 }]])}]
+  set y [expr {round([mean [lmap t $pins { lindex [iterm_xy $t] 1 }]])}]
+  set group [[[lindex $pins 0] getInst] getGroup]
+  set buffer [$driver getInst]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  join_group $buffer $group
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isOutputSignal] || $iterm in $pins} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $::env(CTS_BUF_LIST)} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    join_group $inst $group
+  }
+}
+proc settle_leaves {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lappend queue $net
+  }
+  set splits 0
+  set settled 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} continue
+    set pins [leaf_clock_pins $net]
+    if {![llength $pins]} continue
+    lassign [span_of $pins] dx dy
+    if {[llength $pins] < 2 || $dx + $dy <= $::leaf_span} {
+      settle_leaf $driver $pins
+      incr settled
+      continue
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set pins [lsort -command [list apply {{axis a b} {
+      expr {[lindex [iterm_xy $a] $axis] - [lindex [iterm_xy $b] $axis]}
+    }} $axis] $pins]
+    set moved [lrange $pins [expr {[llength $pins] / 2}] end]
+    set source [$driver getInst]
+    set input ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    set name clock_split_[incr splits]
+    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    $copy setSourceType NETLIST
+    set out [odb::dbNet_create $block ${name}_clk]
+    $out setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $input }
+      if {[$iterm isOutputSignal]} { $iterm connect $out }
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $copy setLocation {*}[$source getLocation]
+    $copy setPlacementStatus PLACED
+    lappend queue $net $out
+  }
+  utl::info FLW 876 "cts.tcl: $splits leaf buffers added, $settled leaf buffers at their registers' centre, none over $::leaf_span um"
+}
+
 if {[info exists ::core_clock_trunk]} {
+  settle_leaves
   balance_core_clock
   if {[info exists ::env(CTS_REPAIR_TCL)]} {
     source $::env(CTS_REPAIR_TCL)
