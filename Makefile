@@ -4,7 +4,10 @@ SHELL := /bin/bash
 
 ROOT := $(abspath .)
 BUILD := build
-SIGNOFF_THREADS ?= 4
+# Threads of each sign-off run: the partition's runs beside the top's flow
+# (8 threads), the top's beside the project's own checks
+SIGNOFF_PART_THREADS ?= 4
+SIGNOFF_TOP_THREADS ?= 8
 
 export TMPDIR ?= /tmp
 

@@ -155,4 +155,4 @@ The protocol models run outside CI with `make model`.
 | `make abstract-check`, `make abstract-check-case` | the partition's hand-off Liberty (late views for setup, early views for hold) against flat timing of its port paths at SS and FF, and its bad cases |
 | `make bench-cases` | the bench's gap-timer runs on RTL with the time_stop fix taken out, which must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: the partition's sign-off runs beside the top's flow, the top's beside the own checks (logs in `build/logs/signoff`); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
