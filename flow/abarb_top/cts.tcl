@@ -362,10 +362,12 @@ proc settle_leaves {} {
     foreach iterm [$source getITerms] {
       if {[$iterm isInputSignal]} { set input [$iterm getNet] }
     }
-    set name clock_split_[incr splits]
+    set name clkbuf_split_[incr splits]
+    # Named like the tree builder's buffers: clock_gate_above and
+    # branch_above stop at the project's own clock_* cells
     set copy [odb::dbInst_create $block [$source getMaster] $name]
     $copy setSourceType NETLIST
-    set out [odb::dbNet_create $block ${name}_clk]
+    set out [odb::dbNet_create $block clknet_split_$splits]
     $out setSigType CLOCK
     foreach iterm [$copy getITerms] {
       if {[$iterm isInputSignal]} { $iterm connect $input }
