@@ -246,7 +246,17 @@ variants are run by ``make model`` (protocol models page).
        registers into a channel, and one clock leaf of 9 registers spread
        over 100 um of it reached 126.6 ps of slew at TT (limit 60 ps).
      - medium
-     - Open. Keep registers out of the channels (a region for the south
-       edge's registers, or the channel rows for buffers only), and give
-       the ring reset copies a branch each.
-     - top-route-6 (sign-off, clocks)
+     - Changed in the flow at commit bb2f320, at the clock tree rather
+       than the rows: the leaf that reached 126.6 ps was one of the tree
+       builder's H-tree leaves, which take a few registers without
+       clustering, and the two other causes of that run's clock slew
+       (leaf buffers kept out of their registers' region, clusters 50 um
+       wide) are not in the channels. ``cts.tcl`` now cuts every leaf wider
+       than 40 um and stands each leaf buffer at its registers' centre, in
+       their region (``doc/clocking.rst``, Leaves). On top-route-6's
+       placement at SS with placement estimates, the worst register clock
+       slew fell from 67.5 to 43.6 ps, with the top registers' spread
+       unchanged (18.3 ps from their mean). Registers may still take the
+       channel rows; the release run judges the result.
+     - top-route-6 (sign-off, clocks); scratch tree on top-route-6's
+       placement

@@ -281,18 +281,26 @@ proc balance_core_clock {} {
 # joins their region's group. The balance below measures the result.
 set ::leaf_span 40.0
 
-# The clock pins of registers and clock gates on a net; a net that reaches
-# a partition is left alone
+# The clock pins of registers on a net; a net that reaches a partition is
+# left alone. Clock gates are no leaves: splitting the nets to the gates of
+# one branch (tried on top-route-6's placement) put each copy at its gates'
+# centre, far from its source, and at global route the copy's input wire
+# made the line inputs' gated registers 75 ps late (the placement estimate,
+# with its M5 clock wire, had seen them at the mean).
 proc leaf_clock_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock]} { return {} }
-    if {[$master getName] in $::env(CTS_BUF_LIST) || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[$master getName] in $::env(CTS_BUF_LIST) || [is_clock_gate_master $master]
+        || [[$iterm getMTerm] getName] ne "CLK"} continue
     lappend pins $iterm
   }
   return $pins
+}
+proc is_clock_gate_master {master} {
+  return [string match ICG* [$master getName]]
 }
 proc iterm_xy {iterm} {
   set box [$iterm getBBox]
