@@ -23,8 +23,8 @@ PART_STAMPS := $(PART_WORK)/stamps
 define part_stamp
 $(PART_STAMPS)/$(1).sum: PART_FORCE $(2)
 	@mkdir -p $(PART_STAMPS)
-	@{ cat $(2) | sha256sum; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@tmp=$$@.new.$$$$$$$$; { cat $(2) | sha256sum; echo '$(3)'; } > "$$$$tmp"; \
+	if cmp -s "$$$$tmp" $$@; then rm "$$$$tmp"; else mv "$$$$tmp" $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Kit

@@ -58,8 +58,8 @@ ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOM
 define stamp
 $(STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@tmp=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > "$$$$tmp"; \
+	if cmp -s "$$$$tmp" $$@; then rm "$$$$tmp"; else mv "$$$$tmp" $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Partition abstract
