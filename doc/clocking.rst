@@ -73,7 +73,37 @@ whose clock pins span more than 40 um is cut across its longer side into
 two halves, the second driven by a copy of the leaf's buffer from the same
 input net, until no leaf is wider; then every leaf buffer, with the tree
 builder's dummy loads on its net, stands at its registers' centre and joins
-their region's group.
+their region's group. Only registers' clock pins count: the nets from a
+gate branch to its clock gates are left as the tree builder made them.
+Split like leaves (a scratch run), they put each copy at its gates' centre,
+far from its source, and at global route the line inputs' gated registers
+came out 75 ps late, which the placement estimate (M5 clock wire) had not
+shown.
+
+Scratch runs on top-route-6's placement, at SS, with the balance after
+the reshaping and the final-route repair (``flow/common/grt_repair.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - top-route-6's tree
+     - reshaped leaves
+   * - Worst register clock slew, placement estimate
+     - 67.5 ps (36 registers over 50 ps)
+     - 43.6 ps
+   * - Worst register clock slew, global route estimate
+     - 99.5 ps (205 over 50 ps)
+     - 47.3 ps (none over 50 ps)
+   * - Top registers' largest distance from their mean, global route estimate
+     - 26.6 ps
+     - 33.3 ps (line A's entry 0)
+   * - Balance: worst group off its target, placement estimate
+     - 16.7 ps
+     - 16.6 ps
+
+Sign-off's clock slew limit applies at TT, where slews are lower than at
+SS; the routed figures are those of the release run.
 
 Balance
 -------
