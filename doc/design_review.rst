@@ -238,7 +238,10 @@ variants are run by ``make model`` (protocol models page).
        still had 731 after 13), and drc and lvs pass at the top. Left by it:
        the inverter after each copy's scan flop is an INVx1 that drives the
        column's two partition pins, and 53 of them break the slew limit
-       after routing (see the open items of top-route-6).
+       after routing (see the open items of top-route-6). A repair on the
+       stage's final global routes (top-route-7, the release run) left one
+       (0.325 ns) and 19 pins of a merge chain net, which the global route
+       estimate read under the limit.
      - top-route-4, top-route-5, top-route-6 (detailed routing, sign-off)
    * - The rows in the south row's column channels are there for the
        repeaters of the wires between the south edge and the spine, but any
@@ -257,6 +260,7 @@ variants are run by ``make model`` (protocol models page).
        placement at SS with placement estimates, the worst register clock
        slew fell from 67.5 to 43.6 ps, with the top registers' spread
        unchanged (18.3 ps from their mean). Registers may still take the
-       channel rows; the release run judges the result.
+       channel rows. Release run (top-route-7): clock slew at TT 46.6 ps,
+       no pin over the limit, port skew 30.0 ps. Closed.
      - top-route-6 (sign-off, clocks); scratch tree on top-route-6's
-       placement
+       placement; top-route-7 (release run)

@@ -687,21 +687,20 @@ the views read about 60 ps less hold miss.
 
    * - Flat timing, mode ``func``
      - top-route-2
-     - top-route-5
      - top-route-6
+     - top-route-7 (release)
    * - Setup at SS
      - -37.0 ps (4 endpoints)
      - +8.4 ps (inside the partitions)
      - +8.4 ps (inside the partitions)
    * - Hold at SS
      - -64.1 ps (1,454 endpoints)
-     - -2.2 ps (3 endpoints, partition 4's and 0's outputs into their merge
-       buffers)
      - +7.8 ps (partition 4's outputs into its merge buffer)
+     - -17.4 ps (2 endpoints, ``line_b_data[294]`` into line B)
    * - Hold at FF
      - -33.9 ps
-     - -1.4 ps (2 endpoints)
      - +1.5 ps (inside the partitions)
+     - -20.5 ps (10 endpoints, the ring head's port into its node)
 
 Hand-off views
 --------------
@@ -717,8 +716,8 @@ top has no Liberty model of its own. The chip times it from its netlist and
 SPEF, with the partition's views or, for the paths between a partition and
 the top, with the partitions' netlists and SPEF as flat timing does.
 
-The last ``make handoff`` built every view from part-route-3 and top-route-6
-(21 min 21 s) in the build folder; it has not been run from a clean
-checkout. top-route-6 is routed with no violation and passes drc and lvs,
-but its slew and clock slew items are open (``signoff/pending``), so its
-views are not for tape-out.
+Release 1.0's ``make handoff`` ran inside the release run (``make signoff``,
+``runs/release_1_0.rst``) and built every view from part-route-4 and
+top-route-7. top-route-7 is routed with no violation and passes drc and
+lvs, but misses hold by up to 20.5 ps and the slew limit on 20 pins
+(``signoff/pending``), so its views are not for tape-out.

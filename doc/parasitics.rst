@@ -178,9 +178,11 @@ clocks) and again on the final database with its extracted SPEF, both at SS
 with the flow's SDC. No endpoint that met the 19 ps post-CTS margin may fail
 after routing. Each target writes its figures under ``build/timing`` even
 when a goal is missed, and fails in that case.
-The top's figures come from top-route-6, routed with no violation (make
-timing on its final database after the second ECO pass; top-route-5's, in
-brackets where given, had 352 router violations in one pile).
+The figures come from the release run (``make signoff``, which runs
+``make timing``): part-route-4 and top-route-7, both routed with no
+violation; part-route-4's equal part-route-3's. top-route-6's, in brackets
+where given, come from ``make timing`` on its final database after a second
+ECO pass by hand.
 
 .. list-table::
    :header-rows: 1
@@ -194,46 +196,46 @@ brackets where given, had 352 router violations in one pile).
      - partition
      - 0.95 to 1.05
      - 1.410 over 23,737 nets (missed); 1.030 over the 2,402 nets over 20 um
-     - part-route-3
+     - part-route-4
    * -
      - top
      - 0.95 to 1.05
-     - 0.913 over 41,425 nets (missed); 0.848 over the 21,690 nets over
-       20 um (top-route-5: 0.915 and 0.846)
-     - top-route-6
+     - 0.916 (missed); 0.852 over the nets over 20 um (top-route-6: 0.913
+       and 0.848)
+     - top-route-7
    * - Nets over 20 um within 10%, estimate after global routing
      - partition
      - at least 90%
      - 47.2% (missed)
-     - part-route-3
+     - part-route-4
    * -
      - top
      - at least 90%
-     - 26.6% (missed; top-route-5: 26.7%)
-     - top-route-6
+     - 27.0% (missed; top-route-6: 26.6%)
+     - top-route-7
    * - Median ratio and long nets within 10%, placement estimate (not judged)
      - partition
      - as above
      - 0.953 and 40.8%; 0.882 and 30.7% in part-route-2, with the earlier
        capacitance figures
-     - part-route-3
+     - part-route-4
    * -
      - top
      - as above
-     - 0.788 and 12.7%; 0.793 and 13.9% in top-route-5, 0.761 and 8.5% in
+     - 0.794 and 12.8%; 0.788 and 12.7% in top-route-6, 0.761 and 8.5% in
        top-route-2, with the earlier capacitance figures
-     - top-route-6
+     - top-route-7
    * - Endpoints that met the post-CTS margin and fail after routing
      - partition
      - none
      - none of 12,261 (met; the ECO swapped no cell for setup)
-     - part-route-3
+     - part-route-4
    * -
      - top
      - none
-     - none of 30,647 (met; 1 before the ECO's 20 ps setting, the merge_ready
-       port path; 6 endpoints in top-route-2)
-     - top-route-6
+     - none of 30,647 (met; the same in top-route-6; 6 endpoints in
+       top-route-2)
+     - top-route-7
 
 The estimate after global routing reads twice the extraction on nets under
 2 um (12,908 of them on part-route-2's database), where each pin reaches the

@@ -199,3 +199,23 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - 39,444 placed cells by sign-off's count, 75.8%
      - `top-route-6 <top_route_6.rst>`_
+   * - part-route-4
+     - ``abarb_part``, release run (``make signoff``, clean checkout)
+     - GDS, routed clean; SIGNOFF PASS (27 checks)
+     - +8.4 (sign-off)
+     - 0
+     - +8.6 (+1.5 at FF)
+     - 0
+     - 0 (router and drc)
+     - 23,357 cells, 56.1%
+     - `release 1.0 <release_1_0.rst>`_
+   * - top-route-7
+     - ``abarb_top``, release run: leaves reshaped after the tree, repair on the final global routes
+     - GDS, routed clean; SIGNOFF FAIL (25 passed; hold, slew on 20 pins)
+     - +17.4 (sign-off)
+     - 0
+     - -9.7 (-20.5 at FF)
+     - 0
+     - 0 (router and drc)
+     - 39,574 placed cells by sign-off's count, 75.8%
+     - `release 1.0 <release_1_0.rst>`_

@@ -9,7 +9,7 @@ top level and one hardened partition (`abarb_part`, 128 units) placed six
 times, with 36 SRAM macros, and serves as the lead vehicle of our
 OpenROAD-flow-scripts production flow.
 
-![The top level with its six partitions, routed with no violation (top-route-6)](runs/top_route_6.png)
+![The top level with its six partitions, routed with no violation (top-route-7, release 1.0)](runs/top_route_7.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, integration notes in `doc/integration.rst`, the clock
@@ -17,69 +17,70 @@ tree in `doc/clocking.rst`, the power grid and bumps in `doc/power.rst`, the
 design review in `doc/design_review.rst`, and the per-layer RC, stage margins
 and their correlation in `doc/parasitics.rst`.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The partition is: part-route-3 reads
-SIGNOFF PASS at `abarb_part`, with 29 checks passed in its latest run
-(repeated on top-route-6's RTL). The top is not. Its latest run,
-top-route-6, with the broadcast register once per column, is routed with no
-violation, and sign-off with every check (`signoff run
-signoff/abarb_top.toml --record`) passed 24 checks, drc and lvs among them,
-with setup +10.4 ps and hold +3.2 ps. A later run on the same database
-(run C) passed 26 checks, equiv and rtl among them, but read its power and
-levels while the partition's sign-off was rewriting its report (see
-`runs/top_route_6.rst`). Slew on 53 pins and clock slew at TT on 43 pins
-stay open, each in `signoff/pending` with its figure and cause.
-Each figure below names the run that made it; the run records in `runs/`
-give the commit. No release has been made.
+Release 1.0 is the design and flow of commit 2ec7932, built and judged by
+`make signoff SIGNOFF_FLAGS=--record` (the release run, `runs/release_1_0.rst`:
+partition part-route-4, top top-route-7). The run began from a clean clone
+and an empty build folder on commit bb2f320, was stopped in the top's global
+routing for a fix of the clock tree's leaves and restarted twice on the same
+clone and folder (commits 46dc47c and 2ec7932); make reused the partition
+and the top up to placement, whose inputs had not changed, and rebuilt the
+top from the tree on. The record says how each part was built.
+
+**The block is not signed off.** The partition is: `abarb_part` reads
+SIGNOFF PASS (27 checks). The top does not: `abarb_top` reads SIGNOFF FAIL
+with 25 checks passed, drc, lvs, setup, port skew, clock slew, IR drop,
+equivalence and every function check among them. It misses hold by up to
+20.5 ps on 16 endpoints (ring head paths at FF, one line B input at SS and
+TT) and the slew limit on 20 pins (two long nets), each in `signoff/pending`
+with its figure and cause; the clocks check failed only on the pending row
+for clock slew, which nothing failed under any more and which is removed.
+Each figure below names its run; the release run made all of them unless
+another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps (the same before the post-route ECO); top +10.4 ps after its ECO, through the partitions' views (-2.1 ps with the ECO's first setting, top-route-6 run A); flat +8.4 ps, inside the partitions (top-route-2: -48.4 ps) | part-route-3, top-route-6 |
-| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps; top +3.2 ps at FF and +21.3 ps at SS through the views (top-route-2: -29.1 ps); flat +7.8 ps at SS and +1.5 ps at FF (top-route-5: -2.2 and -1.4 ps) | part-route-3, top-route-6 |
-| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 30.7 ps at SS with its own clock structure (top-route-2: 83.1 ps) | part-route-3, top-route-6 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps; top +17.4 ps after its ECO, through the partitions' views; flat +8.4 ps, inside the partitions | part-route-4, top-route-7 |
+| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps at FF, +8.6 ps at SS; top -20.5 ps at FF (10 endpoints), -15.0 ps at TT, -9.7 ps at SS (2) (missed; top-route-6: +3.2 and +21.3 ps); flat -20.5 ps at FF, -17.4 ps at SS | part-route-4, top-route-7 |
+| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 30.0 ps at SS | part-route-4, top-route-7 |
+| Clock slew at TT | 60 ps | partition 34.4 ps; top 46.6 ps (top-route-6: 126.6 ps on 43 pins) | part-route-4, top-route-7 |
+| Slew at SS | 0.32 ns | partition within; top 20 pins over, worst 0.355 ns (top-route-6: 53, 0.411 ns) | part-route-4, top-route-7 |
 | Line rate, even workload | 1,000 per 1,000 cycles | 1,000 | bench run `workload` |
 | In-sequence latency | at most 9 cycles | 8 (9 where the timeout scanner issued the same unit in the cycle before) | bench run `latency` |
 | Capture bus latency | exactly 3 cycles | 3 | bench run `capture` |
-| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | sign-off of part-route-3 and of top-route-6 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | sign-off of part-route-3 and of top-route-6 |
-| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-6's top has 39,444 placed cells by sign-off's count, and part-route-3 23,357 cells | top-route-2, top-route-6, part-route-3 |
-| Partition outline | 1:1.8 at 54%, at most 18,000 um2 | 100.22 x 179.55 um (1:1.79, 17,995 um2), 56.1% routed | part-route-3 |
-| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-2, top-route-6 |
-| SLVT share | at most 28% of instances | partition 0.5%, top 9.4% (top-route-2); not measured on top-route-5 or top-route-6 | part-route-3, top-route-2 |
-| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.31% on VDD and 1.54% on VSS from the bump array (top-route-2: 12.2% from 8 supply pins) | part-route-3, top-route-6 |
-| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops (part-route-3); top: 9 chains, 46,414 flops through the partitions' chains (top-route-6), all pass with the full pattern in Verilator | part-route-3, top-route-6 |
-| Flat timing across the hierarchy | met | met in both modes: func setup +8.4 ps (inside the partitions), hold +7.8 ps at SS and +1.5 ps at FF (top-route-5: hold -2.2 and -1.4 ps; top-route-2: -37.0 and -64.1 ps) | top-route-6 |
-| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition 1.410 and 47.2%, top 0.913 and 26.6% (missed); placement estimate: partition 0.953 and 40.8%, top 0.788 and 12.7% | part-route-3, top-route-6 |
-| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 (top-route-2: 6 endpoints) | part-route-3, top-route-6 |
+| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | part-route-4, top-route-7 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | part-route-4, top-route-7 sign-off |
+| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-7's top has 39,574 placed cells by sign-off's count, and part-route-4 23,357 cells | top-route-2, top-route-7, part-route-4 |
+| Partition outline | 1:1.8 at 54%, at most 18,000 um2 | 100.22 x 179.55 um (1:1.79, 17,995 um2), 56.1% routed | part-route-4 |
+| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-7 |
+| SLVT share | at most 28% of instances | partition 0.5%, top 7.7% | part-route-4, top-route-7 (`make checks`) |
+| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.31% on VDD and 1.54% on VSS from the bump array | part-route-4, top-route-7 |
+| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops; top: 9 chains, 46,414 flops through the partitions' chains, all pass with the full pattern in Verilator | part-route-4, top-route-7 |
+| Flat timing across the hierarchy | met | setup met in both modes (func +8.4 ps, inside the partitions); hold missed: func -17.4 ps at SS (2 endpoints), -20.5 ps at FF (10), shift -1.2 ps at FF (1) | top-route-7 |
+| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition median 1.410 and 47.2% of long nets within 10%, top 0.916 and 27.0% (missed); placement estimate: partition 0.953 and 40.8%, top 0.794 and 12.8% | part-route-4, top-route-7 |
+| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 | part-route-4, top-route-7 |
 
 ## Closed and open
 
-Closed in this state: the partition's sign-off (part-route-3, with setup
-met before its ECO and slew within the limit); the partition's stage
-margin; at the top, in top-route-6's sign-off with every check: detailed
-routing with no violation, drc and lvs, setup, hold, port skew (the top's
-own clock structure), IR drop (the bump array and M6 to M9 grid), the kept
-reset copies and credit counters, power, placement, levels and every
-function check; equivalence and the rtl check with the partitions' rewired
-`scan_in` pins held at the RTL's 0 (a run of those two checks); flat
-timing and the stage margin at the top; the partition's Liberty against
-flat timing (`make abstract-check`: no arc beyond 5 ps at SS or FF, with
-the output tables from flat timing); the bench's two gap-timer cases
-(`held_behind`, `stall_timeout`) with their bad RTL; scan shift on both
-levels' final netlists; the locked outline goals at both levels.
+Closed in the release run: the partition's sign-off; at the top, detailed
+routing with no violation, drc and lvs, setup, port skew, clock slew at TT
+(the leaves reshaped after the tree, `doc/clocking.rst`), IR drop, power,
+placement, levels, equivalence, the rtl check and every function check;
+flat setup; scan shift on both levels' final netlists; the locked outline
+goals at both levels.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- slew over the limit on 53 top pins: the inverter after each broadcast
-  copy's scan flop, an INVx1 that drives its column's two partition pins
-  (worst 0.411 ns), and capacitance on 1 pin; an ECO that resizes needs the
-  router, which stopped on pins without access points (`runs/top_route_6.rst`);
-- clock slew on 43 clock pins at TT: ring head registers that global
-  placement put into the new column-channel rows, two gated leaves and two
-  ring reset copies;
-- the capacitance correlation at both levels (three estimates measured on
-  the partition, none brings 90% of long nets within 10%);
+- hold at the top: ten ring head paths at FF (-20.5 ps), where the ring
+  port's registers on the ring tree's foot branch launch 108 ps before the
+  node's on a spine branch, and `line_b_data[294]` at SS and TT; the flow's
+  last report read -3.8 ps and its ECO keeps footprints and repairs no hold;
+- slew on 20 top pins: 19 inputs of merge column 1's stage (a 104 um chain
+  net from an OR4x1) and one broadcast copy's inverter; the final-route
+  repair saw no violation on the global routes, so the extraction reads
+  these nets more than the stage's 8% margin heavier than the estimate;
+- the capacitance correlation at both levels;
 - the partition's setup under a grounded wire on every M6 track (-6.8 ps on
   one path; with the top's own M6 of top-route-5 it meets setup by 7.8 ps
   and hold by 1.3 ps).
@@ -88,12 +89,11 @@ Surviving mutants: partition 19, 96 and 109, which no output can show in a
 short run (a write value that no write stores, the time base's reset that
 every trusted start cancels, a 32-bit counter's saturation), and 102 (the
 time hold's term in the scanner), for which no test has been written; at
-the top (top-route-6's draw) 6 (as partition 19), 3 and 30 (clock-gate
-enables, which only save power), 101 (a release term that is false whenever
-a new head is written) and 28 (line B's blocked flag, not yet shown by a
-test).
-The hand-off views are built by `make handoff`, and the integration notes are
-in `doc/integration.rst`; release 1.0 has not been made.
+the top 6 (as partition 19), 3 and 30 (clock-gate enables, which only save
+power), 101 (a release term that is false whenever a new head is written)
+and 28 (line B's blocked flag, not yet shown by a test).
+The hand-off views are built by `make handoff` (run inside the release run),
+and the integration notes are in `doc/integration.rst`.
 
 ## RTL
 
@@ -129,7 +129,7 @@ that the flops ignore; `make scan-shift` tests the chains themselves.
 
     .ci/run
 
-which runs `make ci` (13 to 18 minutes on this machine, the last 18 min 19 s beside two sign-off runs): sign-off's lock,
+which runs `make ci` (13 to 18 minutes on this machine; on commit 2ec7932, 16 min 21 s from a clean clone with an empty HOME, beside the release run's detailed routing): sign-off's lock,
 design, bench, mutants and coverage checks at the top and lock, design and
 bench at the partition; the partition flow through global placement with the
 project's floorplan and chain check (and its bad case); `signoff run --early`
