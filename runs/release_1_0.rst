@@ -29,7 +29,8 @@ folder; top-route-7's tree, routes and GDS come from commit 2ec7932 on
 placement that an unchanged input built.
 
 Durations (UTC): first start 01:47, partition ended 02:53; release run
-(second restart) 03:21 to END; the top's tree 7 minutes, global route 30
+(second restart) 03:21 to 06:53, 212 minutes, exit status 1 (the top's
+sign-off and two own checks failed, as listed below); the top's tree 7 minutes, global route 30
 minutes (854 s of routing), detailed route 67 minutes (0 violations after 14
 passes: 31,501, 10,109, 8,678, 1,801, 591, 160, 102, 64, 31, 31, 24, 24,
 12, 0), final stage, ECO and GDS 23 minutes; the partition's sign-off 28 minutes
@@ -123,7 +124,15 @@ Own checks (``signoff-own``)
   +0.4 ps at FF); under top-route-7's own M6 over its densest copy
   (g_part[1], 628 um of signal wire) setup +7.8 ps and hold +1.3 ps at FF;
   the bad case is rejected.
-- ``handoff``, ``abstract-check`` and its cases, ``bench-cases``: HANDOFF
+- ``handoff``: pass, 24 views of both levels in ``build/handoff``.
+- ``abstract-check``: pass at SS and FF, 4,038 arcs each, none beyond 5 ps
+  (worst 0.8 ps at SS); its three bad cases are rejected.
+- ``bench-cases``: pass (the gap-timer runs reject the RTL with the
+  time_stop and stream_stop fixes taken out).
+
+So ``make signoff`` failed on: the top's sign-off (hold; electrical
+open), ``timing`` (flat hold and both correlations) and ``coupling-part``
+(the full M6 cover), each an item in ``signoff/pending``.
 
 The picture ``top_route_7.png`` shows top-route-7's final database.
 

@@ -26,7 +26,12 @@ and an empty build folder on commit bb2f320, was stopped in the top's global
 routing for a fix of the clock tree's leaves and restarted twice on the same
 clone and folder (commits 46dc47c and 2ec7932); make reused the partition
 and the top up to placement, whose inputs had not changed, and rebuilt the
-top from the tree on. The record says how each part was built.
+top from the tree on. The record says how each part was built. The
+partition took 66 minutes before the restarts and the release run 212
+minutes after them; `make signoff` ended with status 1, failing on the
+top's sign-off, flat timing with the correlations, and the partition's full
+M6 cover (`coupling-part`); `make handoff` (24 views) and the abstract
+check (4,038 arcs at SS and FF, none beyond 5 ps) passed inside it.
 
 **The block is not signed off.** The partition is: `abarb_part` reads
 SIGNOFF PASS (27 checks). The top does not: `abarb_top` reads SIGNOFF FAIL
