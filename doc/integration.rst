@@ -678,6 +678,50 @@ Because of the first limit, flat timing of the whole hierarchy
 (``make timing-flat``, the top's netlist and SPEF with the six partitions'
 netlists and SPEF) is the judge for every path between a partition and the
 top, and sign-off's figures on those paths through the views are estimates.
+The port budgets are one constraint in both readings. The SDC counts them
+from the register that ``at_mean_arrival`` puts nearest the mean clock
+arrival, which over the flat design would include the partitions' registers
+and so choose another register (on top-route-7 a partition register at SS,
+with line input hold 7.7 ps worse at SS and 3.2 ps kinder at FF than
+sign-off on the same paths). Each flat session therefore first reads the
+top's final database with the partition's Liberty view of its corner, the
+top's SPEF and the SDC in openroad, as sign-off does (openroad's database
+is what lets ``at_mean_arrival`` leave the partitions out as hardened
+blocks), keeps the register chosen for each clock, and then reads a copy
+of the SDC in which each ``[at_mean_arrival CLOCK]`` names that register.
+The session fails if the SDC holds other calls than one for each of
+``core_clk`` and ``ring_clk``, if a clock has no register, or if the flat
+netlist lacks it (bad case ``no_mean_arrival`` of ``make -f mk/timing.mk
+timing-flat-cases``). In mode ``func`` flat timing then differs from
+sign-off only where the partition's abstract misreads a path. In mode
+``shift`` ``scan_en`` is held high. The kit's clock gates (``ICG*`` in the
+SEQ Liberty files) carry, beside an unconditional ``CLK`` to ``GCLK`` arc,
+two falling arcs with a ``when`` condition (``(ENA) + (!ENA * SE)`` and
+``(!ENA * !SE)``); where ``ENA`` or ``SE`` is held at 1, OpenSTA keeps the
+conditional arc that holds and disables the unconditional one, so no rising
+edge passes the gate. With the kit's files the hierarchical reading found
+a rising ``core_clk`` edge at 214 top registers and a ``ring_clk`` edge at
+69, left the others untimed and chose other reference registers than
+sign-off, which reads the clock gates without that condition. Both
+readings therefore read run-time copies of the kit's SEQ files that
+``mk/timing.mk`` writes under its output folder with
+``scripts/icg_liberty.py``: the 20 ``when`` lines of the ten clock gates'
+``CLK`` to ``GCLK`` arcs are removed from each file and every table is
+kept. The make stops if a kit file is missing or if another number of
+lines would be removed (bad case ``icg_when_gone``: the copy run on a file
+without those lines). On the release run's final files (top-route-7's
+netlist, database and SPEF, part-route-4's netlist and SPEF, and the
+partition's slow and fast views), the hierarchical reading in ``shift``
+then finds a rising edge at 12,727 ``core_clk`` and 165 ``ring_clk`` top
+registers, and both modes take sign-off's reference registers:
+``u_broadcast.g_column[0].a_data[190]$_DFF_P_`` (SS) and
+``u_merge.g_buffer[4].u_buffer.g_entry[1].stored[131]$_DFF_P_`` (FF) for
+``core_clk``, ``u_ring_reset.part_rst[0]$_DFF_P_`` (SS) and
+``u_ring_reset.part_rst[5]$_DFF_P_`` (FF) for ``ring_clk``. Flat timing in
+``shift`` then reads the same hold misses as in ``func``, among them the
+input ``line_b_data[294]`` into ``u_line_b`` at -9.7 ps (SS) and -18.0 ps
+(FF), as sign-off reads them; setup passes with 496.7 ps (SS) and 809.4 ps
+(FF) of slack. Mode ``func`` reads the same figures with either Liberty.
 On top-route-2 flat timing missed on paths from the partitions' outputs into
 the merge (setup into the grant registers, hold into the merge buffers), where
 the views read about 60 ps less hold miss.

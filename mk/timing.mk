@@ -30,14 +30,45 @@ TIMING_TOP_ODB ?= $(TIMING_TOP_RESULTS)/6_final.odb
 TIMING_TOP_CTS_ODB ?= $(TIMING_TOP_RESULTS)/4_cts.odb
 TIMING_TOP_GRT_ODB ?= $(TIMING_TOP_RESULTS)/5_1_grt.odb
 TIMING_PART_VIEW ?= $(TIMING_ROOT)/build/part_views/abarb_part_slow.lib
+# The partition's view at each corner, for flat timing's hierarchical
+# reading; the fast view lies beside the slow one
+TIMING_PART_VIEW_slow ?= $(TIMING_PART_VIEW)
+TIMING_PART_VIEW_fast ?= $(dir $(TIMING_PART_VIEW))abarb_part_fast.lib
 
 # Liberty, one corner a session
 TIMING_VT ?= LVT SLVT
-timing_libs = $(sort $(filter-out %FAKE.lib,$(foreach vt,$(TIMING_VT), \
+timing_kit_libs = $(sort $(filter-out %FAKE.lib,$(foreach vt,$(TIMING_VT), \
   $(wildcard $(TIMING_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))))
 TIMING_MACRO_LIBS := $(TIMING_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TIMING_PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+# The flow's own reading, for the estimate and the stage margin
+TIMING_KIT_LIBS_slow := $(call timing_kit_libs,SS) $(TIMING_MACRO_LIBS)
+
+# The kit's clock gates (ICG*) carry two CLK to GCLK arcs with a when
+# condition, both falling only, beside an unconditional one. Where ENA or SE
+# is held at 1, as scan_en is in mode shift, OpenSTA keeps the conditional
+# arc that holds and disables the unconditional one, so no rising edge
+# reaches the gated registers and they go untimed. Flat timing therefore
+# reads run-time copies of the kit's SEQ files, made by
+# scripts/icg_liberty.py under TIMING_DIR, in which those when lines are
+# removed and every table is kept. The kit's files are named, not searched
+# for, so that a missing one stops the make, and the copy fails unless it
+# removes TIMING_ICG_WHEN_LINES lines from each file (two from each of the
+# ten ICG cells).
+TIMING_LIBERTY_DIR := $(TIMING_DIR)/liberty
+TIMING_ICG_WHEN_LINES := 20
+timing_seq_libs = $(foreach vt,$(TIMING_VT),asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+timing_libs = $(filter-out $(addprefix $(TIMING_PLATFORM_DIR)/lib/NLDM/,$(call timing_seq_libs,$(1))),$(call timing_kit_libs,$(1))) \
+  $(addprefix $(TIMING_LIBERTY_DIR)/,$(call timing_seq_libs,$(1)))
+TIMING_ICG_LIBS := $(addprefix $(TIMING_LIBERTY_DIR)/,$(call timing_seq_libs,SS) $(call timing_seq_libs,FF))
 TIMING_LIBS_slow := $(call timing_libs,SS) $(TIMING_MACRO_LIBS)
 TIMING_LIBS_fast := $(call timing_libs,FF) $(TIMING_MACRO_LIBS)
+
+# $(call timing_icg_liberty,SOURCE,COPY)
+timing_icg_liberty = python3 $(TIMING_SCRIPTS)/icg_liberty.py --source $(1) --out $(2) \
+  --expect $(TIMING_ICG_WHEN_LINES) --generator "mk/timing.mk (scripts/icg_liberty.py)"
+
+$(TIMING_ICG_LIBS): $(TIMING_LIBERTY_DIR)/%: $(TIMING_PLATFORM_DIR)/lib/NLDM/% $(TIMING_SCRIPTS)/icg_liberty.py $(TIMING_MAKEFILE)
+	@$(call timing_icg_liberty,$<,$@)
 
 TIMING_OPENROAD := timeout $(TIMING_TIMEOUT) openroad -no_init -no_splash -exit -threads $(TIMING_THREADS)
 TIMING_STA := timeout $(TIMING_TIMEOUT) sta -no_init -no_splash -exit -threads $(TIMING_THREADS)
@@ -57,16 +88,21 @@ timing:
 
 # Flat timing
 # One session for each mode and corner. The target fails on negative setup
-# or hold slack in any of them, after the table is printed.
+# or hold slack in any of them, after the table is printed. Each session
+# first reads the top's database with the partition's view of its corner,
+# as sign-off does, and counts the port budgets from the registers that
+# this reading chooses for the clocks of TIMING_REFERENCE_CLOCKS.
 TIMING_MODES := func shift
 TIMING_CORNERS := slow fast
 TIMING_FLAT_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)-$(corner)))
 TIMING_FLAT_DIR := $(TIMING_DIR)/flat
+TIMING_REFERENCE_CLOCKS := core_clk ring_clk
 
 # $(call timing_flat_env,MODE,CORNER)
 timing_flat_env = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=$(TIMING_ROOT)/flow/abarb_top/$(1).sdc \
-  TIMING_LIBS="$(TIMING_LIBS_$(2))" TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
-  TIMING_PART_NETLIST=$(TIMING_PART_NETLIST) TIMING_PART_SPEF=$(TIMING_PART_SPEF)
+  TIMING_LIBS="$(TIMING_LIBS_$(2))" TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) TIMING_TOP_ODB=$(TIMING_TOP_ODB) \
+  TIMING_PART_NETLIST=$(TIMING_PART_NETLIST) TIMING_PART_SPEF=$(TIMING_PART_SPEF) \
+  TIMING_PART_VIEW=$(TIMING_PART_VIEW_$(2)) TIMING_REFERENCE_CLOCKS="$(TIMING_REFERENCE_CLOCKS)"
 
 timing-flat:
 	@status=0; \
@@ -75,7 +111,7 @@ timing-flat:
 	  --out $(TIMING_FLAT_DIR)/summary.md $(addprefix $(TIMING_FLAT_DIR)/,$(TIMING_FLAT_SESSIONS)) || status=1; \
 	exit $$status
 
-timing-flat-%:
+timing-flat-%: $(TIMING_ICG_LIBS)
 	@rm -rf $(TIMING_FLAT_DIR)/$*
 	@mkdir -p $(TIMING_FLAT_DIR)
 	@$(call timing_flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) TIMING_OUT=$(TIMING_FLAT_DIR)/$* \
@@ -100,7 +136,7 @@ define timing_case
 	echo "$(1): rejected as expected"
 endef
 
-timing-flat-cases:
+timing-flat-cases: $(TIMING_ICG_LIBS)
 	@rm -rf $(TIMING_CASES_DIR)
 	@mkdir -p $(TIMING_CASES_DIR)
 	$(call timing_case,missing_copy_spef,TIMING_COPY_SPEFS="$(TIMING_CASE_COPY)=$(TIMING_CASES_DIR)/absent.spef",missing .*absent.spef)
@@ -110,6 +146,17 @@ timing-flat-cases:
 	$(call timing_case,cut_copy_spef,TIMING_COPY_SPEFS="$(TIMING_CASE_COPY)=$(TIMING_CASES_DIR)/cut.spef",syntax error)
 	@sed -E '0,/^( *)([A-Za-z0-9]+_ASAP7_75t_[A-Z]+) /s//\1\2_MISSING /' $(TIMING_PART_NETLIST) > $(TIMING_CASES_DIR)/unknown_cell.v
 	$(call timing_case,unknown_cell,TIMING_PART_NETLIST=$(TIMING_CASES_DIR)/unknown_cell.v,_MISSING not found)
+	@mkdir -p $(TIMING_CASES_DIR)/no_mean_arrival
+	@sed -E 's/\[at_mean_arrival ([a-z_]+)\]/[list -clock \1]/' $(TIMING_ROOT)/flow/abarb_top/func.sdc > $(TIMING_CASES_DIR)/no_mean_arrival/func.sdc
+	$(call timing_case,no_mean_arrival,TIMING_SDC=$(TIMING_CASES_DIR)/no_mean_arrival/func.sdc,no \[at_mean_arrival core_clk\])
+	$(call timing_case,missing_part_view,TIMING_PART_VIEW=$(TIMING_CASES_DIR)/absent.lib,missing .*absent.lib)
+	@if $(call timing_icg_liberty,$(firstword $(TIMING_ICG_LIBS)),$(TIMING_CASES_DIR)/icg_when_gone.lib) \
+	  > $(TIMING_CASES_DIR)/icg_when_gone.log 2>&1; then echo "icg_when_gone: the ICG copy passed a file without the when lines"; exit 1; fi; \
+	grep -q -E '^FAIL icg_liberty: .*removed 0 when lines.*expected $(TIMING_ICG_WHEN_LINES)$$' $(TIMING_CASES_DIR)/icg_when_gone.log \
+	  || { echo "icg_when_gone: no count failure in $(TIMING_CASES_DIR)/icg_when_gone.log"; tail -n 3 $(TIMING_CASES_DIR)/icg_when_gone.log; exit 1; }; \
+	test ! -e $(TIMING_CASES_DIR)/icg_when_gone.lib || { echo "icg_when_gone: a copy was written"; exit 1; }; \
+	cut -c 1-300 $(TIMING_CASES_DIR)/icg_when_gone.log; \
+	echo "icg_when_gone: rejected as expected"
 
 # Estimated against extracted net capacitance
 # The estimate is the flow's own before routing: placement trees with the
@@ -117,8 +164,8 @@ timing-flat-cases:
 TIMING_RC_DIR := $(TIMING_DIR)/rc
 TIMING_ODB_part = $(TIMING_PART_ODB)
 TIMING_ODB_top = $(TIMING_TOP_ODB)
-TIMING_RC_LIBS_part = $(TIMING_LIBS_slow)
-TIMING_RC_LIBS_top = $(TIMING_LIBS_slow) $(TIMING_PART_VIEW)
+TIMING_RC_LIBS_part = $(TIMING_KIT_LIBS_slow)
+TIMING_RC_LIBS_top = $(TIMING_KIT_LIBS_slow) $(TIMING_PART_VIEW)
 TIMING_GRT_ODB_part = $(TIMING_PART_GRT_ODB)
 TIMING_GRT_ODB_top = $(TIMING_TOP_GRT_ODB)
 # The global router's settings of each level, from its config.mk

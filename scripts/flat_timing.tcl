@@ -1,11 +1,27 @@
 # Flat timing of abarb_top with each abarb_part copy linked from its own netlist, one mode and corner (OpenSTA)
+#
+# The port budgets count from the registers that the hierarchical reading
+# (the top with the partition's Liberty view, as sign-off reads it) puts
+# nearest the mean clock arrival. The script first starts itself in an
+# openroad session with TIMING_READING=hierarchical, which reads the top
+# that way and writes the chosen pins, and then reads a copy of the SDC
+# that names those pins where the SDC calls at_mean_arrival.
+set script [file normalize [info script]]
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set out_dir $::env(TIMING_OUT)
+set reading flat
+if {[info exists ::env(TIMING_READING)]} {
+  set reading $::env(TIMING_READING)
+}
 file mkdir $out_dir
 
 proc fail {message} {
-  puts "FAIL flat_timing $::mode $::corner: $message"
+  set what ""
+  if {$::reading ne "flat"} {
+    set what " $::reading reading"
+  }
+  puts "FAIL flat_timing $::mode $::corner$what: $message"
   exit 1
 }
 
@@ -29,11 +45,22 @@ proc checked {what script} {
 # The partition SPEF serves every copy unless TIMING_COPY_SPEFS names
 # another file for a copy, as INSTANCE=FILE.
 set top_netlist $::env(TIMING_TOP_NETLIST)
+set top_odb $::env(TIMING_TOP_ODB)
 set top_spef $::env(TIMING_TOP_SPEF)
 set part_netlist $::env(TIMING_PART_NETLIST)
 set part_spef $::env(TIMING_PART_SPEF)
 set sdc $::env(TIMING_SDC)
 set libraries $::env(TIMING_LIBS)
+foreach name {TIMING_PART_VIEW TIMING_REFERENCE_CLOCKS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set part_view $::env(TIMING_PART_VIEW)
+set reference_clocks $::env(TIMING_REFERENCE_CLOCKS)
+if {$reading ni {flat hierarchical}} {
+  fail "TIMING_READING is '$reading', not flat or hierarchical"
+}
 set copy_spefs {}
 if {[info exists ::env(TIMING_COPY_SPEFS)]} {
   foreach entry $::env(TIMING_COPY_SPEFS) {
@@ -45,7 +72,7 @@ if {[info exists ::env(TIMING_COPY_SPEFS)]} {
 }
 
 set missing {}
-foreach file [concat $top_netlist $top_spef $part_netlist $part_spef $sdc $libraries [dict values $copy_spefs]] {
+foreach file [concat $top_netlist $top_odb $top_spef $part_netlist $part_spef $part_view $sdc $libraries [dict values $copy_spefs]] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -55,6 +82,146 @@ if {[llength $libraries] == 0} {
 }
 if {[llength $missing]} {
   fail "missing [join $missing {, }]"
+}
+
+# Reference registers
+# The SDC names each reference register as [at_mean_arrival CLOCK], once
+# for each clock of TIMING_REFERENCE_CLOCKS, in itself or in the SDC files
+# beside it that it sources (shift.sdc sources func.sdc).
+proc sdc_files {sdc} {
+  return [lsort -unique [concat [list $sdc] [glob -nocomplain -directory [file dirname $sdc] *.sdc]]]
+}
+
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+set calls {}
+foreach file [sdc_files $sdc] {
+  set text [read_text $file]
+  set found [regexp -all -inline {\[at_mean_arrival ([^][\s]+)\]} $text]
+  if {[regexp -all {\mat_mean_arrival\M} $text] != [llength $found] / 2} {
+    fail "$file names at_mean_arrival other than as \[at_mean_arrival CLOCK\]"
+  }
+  if {[regexp {\mmean_clock_arrival\M} $text]} {
+    fail "$file calls mean_clock_arrival, which has no register to take from the hierarchical reading"
+  }
+  foreach {call clock} $found {
+    dict incr calls $clock
+  }
+}
+foreach clock $reference_clocks {
+  if {![dict exists $calls $clock]} {
+    fail "$sdc and the SDC files beside it have no \[at_mean_arrival $clock\]"
+  }
+  if {[dict get $calls $clock] != 1} {
+    fail "$sdc and the SDC files beside it call at_mean_arrival $clock [dict get $calls $clock] times, not once"
+  }
+}
+foreach clock [dict keys $calls] {
+  if {$clock ni $reference_clocks} {
+    fail "$sdc and the SDC files beside it call at_mean_arrival $clock, which TIMING_REFERENCE_CLOCKS ($reference_clocks) leaves out"
+  }
+}
+
+# The hierarchical reading: the top's final database with each partition
+# as its Liberty view of this corner, the top's SPEF and the SDC, read as
+# sign-off reads them. It runs in openroad, because at_mean_arrival leaves
+# the hardened blocks out of the mean by the LEF masters of OpenROAD's
+# database; read from Verilog in sta, the partitions' clock pins would count
+# as registers. It keeps the register that at_mean_arrival chose for each
+# clock.
+if {$reading eq "hierarchical"} {
+  if {[info commands ::ord::get_db] eq ""} {
+    fail "runs in openroad only, whose database names the hardened blocks"
+  }
+  foreach library [concat $libraries [list $part_view]] {
+    if {[catch {read_liberty $library} result]} {
+      fail "read_liberty $library: $result"
+    }
+  }
+  checked "read_db $top_odb" {read_db $top_odb}
+  set views [get_cells -filter "ref_name == abarb_part" *]
+  if {[llength $views] == 0} {
+    fail "no abarb_part instance in $top_odb"
+  }
+  foreach instance $views {
+    if {[get_property $instance liberty_cell] eq ""} {
+      fail "[get_full_name $instance] is not linked to the view $part_view"
+    }
+  }
+  checked "read_spef $top_spef" {read_spef $top_spef}
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_MODE) $mode
+  checked "read_sdc $sdc" {read_sdc $sdc}
+  set_propagated_clock [all_clocks]
+
+  set chosen {}
+  foreach name [array names ::clock_arrival::chosen] {
+    if {![regexp {^([^,]+),(.+)$} $name -> clock pin]} {
+      fail "unparsed entry '$name' of ::clock_arrival::chosen"
+    }
+    if {[dict exists $chosen $clock] && [dict get $chosen $clock] ne $pin} {
+      fail "at_mean_arrival chose both [dict get $chosen $clock] and $pin for $clock"
+    }
+    dict set chosen $clock $pin
+  }
+  foreach clock $reference_clocks {
+    if {![dict exists $chosen $clock]} {
+      fail "at_mean_arrival chose no register for $clock"
+    }
+  }
+  set references_file [open $out_dir/references.txt w]
+  foreach clock [lsort [dict keys $chosen]] {
+    puts $references_file [list $clock [dict get $chosen $clock]]
+  }
+  close $references_file
+  puts "flat_timing: hierarchical reading chose [dict get $chosen]"
+  exit 0
+}
+
+# The flat session starts the hierarchical reading in an openroad session
+# of its own, with the same threads, before it loads anything itself.
+set openroad [auto_execok openroad]
+if {$openroad eq ""} {
+  fail "no openroad for the hierarchical reading"
+}
+set hierarchical_dir $out_dir/hierarchical
+set hierarchical_log $out_dir/hierarchical.log
+file delete -force $hierarchical_dir
+set ::env(TIMING_READING) hierarchical
+set ::env(TIMING_OUT) $hierarchical_dir
+set code [catch {
+  exec {*}$openroad -no_init -no_splash -exit -threads [sta::thread_count] $script >& $hierarchical_log
+} result]
+unset ::env(TIMING_READING)
+set ::env(TIMING_OUT) $out_dir
+if {$code} {
+  set verdict [lsearch -inline -regexp [split [read_text $hierarchical_log] "\n"] {^FAIL flat_timing}]
+  if {$verdict ne ""} {
+    puts $verdict
+    exit 1
+  }
+  fail "the hierarchical reading gave no verdict ([lindex [split $result "\n"] 0]), see $hierarchical_log"
+}
+set references {}
+foreach line [split [read_text $hierarchical_dir/references.txt] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[catch {llength $line} count] || $count != 2} {
+    fail "unparsed line '$line' in $hierarchical_dir/references.txt"
+  }
+  dict set references {*}$line
+}
+foreach clock $reference_clocks {
+  if {![dict exists $references $clock]} {
+    fail "the hierarchical reading chose no register for $clock"
+  }
+  if {[regexp {[\s{}\\]} [dict get $references $clock]]} {
+    fail "the hierarchical reading's pin '[dict get $references $clock]' for $clock can't be written in braces"
+  }
 }
 
 # Liberty
@@ -166,11 +333,49 @@ if {[llength $unannotated] || $partial} {
 
 # Constraints
 # The SDC counts the port budgets from the built tree, so it is read after
-# the parasitics and with the tree marked as built.
+# the parasitics and with the tree marked as built. Over the flat design,
+# at_mean_arrival would take the partitions' registers into the mean and
+# choose another register than the hierarchical reading, which moves every
+# port budget. The port budgets are one constraint, so the session reads a
+# copy of the SDC in which each [at_mean_arrival CLOCK] names the
+# hierarchical reading's register, which the flat netlist holds by the same
+# name.
+foreach clock $reference_clocks {
+  set name [dict get $references $clock]
+  set pin [get_pins -quiet [list $name]]
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+    fail "the hierarchical reading's register $name for $clock is not a pin of the flat design"
+  }
+  if {[get_property [get_cells -of_objects $pin] is_hierarchical]} {
+    fail "the hierarchical reading's register $name for $clock is a hierarchical pin in the flat design"
+  }
+}
+set sdc_copy_dir $out_dir/sdc
+file delete -force $sdc_copy_dir
+file mkdir $sdc_copy_dir
+foreach file [sdc_files $sdc] {
+  set replacements {}
+  foreach clock $reference_clocks {
+    lappend replacements "\[at_mean_arrival $clock\]" \
+      "\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]"
+  }
+  set copy [open $sdc_copy_dir/[file tail $file] w]
+  puts $copy "# Generated by scripts/flat_timing.tcl from [file normalize $file], for flat timing"
+  puts $copy "# in mode $mode at the $corner corner. Each \[at_mean_arrival CLOCK\] of that"
+  puts $copy "# file names here the register that the hierarchical reading (abarb_top with"
+  puts $copy "# [file tail $part_view]) chose, so that the port budgets count from the same"
+  puts $copy "# register as there. Edit the original, not this copy."
+  puts -nonewline $copy [string map $replacements [read_text $file]]
+  close $copy
+}
+set flat_sdc $sdc_copy_dir/[file tail $sdc]
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-checked "read_sdc $sdc" {read_sdc $sdc}
+checked "read_sdc $flat_sdc" {read_sdc $flat_sdc}
 set_propagated_clock [all_clocks]
+if {[array size ::clock_arrival::chosen]} {
+  fail "$flat_sdc still chose a register by at_mean_arrival: [array names ::clock_arrival::chosen]"
+}
 
 # The memories inside the copies have a typical view only, so they keep the
 # partition's own doubled derate, which the top's SDC does not set.
@@ -194,9 +399,9 @@ foreach {check side} {setup max hold min} {
   puts $figures "${check}_tns_ps [picoseconds [sta::total_negative_slack_cmd $side]]"
   puts $figures "${check}_violators [sta::endpoint_violation_count $side]"
 }
-foreach name [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $name ,] clock pin
-  puts $figures "reference_$clock $pin"
+puts $figures "references_from hierarchical reading, abarb_top with [file tail $part_view]"
+foreach clock [lsort [dict keys $references]] {
+  puts $figures "reference_$clock [dict get $references $clock]"
 }
 close $figures
 
