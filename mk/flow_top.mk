@@ -177,26 +177,45 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 top-route: $(RESULTS)/5_route.odb
 
 # Final database, extraction, netlist and GDS
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/common/eco.tcl,$(NUM_CORES)))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_route.tcl $(TOP_FLOW)/fastroute.tcl,$(NUM_CORES)))
 
 # The partition's GDS goes into the top's, and its memories' cells stay
 # empty, as in the partition.
 TOP_GDS_ARGS := ADDITIONAL_GDS=$(BUILD)/part/6_final.gds GDS_ALLOW_EMPTY='fake.*'
 
-# As in the partition, the final stage extracts the routed database, the ECO
-# repairs setup and slew against that extraction by threshold swaps that keep
-# every footprint and wire (flow/common/eco.tcl), and the final report
-# extracts again, writes the netlist and streams the GDS.
-# The ECO's own timing read the worst port path (merge_ready into the skid
-# entry's clock gate) 15.6 ps kinder than sign-off on top-route-6 (+13.5 ps
-# against -2.1 ps), so the top's setup swaps go on until 20 ps are spare.
-TOP_ECO_ENV := ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SETUP_SPARE_PS=20 \
-  ECO_SDC_FILE=$(TOP_FLOW)/func.sdc ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
-  ECO_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib" \
+# As in the partition, the final stage extracts the routed database. Two ECO
+# rounds follow, each on a new extraction:
+# - flow/common/eco_route.tcl times the extraction at SS and FF, then
+#   sizes the drivers of nets over the slew limit against that extraction,
+#   repairs hold with a margin of 15 ps, and routes the design again from
+#   the global routes (see the script for why the whole design). top-route-7
+#   missed hold at sign-off by -20.5 ps at FF, where this timing reads
+#   -16.6 ps, and slew on 20 pins, where the flow's estimates and its
+#   slow-only last report had read them met.
+# - flow/common/eco.tcl repairs setup and slew by threshold swaps that keep
+#   every footprint and wire. Its own timing read the worst port path
+#   (merge_ready into the skid entry's clock gate) 15.6 ps kinder than
+#   sign-off on top-route-6 (+13.5 ps against -2.1 ps), so the top's setup
+#   swaps go on until 20 ps are spare.
+# The final report then extracts again, writes the netlist and streams the
+# GDS.
+#
+# The global router's layers, as the flow's configuration sets them
+TOP_ROUTING_LAYERS := $(shell sed -n 's/^export \(M[A-Z]*_ROUTING_LAYER\) *= *\(M[0-9]\) *$$/\1=\2/p' $(TOP_FLOW)/config.mk)
+TOP_ECO_COMMON := ECO_SDC_FILE=$(TOP_FLOW)/func.sdc ECO_SPEF=$(RESULTS)/6_final.spef \
   DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" LAYER_PARASITICS_FILE=$(KIT_DIR)/layer_rc.tcl ECO_REPORT_DIR=$(REPORTS)
+TOP_ECO_ROUTE_ENV := $(TOP_ECO_COMMON) ECO_DATABASE=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+  ECO_SLOW_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib" \
+  ECO_FAST_LIB_FILES="$(PART_LIB_fast) $(PART_VIEWS)/abarb_part_fast.lib" \
+  FASTROUTE_TCL=$(TOP_FLOW)/fastroute.tcl $(TOP_ROUTING_LAYERS) ECO_HOLD_MARGIN_PS=15
+TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DATABASE=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+  ECO_SETUP_SPARE_PS=20 ECO_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib"
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish
+	$(TOP_ECO_ROUTE_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco_route.tcl > $(TOP_BUILD)/logs/6_eco_route.log 2>&1
+	grep FLW-089 $(TOP_BUILD)/logs/6_eco_route.log
+	$(ORFS) do-6_report
 	$(TOP_ECO_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco.tcl > $(TOP_BUILD)/logs/6_eco.log 2>&1
 	grep FLW-088 $(TOP_BUILD)/logs/6_eco.log
 	$(ORFS) do-6_report

@@ -1,0 +1,272 @@
+# Post-route ECO with rerouting: slew and hold at both corners
+#
+# The flow's hold repair times the tree and the global routes on estimates,
+# and its last report reads the slow corner only. On top-route-7 sign-off
+# found hold misses at FF (-20.5 ps, ring head) and at SS and TT (-9.7 and
+# -15.0 ps, a line B input) that the flow had read as met, and 20 pins over
+# the slew limit whose nets the extraction reads heavier than the global
+# route estimate. This round times the routed database on its extraction at
+# the slow and the fast corner, sizes the drivers of nets over the slew
+# limit, repairs hold with a margin, legalizes only what it made or resized,
+# and routes again (see Detailed routing below). The footprint-keeping round
+# (eco.tcl) follows on the new extraction.
+read_db $::env(ECO_DATABASE)
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+# As in eco.tcl: port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set_dont_use $::env(DONT_USE_CELLS)
+# As in the tree stage's repair (post_cts.tcl), hold may use the kit's delay
+# cells, which the platform's *xp* pattern bars
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+proc eco_figures {stage} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_figures {}
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
+    # A path's slack property is in the libraries' unit (ps)
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    lappend hold_figures "$corner $slack"
+  }
+  utl::info FLW 891 "eco_route: $stage, setup WNS [format %.1f $setup] ps, hold WNS [join $hold_figures {, }] ps,\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco_figures before
+
+# The hold margin covers the difference between this extraction and
+# sign-off's (ECO_HOLD_MARGIN_PS, 10 ps unless set); setup keeps what it has.
+set hold_margin 10
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+}
+
+# The fill and decap cells go, and come back with the same masters
+set fill_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fill_masters [[$inst getMaster] getName] 1
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# Slew: the resizer's repair_design judges its fixes on wire load models here
+# (no estimate stands beside the extraction), and on the first trial of this
+# round it left 67 of 121 slew violations. So each driver of a net over the
+# slew limit is sized against the extraction instead: of the cells of its
+# family (same name before the drive strength, LVT or SLVT, not barred;
+# a delay cell's family is its LVT and SLVT twin, as hold repair follows),
+# the smallest whose net then has every pin ECO_SLEW_SPARE (10% unless set)
+# under its limit, or else the one with the lowest slew. A hardened block's
+# output keeps its driver. Three rounds at most, as sizing changes the load
+# of the nets before. Capacitance is not sized
+# here: the extraction read no pin over its limit on top-route-7, and the
+# figures below count it.
+set slew_spare 0.10
+if {[info exists ::env(ECO_SLEW_SPARE)]} {
+  set slew_spare $::env(ECO_SLEW_SPARE)
+}
+proc barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# {kind pin limit} of each pin over its slew limit
+proc drv_violations {} {
+  set found {}
+  foreach kind {max_slew} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+        lappend found [list $kind $pin $limit]
+      }
+    }
+  }
+  return $found
+}
+# The worst ratio of slew to limit over a net's pins
+proc net_ratio {net slew_limit} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew_limit > 0} {
+      set worst [expr {max($worst, $slew / $slew_limit)}]
+    }
+  }
+  return $worst
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [drv_violations]
+  if {![llength $violations]} break
+  set drivers [dict create]
+  foreach violation $violations {
+    lassign $violation kind name limit
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set key [get_full_name $cell]
+      set slew_limit $limit
+      if {[dict exists $drivers $key]} {
+        set slew_limit [expr {min($slew_limit, [lindex [dict get $drivers $key] 1])}]
+      }
+      dict set drivers $key [list $driver $slew_limit]
+    }
+  }
+  set sized 0
+  dict for {key entry} $drivers {
+    lassign $entry driver slew_limit
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq "" || ![regexp {^(.+?)x(\d+f?|p\d+)_ASAP7_75t_(L|SL)$} $master -> family]} {
+      utl::info FLW 895 "eco_route: [get_full_name $cell] ($master) has no family to size in"
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set best $master
+    set best_ratio [net_ratio $net $slew_limit]
+    set chosen ""
+    # By area, and LVT before SLVT at equal area
+    set candidates [dict create]
+    foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+      set name [get_name $candidate]
+      if {![regexp "^${family}x(\\d+f?|p\\d+)_ASAP7_75t_(L|SL)\$" $name]} continue
+      if {[barred $name] && ![string match HB*xp67_ASAP7_75t_* $name]} continue
+      # The first copy is the slow corner's, the library that the database's
+      # masters map to (a fast corner's cell made swapMaster crash)
+      if {![dict exists $candidates $name]} {
+        dict set candidates $name [list [get_property $candidate area] $name $candidate]
+      }
+    }
+    foreach candidate [lsort -real -index 0 [lsort -index 1 [dict values $candidates]]] {
+      lassign $candidate area name lib
+      replace_cell $cell $lib
+      set ratio [net_ratio $net $slew_limit]
+      if {$ratio <= 1.0 - $slew_spare} {
+        set chosen $name
+        break
+      }
+      if {$ratio < $best_ratio} {
+        set best $name
+        set best_ratio $ratio
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen $best
+    }
+    replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+    if {$chosen ne $master} {
+      incr sized
+      utl::info FLW 896 "eco_route: [get_full_name $cell] $master to $chosen, slew [format %.0f%% [expr {[net_ratio $net $slew_limit] * 100}]] of the limit"
+    }
+  }
+  utl::info FLW 897 "eco_route: sizing round $round, [llength $violations] pins over a limit, $sized drivers sized"
+  if {!$sized} break
+}
+eco_figures "after sizing"
+
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+eco_figures "after repair (extraction for untouched nets)"
+
+# Only what the repair made or resized moves
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend moved $inst
+    set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+    utl::info FLW 894 "eco_route: $name $was to [[$inst getMaster] getName]"
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 892 "eco_route: [llength $moved] cells new or resized"
+
+# Rewire the nets whose pins changed or moved
+set touched {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 893 "eco_route: [dict size $touched] nets to reroute"
+global_route -end_incremental
+if {[info exists ::env(ECO_CHECKPOINT)]} {
+  write_db $::env(ECO_CHECKPOINT)
+}
+
+# Detailed routing
+# On this database the router stops in its set-up with DRT-1231 (a pin
+# without an access point) on nets that the round did not touch: a scan
+# enable pin of a broadcast copy's flop, and, with that net's wires
+# destroyed, a scan enable pin in a merge buffer, on the routed database of
+# top-route-7 even with no change at all, and after a fresh pin_access,
+# which found an access point for every pin. Nets without wires passed.
+# With ECO_FULL_REROUTE (1 unless set) every signal and clock net's wires
+# go, the global routes stay as guides, and the router routes the whole
+# design from them, as the route stage did.
+set full [expr {![info exists ::env(ECO_FULL_REROUTE)] || $::env(ECO_FULL_REROUTE)}]
+if {$full} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 898 "eco_route: every net's wires removed ($destroyed nets), the global routes kept as guides"
+}
+set route_args [list -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement
+write_db $::env(ECO_OUTPUT)
