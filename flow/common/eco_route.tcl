@@ -72,8 +72,8 @@ global_route -start_incremental
 # (no estimate stands beside the extraction), and on the first trial of this
 # round it left 67 of 121 slew violations. So each driver of a net over the
 # slew limit is sized against the extraction instead: of the cells of its
-# family (same name before the drive strength, LVT or SLVT, not barred;
-# a delay cell's family is its LVT and SLVT twin, as hold repair follows),
+# family (same name before the drive strength, LVT or SLVT, not barred
+# unless the cell itself is, as a scan flop or a delay cell is),
 # the smallest whose net then has every pin ECO_SLEW_SPARE (10% unless set)
 # under its limit, or else the one with the lowest slew. A hardened block's
 # output keeps its driver. Three rounds at most, as sizing changes the load
@@ -157,7 +157,10 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
       set name [get_name $candidate]
       if {![regexp "^${family}x(\\d+f?|p\\d+)_ASAP7_75t_(L|SL)\$" $name]} continue
-      if {[barred $name] && ![string match HB*xp67_ASAP7_75t_* $name]} continue
+      # The barred list keeps cells out of synthesis and repair; a cell that
+      # is itself barred (a scan flop, a delay cell) may take its family's
+      # other sizes and twins
+      if {[barred $name] && ![barred $master]} continue
       # The first copy is the slow corner's, the library that the database's
       # masters map to (a fast corner's cell made swapMaster crash)
       if {![dict exists $candidates $name]} {
