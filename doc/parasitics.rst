@@ -254,6 +254,61 @@ use after global routing (part-route-3: 1.410, 47.2%) and the same figures in
 the placement estimate (part-route-3: 0.953, 40.8%). None brings 90% of the
 long nets within 10%.
 
+At the top the long nets miss for a different reason: their extracted
+capacitance per micron is higher than the layer figures, because the spine
+between the two rows of partitions packs its wires more tightly than the
+partition, whose track use the figures of M2 to M5 take. Length and layer
+choice are not the cause. These figures come from a reading of the release
+run's files (top-route-7, with part-route-4 for the partition): the routed
+wires of each level's final database, the flow's route guides, and the net
+table and SPEF files of ``make timing-rc``. The scripts that made them are not
+in the repository. Of the 21,621 nets over 20 um, 20,643 run mostly in the
+spine (median 0.848, 26.9% within 10%), 840 in the channels and along the edge
+(0.935, 31.1%) and 83 mostly over the partitions (1.158, 12.0%). Every length
+bin from 20 to 150 um has its median between 0.83 and 0.89. By main layer, the
+nets mostly on M4 (5,317 nets, 0.799, 19.1%) and on M5 (3,998 nets, 0.804,
+17.5%) read lowest, and those on M3 (4,760 nets, 0.949, 40.4%) closest. The
+guides and the routed wires agree: the median guide length is 0.990 of the
+routed length, and each layer's share of length is within 0.6 points of its
+share in the guides. The layer figures applied to the routed wires themselves
+give 0.836 and 24.8% at the top, against 0.986 and 54.3% in the partition.
+Nets with at least 80% of their length on one layer extract, in fF/um, 0.196
+on M2, 0.180 on M3, 0.214 on M4, 0.208 on M5, 0.224 on M6 and 0.205 on M7,
+where the layer figures are 0.172, 0.171, 0.153, 0.161, 0.208 and 0.176; in
+the partition they extract 0.164 on M3, 0.175 on M4 and 0.164 on M5. The next
+track at minimum spacing holds another shape beside 61.5% of the top's
+long-net wire on M4 and 55.8% on M5, against 29.0% and 41.2% in the partition,
+and beside 54.5% on M2, 49.7% on M3, 62.1% on M6 and 45.0% on M7 (partition:
+40.4% on M2, 47.8% on M3). A power strap is on that track beside at most 0.1%
+of the top's signal wire on M3 to M7, and a rail beside 16.9% on M2
+(partition: 17.7%), so coupling to the straps is not the cause. When each wire
+is given the rules' capacitance for the neighbours measured beside it, up to
+four tracks away (the neighbour figure), the extraction reads 1.215 times that
+figure in the partition and 1.241 times at the top, summed over the long nets
+(medians 1.229 and 1.245). Scaled by the partition's median, the top's long
+nets read a median of 0.987 with 84.0% within 10% (the partition reads 1.000
+and 91.5%). Per-layer figures fitted to the top's own extraction give 0.983
+but only 47.3% within 10%. The neighbours vary from net to net, and no
+per-layer figure can follow that variation. The ten nets with the lowest
+ratios (0.24 to 0.37) are a separate case. The flow's global route makes them
+2.2 to 4.3 times as long as the half perimeter of their pins' box, and the
+detailed route follows those guides to within 5%, while the new global route
+of ``make timing-rc`` keeps them close to that half perimeter. On the flow's
+own guides they read 0.75 to 1.21. That new route reads under 0.8 of the layer
+figures on the flow's guides for 4.0% of the long nets. With the layer figures
+on the flow's guides instead, and the median allowance for the pins' stubs,
+the long nets read 0.845 and 26.8%, so the new route widens the tail but does
+not set the median. The slew net ``u_merge.chain[610]`` runs 118 um (guide 115
+um, half perimeter 108 um), 84 um of it on M4 in the spine, with a neighbour
+at minimum spacing beside 78% of its wire. It extracts 0.231 fF/um against
+0.161 from the layer figures, 27.4 fF against an estimate of 18.4 fF. Not
+measured: the other 18 nets over the slew limit; slews timed again with a
+corrected estimate (no extraction or timing was run again); the source of the
+constant factor between the neighbour figure and the extraction (coupling to
+crossing wires above and below, and tracks beyond the fourth, are not
+counted); and why the new global route differs from the flow's for the
+detoured nets.
+
 Coupling from the top's M6
 --------------------------
 
