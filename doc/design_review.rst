@@ -241,7 +241,10 @@ variants are run by ``make model`` (protocol models page).
        after routing (see the open items of top-route-6). A repair on the
        stage's final global routes (top-route-7, the release run) left one
        (0.325 ns) and 19 pins of a merge chain net, which the global route
-       estimate read under the limit.
+       estimate read under the limit. The rerouting ECO of top-route-8 sized
+       all of them against the extraction (the inverters to SLVT or INVx2,
+       the chain's OR4x1 gates to OR4x2); its own later changes left 17
+       other pins over the limit (``signoff/pending``).
      - top-route-4, top-route-5, top-route-6 (detailed routing, sign-off)
    * - The rows in the south row's column channels are there for the
        repeaters of the wires between the south edge and the spine, but any

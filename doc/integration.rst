@@ -733,18 +733,28 @@ the views read about 60 ps less hold miss.
      - top-route-2
      - top-route-6
      - top-route-7 (release)
+     - top-route-8
    * - Setup at SS
      - -37.0 ps (4 endpoints)
+     - +8.4 ps (inside the partitions)
      - +8.4 ps (inside the partitions)
      - +8.4 ps (inside the partitions)
    * - Hold at SS
      - -64.1 ps (1,454 endpoints)
      - +7.8 ps (partition 4's outputs into its merge buffer)
-     - -17.4 ps (2 endpoints, ``line_b_data[294]`` into line B)
+     - -17.4 ps (2 endpoints, ``line_b_data[294]`` into line B; -9.7 ps
+       with the port budgets of the hierarchical reading)
+     - +8.2 ps (inside the partitions)
    * - Hold at FF
      - -33.9 ps
      - +1.5 ps (inside the partitions)
      - -20.5 ps (10 endpoints, the ring head's port into its node)
+     - +1.5 ps (inside the partitions)
+
+The top-route-8 column comes from ``make timing`` inside its ``make
+signoff`` run, with the reference registers of the hierarchical reading
+and the clock gates' copies described above; mode ``shift`` reads the same
+hold figures there, and setup +496.7 ps at SS.
 
 Hand-off views
 --------------
@@ -760,8 +770,9 @@ top has no Liberty model of its own. The chip times it from its netlist and
 SPEF, with the partition's views or, for the paths between a partition and
 the top, with the partitions' netlists and SPEF as flat timing does.
 
-Release 1.0's ``make handoff`` ran inside the release run (``make signoff``,
-``runs/release_1_0.rst``) and built every view from part-route-4 and
-top-route-7. top-route-7 is routed with no violation and passes drc and
-lvs, but misses hold by up to 20.5 ps and the slew limit on 20 pins
-(``signoff/pending``), so its views are not for tape-out.
+``make handoff`` ran inside top-route-8's ``make signoff`` run
+(``runs/top_route_8.rst``) and built every view from part-route-4 and
+top-route-8. top-route-8 is routed with no violation and passes drc, lvs,
+setup and hold, but misses the slew limit on 17 pins and one pin's
+capacitance limit (``signoff/pending``), so its views are not for
+tape-out.

@@ -178,9 +178,10 @@ clocks) and again on the final database with its extracted SPEF, both at SS
 with the flow's SDC. No endpoint that met the 19 ps post-CTS margin may fail
 after routing. Each target writes its figures under ``build/timing`` even
 when a goal is missed, and fails in that case.
-The figures come from the release run (``make signoff``, which runs
-``make timing``): part-route-4 and top-route-7, both routed with no
-violation; part-route-4's equal part-route-3's. top-route-6's, in brackets
+The figures come from ``make timing`` inside ``make signoff``: the
+partition's from the release run (part-route-4, whose figures equal
+part-route-3's and which top-route-8's run measured again with the same
+result), the top's from top-route-8, both routed with no violation. top-route-6's, in brackets
 where given, come from ``make timing`` on its final database after a second
 ECO pass by hand.
 
@@ -200,9 +201,9 @@ ECO pass by hand.
    * -
      - top
      - 0.95 to 1.05
-     - 0.916 (missed); 0.852 over the nets over 20 um (top-route-6: 0.913
-       and 0.848)
-     - top-route-7
+     - 0.910 (missed); 0.849 over the nets over 20 um (top-route-7: 0.916
+       and 0.852; top-route-6: 0.913 and 0.848)
+     - top-route-8
    * - Nets over 20 um within 10%, estimate after global routing
      - partition
      - at least 90%
@@ -211,8 +212,8 @@ ECO pass by hand.
    * -
      - top
      - at least 90%
-     - 27.0% (missed; top-route-6: 26.6%)
-     - top-route-7
+     - 26.9% (missed; top-route-7: 27.0%; top-route-6: 26.6%)
+     - top-route-8
    * - Median ratio and long nets within 10%, placement estimate (not judged)
      - partition
      - as above
@@ -222,9 +223,10 @@ ECO pass by hand.
    * -
      - top
      - as above
-     - 0.794 and 12.8%; 0.788 and 12.7% in top-route-6, 0.761 and 8.5% in
-       top-route-2, with the earlier capacitance figures
-     - top-route-7
+     - 0.788 and 12.7%; 0.794 and 12.8% in top-route-7, 0.788 and 12.7% in
+       top-route-6, 0.761 and 8.5% in top-route-2, with the earlier
+       capacitance figures
+     - top-route-8
    * - Endpoints that met the post-CTS margin and fail after routing
      - partition
      - none
@@ -233,9 +235,9 @@ ECO pass by hand.
    * -
      - top
      - none
-     - none of 30,647 (met; the same in top-route-6; 6 endpoints in
-       top-route-2)
-     - top-route-7
+     - none of 30,647 (met; the same in top-route-7 and top-route-6; 6
+       endpoints in top-route-2)
+     - top-route-8
 
 The estimate after global routing reads twice the extraction on nets under
 2 um (12,908 of them on part-route-2's database), where each pin reaches the

@@ -219,3 +219,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - 39,574 placed cells by sign-off's count, 75.8%
      - `release 1.0 <release_1_0.rst>`_
+   * - top-route-8
+     - ``abarb_top``, top-route-7's routed database with a rerouting ECO on the extraction (make signoff on commit 172efee)
+     - GDS, routed clean; SIGNOFF FAIL (26 passed; slew on 17 pins open; slack failed only on its emptied pending row)
+     - +10.7 (sign-off)
+     - 0
+     - +36.3 (+11.4 at FF)
+     - 0
+     - 0 (router and drc)
+     - 40,636 placed cells by sign-off's count, 75.9%
+     - `top-route-8 <top_route_8.rst>`_

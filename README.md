@@ -9,7 +9,7 @@ top level and one hardened partition (`abarb_part`, 128 units) placed six
 times, with 36 SRAM macros, and serves as the lead vehicle of our
 OpenROAD-flow-scripts production flow.
 
-![The top level with its six partitions, routed with no violation (top-route-7, release 1.0)](runs/top_route_7.png)
+![The top level with its six partitions, routed with no violation (top-route-8)](runs/top_route_8.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, integration notes in `doc/integration.rst`, the clock
@@ -17,7 +17,7 @@ tree in `doc/clocking.rst`, the power grid and bumps in `doc/power.rst`, the
 design review in `doc/design_review.rst`, and the per-layer RC, stage margins
 and their correlation in `doc/parasitics.rst`.
 
-## Release 1.0
+## State: release 1.0 and top-route-8
 
 Release 1.0 is the design and flow of commit 2ec7932, built and judged by
 `make signoff SIGNOFF_FLAGS=--record` (the release run, `runs/release_1_0.rst`:
@@ -26,69 +26,77 @@ and an empty build folder on commit bb2f320, was stopped in the top's global
 routing for a fix of the clock tree's leaves and restarted twice on the same
 clone and folder (commits 46dc47c and 2ec7932); make reused the partition
 and the top up to placement, whose inputs had not changed, and rebuilt the
-top from the tree on. The record says how each part was built. The
-partition took 66 minutes before the restarts and the release run 212
-minutes after them; `make signoff` ended with status 1, failing on the
-top's sign-off, flat timing with the correlations, and the partition's full
-M6 cover (`coupling-part`); `make handoff` (24 views) and the abstract
-check (4,038 arcs at SS and FF, none beyond 5 ps) passed inside it.
+top from the tree on. The record says how each part was built.
+
+top-route-8 (`runs/top_route_8.rst`) is `make signoff SIGNOFF_FLAGS=--record`
+on commit 172efee in the same clone and build folder. Its only new stage is
+the top's final one: a rerouting ECO on the first extraction
+(`flow/common/eco_route.tcl`: driver sizing against the extraction, hold
+repair at SS and FF with a 15 ps margin, the whole design routed again)
+before the footprint-keeping ECO. make kept the partition (part-route-4,
+signed off again in this run) and the top's routed database of
+top-route-7. The run took 207 minutes (08:31 to 11:58 UTC), 2 h 23 min of it
+in the top's final stage, whose detailed route took 1 h 46 min.
 
 **The block is not signed off.** The partition is: `abarb_part` reads
-SIGNOFF PASS (27 checks). The top does not: `abarb_top` reads SIGNOFF FAIL
-with 25 checks passed, drc, lvs, setup, port skew, clock slew, IR drop,
-equivalence and every function check among them. It misses hold by up to
-20.5 ps on 16 endpoints (ring head paths at FF, one line B input at SS and
-TT) and the slew limit on 20 pins (two long nets), each in `signoff/pending`
-with its figure and cause; the clocks check failed only on the pending row
-for clock slew, which nothing failed under any more and which is removed.
-Each figure below names its run; the release run made all of them unless
+SIGNOFF PASS (27 checks). The top reads SIGNOFF FAIL with 26 checks passed,
+drc, lvs, setup, hold at every corner, port skew, clock slew, IR drop,
+equivalence and every function check among them; its slack check failed
+only on the pending row for hold, under which nothing failed any more and
+which is removed. It misses the slew limit on 17 pins (and one pin's
+capacitance limit), in `signoff/pending` with figure and cause. Each figure
+below names its run; figures of the top come from top-route-8 unless
 another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps; top +17.4 ps after its ECO, through the partitions' views; flat +8.4 ps, inside the partitions | part-route-4, top-route-7 |
-| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps at FF, +8.6 ps at SS; top -20.5 ps at FF (10 endpoints), -15.0 ps at TT, -9.7 ps at SS (2) (missed; top-route-6: +3.2 and +21.3 ps); flat -20.5 ps at FF, -17.4 ps at SS | part-route-4, top-route-7 |
-| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 30.0 ps at SS | part-route-4, top-route-7 |
-| Clock slew at TT | 60 ps | partition 34.4 ps; top 46.6 ps (top-route-6: 126.6 ps on 43 pins) | part-route-4, top-route-7 |
-| Slew at SS | 0.32 ns | partition within; top 20 pins over, worst 0.355 ns (top-route-6: 53, 0.411 ns) | part-route-4, top-route-7 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps; top +10.7 ps after its ECOs, through the partitions' views; flat +8.4 ps, inside the partitions | part-route-4, top-route-8 |
+| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps at FF, +8.6 ps at SS; top +11.4 ps at FF, +21.4 ps at TT, +36.3 ps at SS (top-route-7: -20.5 ps at FF); flat +1.5 ps at FF, +8.2 ps at SS, inside the partitions | part-route-4, top-route-8 |
+| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps; top 27.7 ps at SS | part-route-4, top-route-8 |
+| Clock slew at TT | 60 ps | partition 34.4 ps; top 45.8 ps | part-route-4, top-route-8 |
+| Slew at SS | 0.32 ns | partition within; top 17 pins over, worst 0.462 ns, and one pin at 27.5 fF against its 23.0 fF limit (top-route-7: 20 pins, 0.355 ns) | part-route-4, top-route-8 |
 | Line rate, even workload | 1,000 per 1,000 cycles | 1,000 | bench run `workload` |
 | In-sequence latency | at most 9 cycles | 8 (9 where the timeout scanner issued the same unit in the cycle before) | bench run `latency` |
 | Capture bus latency | exactly 3 cycles | 3 | bench run `capture` |
-| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | part-route-4, top-route-7 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | part-route-4, top-route-7 sign-off |
-| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-7's top has 39,574 placed cells by sign-off's count, and part-route-4 23,357 cells | top-route-2, top-route-7, part-route-4 |
+| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | part-route-4, top-route-8 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | part-route-4, top-route-8 sign-off |
+| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-8's top has 40,636 placed cells by sign-off's count, and part-route-4 23,357 cells | top-route-2, top-route-8, part-route-4 |
 | Partition outline | 1:1.8 at 54%, at most 18,000 um2 | 100.22 x 179.55 um (1:1.79, 17,995 um2), 56.1% routed | part-route-4 |
-| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-7 |
-| SLVT share | at most 28% of instances | partition 0.5%, top 7.7% | part-route-4, top-route-7 (`make checks`) |
-| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.31% on VDD and 1.54% on VSS from the bump array | part-route-4, top-route-7 |
-| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops; top: 9 chains, 46,414 flops through the partitions' chains, all pass with the full pattern in Verilator | part-route-4, top-route-7 |
-| Flat timing across the hierarchy | met | setup met in both modes (func +8.4 ps, inside the partitions); hold missed: func -17.4 ps at SS (2 endpoints), -20.5 ps at FF (10), shift -1.2 ps at FF (1) | top-route-7 |
-| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition median 1.410 and 47.2% of long nets within 10%, top 0.916 and 27.0% (missed); placement estimate: partition 0.953 and 40.8%, top 0.794 and 12.8% | part-route-4, top-route-7 |
-| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 | part-route-4, top-route-7 |
+| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-8 |
+| SLVT share | at most 28% of instances | partition 0.5%, top 7.4% | part-route-4, top-route-8 (`make checks`) |
+| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.31% on VDD and 1.54% on VSS from the bump array | part-route-4, top-route-8 |
+| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops; top: 9 chains, 46,414 flops through the partitions' chains, all pass with the full pattern in Verilator | part-route-4, top-route-8 |
+| Flat timing across the hierarchy | met | met in both modes at SS and FF: setup +8.4 ps, hold +8.2 ps at SS and +1.5 ps at FF (both inside the partitions), port budgets counted from the registers that the hierarchical reading chooses, clock gates timed in mode shift | top-route-8 |
+| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition median 1.410 and 47.2% of long nets within 10%, top 0.910 and 26.9% (missed); placement estimate: partition 0.953 and 40.8%, top 0.788 and 12.7% | part-route-4, top-route-8 |
+| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 | part-route-4, top-route-8 |
 
 ## Closed and open
 
-Closed in the release run: the partition's sign-off; at the top, detailed
-routing with no violation, drc and lvs, setup, port skew, clock slew at TT
-(the leaves reshaped after the tree, `doc/clocking.rst`), IR drop, power,
+Closed: the partition's sign-off; at the top, detailed routing with no
+violation, drc and lvs, setup, hold at every corner (top-route-8: the
+rerouting ECO times the extraction at SS and FF), port skew, clock slew at
+TT (the leaves reshaped after the tree, `doc/clocking.rst`), IR drop, power,
 placement, levels, equivalence, the rtl check and every function check;
-flat setup; scan shift on both levels' final netlists; the locked outline
-goals at both levels.
+flat timing in both modes at SS and FF; scan shift on both levels' final
+netlists; the locked outline goals at both levels.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- hold at the top: ten ring head paths at FF (-20.5 ps), where the ring
-  port's registers on the ring tree's foot branch launch 108 ps before the
-  node's on a spine branch, and `line_b_data[294]` at SS and TT; the flow's
-  last report read -3.8 ps and its ECO keeps footprints and repairs no hold;
-- slew on 20 top pins: 19 inputs of merge column 1's stage (a 104 um chain
-  net from an OR4x1) and one broadcast copy's inverter; the final-route
-  repair saw no violation on the global routes, so the extraction reads
-  these nets more than the stage's 8% margin heavier than the estimate;
-- the capacitance correlation at both levels;
+- slew on 17 top pins and one pin's capacitance (top-route-8): the
+  rerouting ECO sized every driver over the limit on the first extraction,
+  but its later changes and the new routes broke the limit elsewhere: a
+  new delay cell drives a long net (0.452 ns, 27.5 fF; its load reads
+  0.462 ns), two older delay cells and two line A flops with new delay
+  cells on their nets, and five merge chain gates; a delay cell cannot be
+  sized up, and an incremental reroute stops with DRT-1231, so each further
+  round costs a whole detailed route (1 h 46 min);
+- the capacitance correlation at both levels: short nets carry the router's
+  gcell stubs in the partition, and the top's spine packs its wires more
+  tightly than the partition's track use that the layer figures take
+  (`doc/parasitics.rst`);
 - the partition's setup under a grounded wire on every M6 track (-6.8 ps on
-  one path; with the top's own M6 of top-route-5 it meets setup by 7.8 ps
-  and hold by 1.3 ps).
+  one path; under top-route-8's own M6 it meets setup by 7.8 ps and hold by
+  1.3 ps).
 
 Surviving mutants: partition 19, 96 and 109, which no output can show in a
 short run (a write value that no write stores, the time base's reset that
@@ -97,7 +105,7 @@ time hold's term in the scanner), for which no test has been written; at
 the top 6 (as partition 19), 3 and 30 (clock-gate enables, which only save
 power), 101 (a release term that is false whenever a new head is written)
 and 28 (line B's blocked flag, not yet shown by a test).
-The hand-off views are built by `make handoff` (run inside the release run),
+The hand-off views are built by `make handoff` (run inside both runs),
 and the integration notes are in `doc/integration.rst`.
 
 ## RTL
@@ -134,7 +142,7 @@ that the flops ignore; `make scan-shift` tests the chains themselves.
 
     .ci/run
 
-which runs `make ci` (13 to 18 minutes on this machine; on commit 2ec7932, 16 min 21 s from a clean clone with an empty HOME, beside the release run's detailed routing): sign-off's lock,
+which runs `make ci` (13 to 18 minutes on this machine; on commit 172efee, 15 min 55 s from a clean clone with an empty HOME, beside top-route-8's final stage): sign-off's lock,
 design, bench, mutants and coverage checks at the top and lock, design and
 bench at the partition; the partition flow through global placement with the
 project's floorplan and chain check (and its bad case); `signoff run --early`
