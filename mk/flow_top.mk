@@ -186,12 +186,14 @@ TOP_GDS_ARGS := ADDITIONAL_GDS=$(BUILD)/part/6_final.gds GDS_ALLOW_EMPTY='fake.*
 # As in the partition, the final stage extracts the routed database. Two ECO
 # rounds follow, each on a new extraction:
 # - flow/common/eco_route.tcl times the extraction at SS and FF, then
-#   sizes the drivers of nets over the slew limit against that extraction,
-#   repairs hold with a margin of 15 ps, and routes the design again from
-#   the global routes (see the script for why the whole design). top-route-7
-#   missed hold at sign-off by -20.5 ps at FF, where this timing reads
-#   -16.6 ps, and slew on 20 pins, where the flow's estimates and its
-#   slow-only last report had read them met.
+#   sizes the drivers of nets over a working slew limit (20% under the
+#   libraries') against that extraction, repairs hold with a margin of
+#   15 ps, timing the nets that the repair makes on a scaled placement
+#   estimate, sizes again, and routes the design again from the global
+#   routes (see the script for why the whole design and for the figures).
+#   top-route-7 missed hold at sign-off by -20.5 ps at FF and slew on 20
+#   pins, where the flow's estimates and its slow-only last report had read
+#   them met; top-route-8 closed hold this way and left 17 slew pins.
 # - flow/common/eco.tcl repairs setup and slew by threshold swaps that keep
 #   every footprint and wire. Its own timing read the worst port path
 #   (merge_ready into the skid entry's clock gate) 15.6 ps kinder than

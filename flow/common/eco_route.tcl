@@ -41,7 +41,10 @@ proc eco_figures {stage} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold_figures {}
   foreach corner {slow fast} {
-    set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
+    # The worst over every path group (unsorted, the first group's came
+    # first: top-route-8 logged -16.6 ps at FF where the repair began from
+    # -20.5 ps)
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
     # A path's slack property is in the libraries' unit (ps)
     set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
     lappend hold_figures "$corner $slack"
@@ -71,16 +74,27 @@ global_route -start_incremental
 # Slew: the resizer's repair_design judges its fixes on wire load models here
 # (no estimate stands beside the extraction), and on the first trial of this
 # round it left 67 of 121 slew violations. So each driver of a net over the
-# slew limit is sized against the extraction instead: of the cells of its
-# family (same name before the drive strength, LVT or SLVT, not barred
-# unless the cell itself is, as a scan flop or a delay cell is),
-# the smallest whose net then has every pin ECO_SLEW_SPARE (10% unless set)
-# under its limit, or else the one with the lowest slew. A hardened block's
-# output keeps its driver. Three rounds at most, as sizing changes the load
-# of the nets before. Capacitance is not sized
-# here: the extraction read no pin over its limit on top-route-7, and the
-# figures below count it.
-set slew_spare 0.10
+# working slew limit is sized against the extraction instead: of the cells
+# of its family (same name before the drive strength, LVT or SLVT, not
+# barred unless the cell itself is, as a scan flop or a delay cell is), the
+# smallest whose net then has every pin under the working limit, or else the
+# one with the lowest slew. A hardened block's output keeps its driver.
+# Three rounds at most, as sizing changes the load of the nets before.
+#
+# The working limit is the libraries' limit less ECO_SLEW_SPARE (0.20 unless
+# set). The routes change after this round, since every net is routed again
+# from the global routes: on top-route-8, between the first and the final
+# extraction, the wire capacitance of the nets that the round had not
+# touched (18,766 nets over 5 fF) rose by up to 4.9% at the 90th
+# percentile, 17.5% at the 99th and 35.6% at the 99.9th, and with a spare
+# of 10% seven of them ended over the limit. A spare of 20% covers the 99th
+# percentile of that change with the pins' own capacitance on top.
+#
+# Capacitance is not sized on its own: in these libraries a pin's slew
+# limit binds before its capacitance limit (top-route-8's one capacitance
+# miss, a delay cell at 27.5 fF against 23.0 fF, had its slew at 141% of
+# the limit), and the figures below count both.
+set slew_spare 0.20
 if {[info exists ::env(ECO_SLEW_SPARE)]} {
   set slew_spare $::env(ECO_SLEW_SPARE)
 }
@@ -92,25 +106,49 @@ proc barred {name} {
   }
   return 0
 }
-# {kind pin limit} of each pin over its slew limit
-proc drv_violations {} {
+# The hardened blocks' pins carry no slew limit of their own; the working
+# limit is set on the design, so they are left out of its checks here.
+set ::block_masters [dict create]
+proc block_pin {pin} {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {![dict exists $::block_masters $ref]} {
+    set master [[ord::get_db] findMaster $ref]
+    dict set ::block_masters $ref [expr {$master ne "NULL" && [$master isBlock]}]
+  }
+  return [dict get $::block_masters $ref]
+}
+# {pin limit} of each library cell pin over the current slew limit
+proc drv_violations {{all 0}} {
   set found {}
-  foreach kind {max_slew} {
-    sta::redirect_string_begin
-    report_check_types -$kind -violators
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
-        lappend found [list $kind $pin $limit]
-      }
+  sta::redirect_string_begin
+  if {$all} {
+    report_check_types -max_slew
+  } else {
+    report_check_types -max_slew -violators
+  }
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+      set object [get_pins -quiet $pin]
+      if {![llength $object] || [block_pin $object]} continue
+      lappend found [list $pin $limit]
     }
   }
   return $found
 }
-# The worst ratio of slew to limit over a net's pins
+# The libraries' slew limit, as the worst library pin reports it
+set library_limit [lindex [lindex [drv_violations 1] 0] 1]
+if {$library_limit eq ""} {
+  utl::error FLW 899 "eco_route: report_check_types gave no slew limit"
+}
+set working_limit [expr {$library_limit * (1.0 - $slew_spare)}]
+set_max_transition $working_limit [current_design]
+utl::info FLW 890 "eco_route: slew limit $library_limit, working limit [format %.1f $working_limit]"
+# The worst ratio of slew to limit over a net's library cell pins
 proc net_ratio {net slew_limit} {
   set worst 0
   foreach pin [get_pins -quiet -of_objects $net] {
+    if {[block_pin $pin]} continue
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew_limit > 0} {
       set worst [expr {max($worst, $slew / $slew_limit)}]
@@ -118,84 +156,119 @@ proc net_ratio {net slew_limit} {
   }
   return $worst
 }
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [drv_violations]
-  if {![llength $violations]} break
-  set drivers [dict create]
-  foreach violation $violations {
-    lassign $violation kind name limit
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+proc size_drivers {stage} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [drv_violations]
+    if {![llength $violations]} break
+    set drivers [dict create]
+    foreach violation $violations {
+      lassign $violation name limit
+      set pin [get_pins -quiet $name]
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set key [get_full_name $cell]
+        set slew_limit $limit
+        if {[dict exists $drivers $key]} {
+          set slew_limit [expr {min($slew_limit, [lindex [dict get $drivers $key] 1])}]
+        }
+        dict set drivers $key [list $driver $slew_limit]
+      }
+    }
+    set sized 0
+    dict for {key entry} $drivers {
+      lassign $entry driver slew_limit
       set cell [get_cells -of_objects $driver]
-      set key [get_full_name $cell]
-      set slew_limit $limit
-      if {[dict exists $drivers $key]} {
-        set slew_limit [expr {min($slew_limit, [lindex [dict get $drivers $key] 1])}]
+      set master [get_property $cell ref_name]
+      set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+      if {$lib_cell eq "" || ![regexp {^(.+?)x(\d+f?|p\d+)_ASAP7_75t_(L|SL)$} $master -> family]} {
+        utl::info FLW 895 "eco_route: [get_full_name $cell] ($master) has no family to size in"
+        continue
       }
-      dict set drivers $key [list $driver $slew_limit]
+      set net [get_nets -of_objects $driver]
+      set best $master
+      set best_ratio [net_ratio $net $slew_limit]
+      set chosen ""
+      # By area, and LVT before SLVT at equal area
+      set candidates [dict create]
+      foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+        set name [get_name $candidate]
+        if {![regexp "^${family}x(\\d+f?|p\\d+)_ASAP7_75t_(L|SL)\$" $name]} continue
+        # The barred list keeps cells out of synthesis and repair; a cell
+        # that is itself barred (a scan flop, a delay cell) may take its
+        # family's other sizes and twins
+        if {[barred $name] && ![barred $master]} continue
+        # The first copy is the slow corner's, the library that the
+        # database's masters map to (a fast corner's cell made swapMaster
+        # crash)
+        if {![dict exists $candidates $name]} {
+          dict set candidates $name [list [get_property $candidate area] $name $candidate]
+        }
+      }
+      foreach candidate [lsort -real -index 0 [lsort -index 1 [dict values $candidates]]] {
+        lassign $candidate area name lib
+        replace_cell $cell $lib
+        set ratio [net_ratio $net $slew_limit]
+        if {$ratio <= 1.0} {
+          set chosen $name
+          break
+        }
+        if {$ratio < $best_ratio} {
+          set best $name
+          set best_ratio $ratio
+        }
+      }
+      if {$chosen eq ""} {
+        set chosen $best
+      }
+      replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+      if {$chosen ne $master} {
+        incr sized
+        utl::info FLW 896 "eco_route: [get_full_name $cell] $master to $chosen, slew [format %.0f%% [expr {[net_ratio $net $slew_limit] * 100}]] of the working limit"
+      }
     }
+    utl::info FLW 897 "eco_route: $stage, sizing round $round, [llength $violations] pins over the working limit, $sized drivers sized"
+    if {!$sized} break
   }
-  set sized 0
-  dict for {key entry} $drivers {
-    lassign $entry driver slew_limit
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
-    if {$lib_cell eq "" || ![regexp {^(.+?)x(\d+f?|p\d+)_ASAP7_75t_(L|SL)$} $master -> family]} {
-      utl::info FLW 895 "eco_route: [get_full_name $cell] ($master) has no family to size in"
-      continue
-    }
-    set net [get_nets -of_objects $driver]
-    set best $master
-    set best_ratio [net_ratio $net $slew_limit]
-    set chosen ""
-    # By area, and LVT before SLVT at equal area
-    set candidates [dict create]
-    foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
-      set name [get_name $candidate]
-      if {![regexp "^${family}x(\\d+f?|p\\d+)_ASAP7_75t_(L|SL)\$" $name]} continue
-      # The barred list keeps cells out of synthesis and repair; a cell that
-      # is itself barred (a scan flop, a delay cell) may take its family's
-      # other sizes and twins
-      if {[barred $name] && ![barred $master]} continue
-      # The first copy is the slow corner's, the library that the database's
-      # masters map to (a fast corner's cell made swapMaster crash)
-      if {![dict exists $candidates $name]} {
-        dict set candidates $name [list [get_property $candidate area] $name $candidate]
-      }
-    }
-    foreach candidate [lsort -real -index 0 [lsort -index 1 [dict values $candidates]]] {
-      lassign $candidate area name lib
-      replace_cell $cell $lib
-      set ratio [net_ratio $net $slew_limit]
-      if {$ratio <= 1.0 - $slew_spare} {
-        set chosen $name
-        break
-      }
-      if {$ratio < $best_ratio} {
-        set best $name
-        set best_ratio $ratio
-      }
-    }
-    if {$chosen eq ""} {
-      set chosen $best
-    }
-    replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
-    if {$chosen ne $master} {
-      incr sized
-      utl::info FLW 896 "eco_route: [get_full_name $cell] $master to $chosen, slew [format %.0f%% [expr {[net_ratio $net $slew_limit] * 100}]] of the limit"
-    }
-  }
-  utl::info FLW 897 "eco_route: sizing round $round, [llength $violations] pins over a limit, $sized drivers sized"
-  if {!$sized} break
 }
+size_drivers "on the extraction"
 eco_figures "after sizing"
 
+# The nets that hold repair makes or splits have no extraction, and with
+# the extraction alone the repair read them as wires of no length: on
+# top-route-8 it placed a delay cell whose net then read 27.5 fF. So the
+# repair times them on the placement estimate, and every other net keeps
+# its extraction (read again after the estimate). The estimate's wire
+# resistance and capacitance per micron are those of the layer figures
+# times ECO_ESTIMATE_SCALE (1.48 unless set): on top-route-8, for the 332
+# nets over 3 fF that its round made or changed, the final extraction read
+# 1.48 times the placement estimate's wire capacitance at the median (1.17
+# at the 10th percentile, 2.29 at the 90th).
+set estimate_scale 1.48
+if {[info exists ::env(ECO_ESTIMATE_SCALE)]} {
+  set estimate_scale $::env(ECO_ESTIMATE_SCALE)
+}
+set rc_file [open $::env(LAYER_PARASITICS_FILE)]
+set rc_text [read $rc_file]
+close $rc_file
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> wire_r wire_c]} {
+  utl::error FLW 888 "eco_route: no signal wire figures in $::env(LAYER_PARASITICS_FILE)"
+}
+set_wire_rc -signal -resistance [expr {$wire_r * $estimate_scale}] -capacitance [expr {$wire_c * $estimate_scale}]
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-eco_figures "after repair (extraction for untouched nets)"
+eco_figures "after repair (estimate for the nets it made or changed)"
+# The nets that the repair made or split, on the estimate, under the same
+# working limit
+size_drivers "after hold repair"
+# The design's limit goes back to none of its own: the libraries' limits
+# bind again
+set_max_transition 1e9 [current_design]
+eco_figures "after repair and sizing"
 
 # Only what the repair made or resized moves
 set moved {}
