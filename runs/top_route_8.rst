@@ -42,7 +42,10 @@ database as release 1.0):
 
 - Before: setup -12.6 ps at SS (before the footprint ECO, which release 1.0
   also needed), hold -5.8 ps at SS and -16.6 ps at FF (sign-off read -9.7
-  and -20.5 ps on the same database), 121 pins over the slew limit.
+  and -20.5 ps on the same database), 121 pins over the slew limit. The
+  FF figure that the round logged was the first path group's worst, not
+  the design's: its hold repair began from -20.45 ps (RSZ, ring head), and
+  the round logs the worst over all groups since commit 7f7780b.
 - Sizing: 103 drivers took a larger size or their SLVT twin (broadcast
   inverters INVx1 to INVx1 SLVT or INVx2, the OR4x1 chain gates of merge
   column 1 to OR4x2, scan flops, delay cells); the extraction then read no
