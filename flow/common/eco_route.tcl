@@ -98,6 +98,18 @@ set slew_spare 0.20
 if {[info exists ::env(ECO_SLEW_SPARE)]} {
   set slew_spare $::env(ECO_SLEW_SPARE)
 }
+# Sizing up moves cells, and a crowded neighbourhood slows the reroute: on
+# top-route-9 the round sized 794 drivers, 352 of them to a larger cell,
+# and the reroute stalled at two or three violations from its 36th pass to
+# its 44th, where it was stopped (top-route-8, with 103 drivers sized,
+# finished in 31). So a driver whose net is within the libraries' limit
+# less ECO_UPSIZE_SPARE (0.10 unless set, top-route-8's spare) takes only
+# its threshold twin, which keeps the footprint; a larger cell is for nets
+# beyond that.
+set ::upsize_spare 0.10
+if {[info exists ::env(ECO_UPSIZE_SPARE)]} {
+  set ::upsize_spare $::env(ECO_UPSIZE_SPARE)
+}
 proc barred {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
@@ -190,6 +202,8 @@ proc size_drivers {stage} {
       set best $master
       set best_ratio [net_ratio $net $slew_limit]
       set chosen ""
+      set twins_only [expr {[net_ratio $net $::library_limit] <= 1.0 - $::upsize_spare}]
+      set own_area [get_property $lib_cell area]
       # By area, and LVT before SLVT at equal area
       set candidates [dict create]
       foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
@@ -199,6 +213,7 @@ proc size_drivers {stage} {
         # that is itself barred (a scan flop, a delay cell) may take its
         # family's other sizes and twins
         if {[barred $name] && ![barred $master]} continue
+        if {$twins_only && abs([get_property $candidate area] - $own_area) > 1e-6} continue
         # The first copy is the slow corner's, the library that the
         # database's masters map to (a fast corner's cell made swapMaster
         # crash)
