@@ -229,3 +229,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - 40,636 placed cells by sign-off's count, 75.9%
      - `top-route-8 <top_route_8.rst>`_
+   * - top-route-9
+     - ``abarb_top``, top-route-7's routed database with the rerouting ECO sizing to a working slew limit (make signoff on commit 7f7780b)
+     - stopped in the final stage's detailed route after 44 passes (2 violations left); no sign-off of the top; partition SIGNOFF PASS
+     - -12.6 (the ECO's reading before its changes)
+     - n/a
+     - +15.7 (+15.0 at FF), the ECO's reading after hold repair
+     - 0
+     - not reached
+     - 1,857 cells new or resized by the ECO
+     - `top-route-9 <top_route_9.rst>`_

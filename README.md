@@ -38,6 +38,18 @@ signed off again in this run) and the top's routed database of
 top-route-7. The run took 207 minutes (08:31 to 11:58 UTC), 2 h 23 min of it
 in the top's final stage, whose detailed route took 1 h 46 min.
 
+top-route-9 (`runs/top_route_9.rst`) ran the same way on commit 7f7780b,
+whose rerouting ECO sizes drivers to a working slew limit 20% under the
+libraries' (the reroute changed the wire capacitance of untouched nets by
+up to 17.5% at the 99th percentile in top-route-8) and times the nets that
+hold repair makes on a scaled placement estimate. It was stopped in the
+ECO's detailed route after 44 passes with 2 violations left (top-route-8:
+0 after 31), so it has no sign-off of the top; the partition read SIGNOFF
+PASS again. Commit 65b47e4 then lets a driver within 90% of the limit take
+only its threshold twin, which keeps its footprint. The top's final stage
+on main has therefore not been run to sign-off since commit 172efee, and
+the top's figures below are top-route-8's.
+
 **The block is not signed off.** The partition is: `abarb_part` reads
 SIGNOFF PASS (27 checks). The top reads SIGNOFF FAIL with 26 checks passed,
 drc, lvs, setup, hold at every corner, port skew, clock slew, IR drop,
@@ -88,8 +100,10 @@ Open, each in `signoff/pending` with its figure and cause:
   new delay cell drives a long net (0.452 ns, 27.5 fF; its load reads
   0.462 ns), two older delay cells and two line A flops with new delay
   cells on their nets, and five merge chain gates; a delay cell cannot be
-  sized up, and an incremental reroute stops with DRT-1231, so each further
-  round costs a whole detailed route (1 h 46 min);
+  sized up, and an incremental reroute stops with DRT-1231 (also with the
+  named pin's net unrouted, top-route-9's probe), so each further round
+  costs a whole detailed route (1 h 46 min in top-route-8); top-route-9's
+  attempt with a working limit was stopped in that route;
 - the capacitance correlation at both levels: short nets carry the router's
   gcell stubs in the partition, and the top's spine packs its wires more
   tightly than the partition's track use that the layer figures take
