@@ -267,3 +267,23 @@ variants are run by ``make model`` (protocol models page).
        no pin over the limit, port skew 30.0 ps. Closed.
      - top-route-6 (sign-off, clocks); scratch tree on top-route-6's
        placement; top-route-7 (release run)
+   * - The inputs' hold crowds the west edge. Every line and capture input
+       has a minimum input delay of 0 from the mean clock arrival, and its
+       path to the port register is a pin, an input buffer and a short
+       wire, so hold repair delays nearly every bit. In top-route-8's final
+       database 1,362 delay cells lie within 60 x 100 um at the west edge;
+       walked back through their chains, 766 start at a line A, line B or
+       capture data port and 298 after an input buffer (a script over the
+       final extraction's connections). There, nets of about 13 um between
+       a line A flop, a delay cell and a gate extracted at up to 33 fF after
+       the router's detours; eight of top-route-8's 17 slew misses are on
+       such nets (two line A flops' and a new delay cell's).
+     - medium
+     - Open. Not changed yet: the port registers' clock could arrive
+       earlier than the mean arrival, inside the port skew limit (58.8 ps;
+       27.7 ps used), which shortens the hold requirement of every input
+       bit; that needs the top rebuilt from its clock tree. The rerouting
+       ECO now times the nets that hold repair makes on a scaled estimate
+       (commit 7f7780b), which cut its new delay cells from 897 to 206 in
+       top-route-9, but does not move the older ones.
+     - top-route-8 (final database and extraction), top-route-9

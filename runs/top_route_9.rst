@@ -34,11 +34,11 @@ the median for the nets its round had made or changed (1.17 at the 10th
 percentile, 2.29 at the 90th). A second sizing round follows hold repair.
 The log's hold figure is now the worst over all path groups.
 
-A third cause is not addressed: five of top-route-8's 17 pins sit in the
-crowded line A input region at the west edge (about 1,000 delay cells for
-the line inputs' hold lie within 40 x 80 um there), where nets of about
-13 um extracted at up to 33 fF after the router's detours; no estimate
-before routing foresees that.
+A third cause is not addressed: eight of top-route-8's 17 pins sit in
+the crowded input region at the west edge (1,362 delay cells, nearly all
+for the line and capture inputs' hold, lie within 60 x 100 um there; see
+the design review), where nets of about 13 um extracted at up to 33 fF
+after the router's detours; no estimate before routing foresees that.
 
 How it ran
 ----------
