@@ -103,7 +103,11 @@ unrouted:
   a scan input in the capture stage, and then on both of those and a
   third.
 
-So a pin that stops the router keeps stopping it with its own net
-unrouted: the wires are not the cause, and destroying them, which the
+The flops named in these stops and in the earlier ones lie 20 to 240 um
+from the seven resized cells (positions from the top's DEF before the
+ECO; the new delay cells' places were not read), and top-route-7's routed
+database stopped the same way with no change at all. So a pin that stops
+the router keeps stopping it with its own net unrouted, far from any
+change: the wires are not the cause, and destroying them, which the
 router's known recipe for this stop asks for, does not help here. The
 whole-design reroute stays.
