@@ -239,3 +239,13 @@ router's total, from a route of the placed database without a clock tree.
      - not reached
      - 1,857 cells new or resized by the ECO
      - `top-route-9 <top_route_9.rst>`_
+   * - top-route-9 scratch
+     - ``abarb_top``, the rerouting ECO of commit 65b47e4 on the same first extraction (scratch folder, script and extraction only)
+     - ECO and whole reroute, routed clean in 47 passes; extraction: 1 pin over the slew limit (322.5 ps), none over a capacitance limit; no footprint ECO, no sign-off
+     - -13.2 (before the footprint ECO)
+     - n/a
+     - +14.5 (+7.9 at FF)
+     - 0
+     - 0 (router)
+     - 1,790 cells new or resized by the ECO
+     - `top-route-9 <top_route_9.rst>`_

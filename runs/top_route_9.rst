@@ -80,13 +80,43 @@ What it shows
   itself: 206 delay cells instead of 897 for the same 1,226 endpoints, to
   the same +15 ps at the ECO's reading. Sign-off did not read this run.
 - The working limit sized 794 drivers where top-route-8 sized 103, and the
-  reroute did not converge in the time the session had. Whether the
-  352 larger cells cause that is not shown; commit 65b47e4 (after this
-  run) lets a driver whose net is within 90% of the libraries' limit take
-  only its SLVT twin, which keeps its footprint. A scratch trial of that
-  change is recorded in the closing note of the session, not here.
-- The ECO's slew figures on the rerouted top were not measured, since the
-  route did not end.
+  reroute did not converge in the time the session had. Commit 65b47e4
+  (after this run) lets a driver whose net is within 90% of the libraries'
+  limit take only its SLVT twin, which keeps its footprint.
+- The ECO's slew figures on this run's rerouted top were not measured,
+  since the route did not end.
+
+Scratch trial of commit 65b47e4
+-------------------------------
+
+The final stage's ECO script of commit 65b47e4 was run in a scratch folder
+on the same first extraction, at 8 threads as the flow runs it, with an
+extraction of the rerouted database (the kit's rules, as the flow's final
+report extracts) and a slew and capacitance report added at its end. It
+is not a sign-off figure: the footprint ECO, the final report and
+sign-off did not run on it.
+
+- 1,277 pins over the working limit; 727 drivers sized, 444 to their SLVT
+  twin and 283 to a larger cell; 166 pins left over the working limit and
+  none over the libraries' limit; 273 delay cells for the 1,226 hold
+  endpoints; 1,790 cells new or resized.
+- Detailed route of the whole design: 0 violations after 47 passes in
+  1 h 23 min (35,769, 13,540, 11,896, 3,783, 2,332, 1,654, 1,253, 970,
+  761, 656, 361, 227, 145, 78, 39, 34, 29, 9, 7, 5, 2, then 1 or 2 from
+  pass 36 to pass 46);
+  no antenna violation; peak 17.6 GB.
+- On the new extraction: one pin over the slew limit
+  (``u_merge.g_column[1].g_stage.u_column/_199_/A``, 322.5 ps against
+  320 ps), no pin over a capacitance limit; setup -13.2 ps before the
+  footprint ECO (top-route-8: -16.9 ps, closed to +10.7 ps at sign-off
+  by that ECO's swaps); hold +14.5 ps at SS and +7.9 ps at FF at this
+  session's reading (top-route-8: +14.8 and +12.0 ps, and sign-off read
+  +36.3 and +11.4 ps).
+
+The footprint ECO that follows in the flow swaps the drivers of pins over
+the limit to their SLVT twin. Whether sign-off then reads the top's slew
+closed, and hold at FF still met, is for the next run of
+``make signoff`` to show.
 
 Incremental detailed routing (DRT-1231)
 ---------------------------------------

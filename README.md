@@ -46,9 +46,13 @@ hold repair makes on a scaled placement estimate. It was stopped in the
 ECO's detailed route after 44 passes with 2 violations left (top-route-8:
 0 after 31), so it has no sign-off of the top; the partition read SIGNOFF
 PASS again. Commit 65b47e4 then lets a driver within 90% of the limit take
-only its threshold twin, which keeps its footprint. The top's final stage
-on main has therefore not been run to sign-off since commit 172efee, and
-the top's figures below are top-route-8's.
+only its threshold twin, which keeps its footprint. A scratch run of that
+ECO on the same database (not a sign-off figure, `runs/top_route_9.rst`)
+routed the whole design clean in 47 passes and 1 h 23 min, and its
+extraction read one pin over the slew limit (322.5 ps against 320 ps) and
+none over a capacitance limit, before the footprint ECO that follows in
+the flow. The top's final stage on main has not been run to sign-off
+since commit 172efee, and the top's figures below are top-route-8's.
 
 **The block is not signed off.** The partition is: `abarb_part` reads
 SIGNOFF PASS (27 checks). The top reads SIGNOFF FAIL with 26 checks passed,
