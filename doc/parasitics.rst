@@ -116,6 +116,63 @@ floorplan and the same share of it as of the setup margin at later stages:
 none on the routed design, which is judged on its extraction. The partition's
 flow and the top's pass them as SLEW_MARGIN and CAP_MARGIN to each stage.
 
+Fanout
+~~~~~~
+
+The stepped margins have no fanout bound. ``scripts/fanout_slew.tcl`` lists
+every signal net with 8 loads or more (clock nets left out) and the worst
+slew at its loads; ``scripts/fanout_slew.py`` compares two such lists. The
+figures below are from part-route-4's databases in the release build: the
+final database on the flow's own extraction and the placement database on
+the placement estimate, both at SS in mode ``func``, against the libraries'
+320 ps. They were read on 2026-12-27 and were not run again since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loads
+     - Nets
+     - Median slew (ps)
+     - Worst slew (ps)
+     - Over 80% of the limit
+     - Slew growth from placement, median and worst
+   * - 8 to 15
+     - 145
+     - 104.7
+     - 200.1
+     - 0
+     - 1.06, 1.55
+   * - 16 to 31
+     - 84
+     - 149.1
+     - 208.0
+     - 0
+     - 1.08, 1.41
+   * - 32 to 63
+     - 233
+     - 191.3
+     - 319.5
+     - 6
+     - 1.19, 1.91
+   * - 64 and more
+     - 53
+     - 195.4
+     - 310.0
+     - 4
+     - 1.28, 2.05
+
+Every net over 80% of the limit on the final database has at least 32
+loads. They are the placement repair's buffers that broadcast a select to
+a register bank's gates or a scan enable to its flops, within boxes of 7 to
+40 um: the 48-load net of part-route-2's slew miss (167 ps at placement,
+319.5 ps on the final database after its driver's threshold swap), 85 loads
+(166 to 310 ps) and 114 loads (144 to 295 ps). The placement margin of 31%
+lets a net's slew grow by 1.45 times before it fails, and nets of 32 loads
+or more grew by up to 2.05 times. A fanout bound of 32 at the partition's
+repairs is therefore justified. It changes the partition, so its views and
+the whole top are built again with it; that has not been run, and the
+bound is open.
+
 The top also buffers every wire longer than a derived length
 (``flow/abarb_top/wire_length.tcl``, 116 um on M3 with the current figures):
 on top-route-2 the router ran vertical nets of up to 232 um on M2 and M3 in
