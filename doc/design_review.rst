@@ -194,12 +194,16 @@ variants are run by ``make model`` (protocol models page).
        sign-off extraction. The partition is extracted without the top's M6
        wires above it, and the top sees it only as an abstract.
      - medium
-     - Built, and open. ``make coupling-part`` extracts the partition also
-       with a grounded wire on every M6 track above it and with the top's own
-       M6 over its densest copy, and times each at SS and FF. On part-route-3
-       setup misses by 6.8 ps on one path under the full cover (hold +0.4 ps
-       at FF); with the top's M6 of top-route-2 setup is +6.9 ps and hold
-       +1.4 ps.
+     - Built; met on part-route-5, which is not yet under a built top.
+       ``make coupling-part`` extracts the partition also with a grounded
+       wire on every M6 track above it and with the top's own M6 over its
+       densest copy, and times each at SS and FF. On part-route-3 and
+       part-route-4 setup misses by 6.8 ps on one path under the full cover
+       (hold +0.4 ps at FF); with the top's M6 of top-route-2 setup is
+       +6.9 ps and hold +1.4 ps. Since part-route-5 the partition's final ECO
+       times setup on an extraction under the full cover, and the fanout
+       bound took setup to +28.6 ps: under the full cover setup is +29.1 ps
+       and hold at FF +1.0 ps (+0.6 ps without it).
      - ``make coupling-part`` (bad case ``tests/cases/coupling_setup_margin.mk``,
        ``make coupling-cases``)
    * - One broadcast register drives all six partitions. Each of its 590

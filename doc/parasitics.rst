@@ -168,10 +168,15 @@ a register bank's gates or a scan enable to its flops, within boxes of 7 to
 319.5 ps on the final database after its driver's threshold swap), 85 loads
 (166 to 310 ps) and 114 loads (144 to 295 ps). The placement margin of 31%
 lets a net's slew grow by 1.45 times before it fails, and nets of 32 loads
-or more grew by up to 2.05 times. A fanout bound of 32 at the partition's
-repairs is therefore justified. It changes the partition, so its views and
-the whole top are built again with it; that has not been run, and the
-bound is open.
+or more grew by up to 2.05 times. A fanout bound is therefore justified,
+and the partition's SDC sets one of 31 loads, which its repairs keep.
+
+On part-route-5, the partition built with the bound (a scratch run, not yet
+under a built top), the timing-driven placement split 54 nets, cell area
+grew by 1.4%, and the final database read 158 nets of 8 to 15 loads (worst
+201.6 ps) and 672 of 16 to 31 (worst 266.4 ps, one over 80% of the limit).
+Sign-off read setup +28.6 ps at SS, against +8.4 ps on part-route-4, and a
+worst slew of 0.2664 ns (``runs/part_route_5.rst``).
 
 The top also buffers every wire longer than a derived length
 (``flow/abarb_top/wire_length.tcl``, 116 um on M3 with the current figures):

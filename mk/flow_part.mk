@@ -170,8 +170,12 @@ $(PART_WORK)/5_route.odb: $(PART_STAMPS)/route.sum $(PART_WORK)/5_1_grt.odb
 part-route: $(PART_WORK)/5_route.odb
 
 # Final database, extraction, netlist and GDS
-# The flow's final stage extracts the routed database. The ECO then repairs
-# setup and slew against that extraction by threshold swaps, which keep
+# The flow's final stage extracts the routed database. The top routes M6
+# over the partition, which its own extraction leaves out, so the routed
+# database is extracted again with a grounded wire on every M6 track above
+# it (scripts/m6_coupling.tcl), the bound that make coupling-part judges. The
+# ECO then repairs setup and slew against that extraction by threshold
+# swaps, which keep
 # every footprint and wire (flow/common/eco.tcl), writes the fill stage's
 # database again, and the final report extracts, writes the netlist and
 # streams the GDS from it. With ECO_ROUTE=1 it may also buffer, and reroutes
@@ -179,16 +183,21 @@ part-route: $(PART_WORK)/5_route.odb
 # DRT-1231 on a net it had not touched.
 PART_LIB_SS := $(sort $(filter-out %FAKE.lib,$(foreach vt,$(PART_VT), \
   $(wildcard $(PART_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*))))
-PART_ECO_ENV := ECO_DATABASE=$(PART_RESULTS)/6_final.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef \
+PART_COVER_SPEF := $(PART_RESULTS)/6_final_m6_cover.spef
+PART_ECO_ENV := ECO_DATABASE=$(PART_RESULTS)/6_final.odb ECO_SPEF=$(PART_COVER_SPEF) \
   ECO_SDC_FILE=$(PART_ROOT)/flow/abarb_part/func.sdc ECO_OUTPUT=$(PART_RESULTS)/6_1_fill.odb \
   ECO_LIB_FILES="$(PART_LIB_SS) $(PART_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PART_PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib" \
   DONT_USE_CELLS="$(PART_DONT_USE)" LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_REPORT_DIR=$(PART_REPORTS) \
   FILL_CELLS="$(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))"
 
-$(eval $(call part_stamp,final,$(PART_STAMPS)/route.sum $(PART_ROOT)/flow/common/eco.tcl,))
+$(eval $(call part_stamp,final,$(PART_STAMPS)/route.sum $(PART_ROOT)/flow/common/eco.tcl $(PART_ROOT)/scripts/m6_coupling.tcl,))
 
 $(PART_WORK)/6_final.odb: $(PART_STAMPS)/final.sum $(PART_WORK)/5_route.odb
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-finish
+	COUPLING_DATABASE=$(PART_RESULTS)/6_final.odb COUPLING_COVER=tracks COUPLING_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
+	  COUPLING_LAYER_RC=$(PART_KIT_DIR)/layer_rc.tcl COUPLING_SPEF=$(PART_COVER_SPEF) COUPLING_M5=$(PART_REPORTS)/6_m6_cover_m5.csv \
+	  openroad -no_init -no_splash -threads $(PART_CORES) -exit $(PART_ROOT)/scripts/m6_coupling.tcl > $(PART_LOGS)/6_m6_cover.log 2>&1 \
+	  || { tail -n 5 $(PART_LOGS)/6_m6_cover.log; exit 1; }
 	$(PART_ECO_ENV) openroad -no_init -no_splash -threads $(PART_CORES) -exit $(PART_ROOT)/flow/common/eco.tcl > $(PART_LOGS)/6_eco.log 2>&1
 	grep FLW-088 $(PART_LOGS)/6_eco.log
 	$(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report

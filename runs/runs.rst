@@ -249,3 +249,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router)
      - 1,790 cells new or resized by the ECO
      - `top-route-9 <top_route_9.rst>`_
+   * - part-route-5
+     - ``abarb_part``, fanout bound of 31 loads, final ECO timed under a grounded M6 cover (scratch clone, ``make part-final``)
+     - GDS, routed clean; SIGNOFF PASS (28 checks, fanout among them); ``coupling-part`` under the full cover passes; no top built on it yet
+     - +28.6 (sign-off)
+     - 0
+     - +16.8 at SS (+0.6 at FF)
+     - 0
+     - 0 (router and drc)
+     - 24,040 placed cells by sign-off's count, 56.4%
+     - `part-route-5 <part_route_5.rst>`_

@@ -59,6 +59,13 @@ set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $core_inputs $ring_inputs [get_ports {ring_rst core_clk ring_clk part_index[*]}]]
 set_load 10 [concat $core_outputs $ring_outputs]
 
+# Fanout bound
+# On part-route-4, every net that routed to over 80% of the slew limit had
+# 32 loads or more, and such nets' slew grew up to 2.05 times from the
+# placement estimate to the extraction, beyond the placement stage's slew
+# margin (Parasitics and stage margins, Fanout). The repairs split them.
+set_max_fanout 31 [current_design]
+
 # Port budgets, from the top floorplan
 # The partition's south edge faces the spine. Its inputs come from the top's
 # broadcast register in the spine and its outputs go to its own merge buffer
