@@ -3,8 +3,7 @@ part-route-5: the partition with a fanout bound and its ECO timed under the M6 c
 
 part-route-5 is the partition built by ``make part-final`` (``PART_CORES=6``,
 the thread count of ``make signoff``) in a scratch clone of main with the
-two changes of commit "Partition: fanout bound of 31 loads, and the final
-ECO times setup under a grounded M6 cover" applied, in a build folder that
+two changes of commit 0c2dc76 applied (the same content), in a build folder that
 held a copy of part-route-4's kit and partition. By their content stamps,
 make kept synthesis and rebuilt the partition from the floorplan, since the
 SDC changed. It ran from 18:33 to 19:21 UTC on 2026-12-27, beside the top's
