@@ -110,6 +110,18 @@ set ::upsize_spare 0.10
 if {[info exists ::env(ECO_UPSIZE_SPARE)]} {
   set ::upsize_spare $::env(ECO_UPSIZE_SPARE)
 }
+# A driver that is already SLVT has no twin left, and the footprint ECO
+# after the reroute can do nothing for it. On top-route-10 the reroute
+# raised the slew of drivers that the round left alone by up to 17.4% at the
+# 99th percentile, and its one pin over the limit was on the net of an
+# OR4x1 SLVT (u_merge.chain[695]) that had read 86% of the limit before it;
+# 67 SLVT drivers between the working limit and 90% got nothing. So such a
+# driver takes a larger cell from ECO_SLVT_UPSIZE_SPARE (0.15 unless set,
+# 1 - 1/1.174) under the libraries' limit.
+set ::slvt_upsize_spare 0.15
+if {[info exists ::env(ECO_SLVT_UPSIZE_SPARE)]} {
+  set ::slvt_upsize_spare $::env(ECO_SLVT_UPSIZE_SPARE)
+}
 proc barred {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
@@ -202,7 +214,8 @@ proc size_drivers {stage} {
       set best $master
       set best_ratio [net_ratio $net $slew_limit]
       set chosen ""
-      set twins_only [expr {[net_ratio $net $::library_limit] <= 1.0 - $::upsize_spare}]
+      set spare [expr {[string match *_ASAP7_75t_SL $master] ? $::slvt_upsize_spare : $::upsize_spare}]
+      set twins_only [expr {[net_ratio $net $::library_limit] <= 1.0 - $spare}]
       set own_area [get_property $lib_cell area]
       # By area, and LVT before SLVT at equal area
       set candidates [dict create]
