@@ -281,7 +281,9 @@ variants are run by ``make model`` (protocol models page).
        final extraction's connections). There, nets of about 13 um between
        a line A flop, a delay cell and a gate extracted at up to 33 fF after
        the router's detours; eight of top-route-8's 17 slew misses are on
-       such nets (two line A flops' and a new delay cell's).
+       such nets (two line A flops' and a new delay cell's). In
+       top-route-10 none of them is over the limit, and its one slew miss
+       is in the merge's chain, not at the west edge.
      - medium
      - Open. Not changed yet: the port registers' clock could arrive
        earlier than the mean arrival, inside the port skew limit (58.8 ps;
@@ -289,5 +291,6 @@ variants are run by ``make model`` (protocol models page).
        bit; that needs the top rebuilt from its clock tree. The rerouting
        ECO now times the nets that hold repair makes on a scaled estimate
        (commit 7f7780b), which cut its new delay cells from 897 to 206 in
-       top-route-9, but does not move the older ones.
+       top-route-9 (273 in top-route-10), but does not move the older
+       ones.
      - top-route-8 (final database and extraction), top-route-9

@@ -770,9 +770,8 @@ top has no Liberty model of its own. The chip times it from its netlist and
 SPEF, with the partition's views or, for the paths between a partition and
 the top, with the partitions' netlists and SPEF as flat timing does.
 
-``make handoff`` ran inside top-route-8's ``make signoff`` run
-(``runs/top_route_8.rst``) and built every view from part-route-4 and
-top-route-8. top-route-8 is routed with no violation and passes drc, lvs,
-setup and hold, but misses the slew limit on 17 pins and one pin's
-capacitance limit (``signoff/pending``), so its views are not for
-tape-out.
+``make handoff`` ran inside top-route-10's ``make signoff`` run
+(``runs/top_route_10.rst``) and built every view from part-route-4 and
+top-route-10. top-route-10 is routed with no violation and passes drc, lvs,
+setup and hold, but misses the slew limit on one pin (0.3224 ns against
+0.32 ns, ``signoff/pending``), so its views are not for tape-out.

@@ -242,8 +242,9 @@ after routing. Each target writes its figures under ``build/timing`` even
 when a goal is missed, and fails in that case.
 The figures come from ``make timing`` inside ``make signoff``: the
 partition's from the release run (part-route-4, whose figures equal
-part-route-3's and which top-route-8's run measured again with the same
-result), the top's from top-route-8, both routed with no violation. top-route-6's, in brackets
+part-route-3's and which the runs of top-route-8 and top-route-10 measured
+again with the same result), the top's from top-route-10, both routed with
+no violation. top-route-6's, in brackets
 where given, come from ``make timing`` on its final database after a second
 ECO pass by hand.
 
@@ -263,9 +264,10 @@ ECO pass by hand.
    * -
      - top
      - 0.95 to 1.05
-     - 0.910 (missed); 0.849 over the nets over 20 um (top-route-7: 0.916
-       and 0.852; top-route-6: 0.913 and 0.848)
-     - top-route-8
+     - 0.909 (missed); 0.848 over the nets over 20 um (top-route-8: 0.910
+       and 0.849; top-route-7: 0.916 and 0.852; top-route-6: 0.913 and
+       0.848)
+     - top-route-10
    * - Nets over 20 um within 10%, estimate after global routing
      - partition
      - at least 90%
@@ -274,8 +276,9 @@ ECO pass by hand.
    * -
      - top
      - at least 90%
-     - 26.9% (missed; top-route-7: 27.0%; top-route-6: 26.6%)
-     - top-route-8
+     - 26.4% (missed; top-route-8: 26.9%; top-route-7: 27.0%; top-route-6:
+       26.6%)
+     - top-route-10
    * - Median ratio and long nets within 10%, placement estimate (not judged)
      - partition
      - as above
@@ -285,10 +288,10 @@ ECO pass by hand.
    * -
      - top
      - as above
-     - 0.788 and 12.7%; 0.794 and 12.8% in top-route-7, 0.788 and 12.7% in
-       top-route-6, 0.761 and 8.5% in top-route-2, with the earlier
-       capacitance figures
-     - top-route-8
+     - 0.788 and 12.6%; 0.788 and 12.7% in top-route-8, 0.794 and 12.8% in
+       top-route-7, 0.788 and 12.7% in top-route-6, 0.761 and 8.5% in
+       top-route-2, with the earlier capacitance figures
+     - top-route-10
    * - Endpoints that met the post-CTS margin and fail after routing
      - partition
      - none
@@ -297,9 +300,9 @@ ECO pass by hand.
    * -
      - top
      - none
-     - none of 30,647 (met; the same in top-route-7 and top-route-6; 6
-       endpoints in top-route-2)
-     - top-route-8
+     - none of 30,647 (met; the same in top-route-8, top-route-7 and
+       top-route-6; 6 endpoints in top-route-2)
+     - top-route-10
 
 The estimate after global routing reads twice the extraction on nets under
 2 um (12,908 of them on part-route-2's database), where each pin reaches the
@@ -392,12 +395,14 @@ or without a cover, has negative slack. ``make coupling-cases`` runs it with
 ``tests/cases/coupling_setup_margin.mk``, which asks for a whole period of
 setup slack, and passes only if the target then fails on setup.
 
-The figures below are from a scratch run on the final database of
-part-route-2, with the top's M6 cut from top-route-2 over ``g_part[5]``
-(north row, R0). That copy has 1,209 um of signal wire on M6 above it, the
-most of the six, which range from 408 to 1,209 um. The top's M6 straps
-cover about 5% of each copy. Without a cover the run gives the sign-off's
-own figures for part-route-2, so only the cover differs.
+The figures below come from ``make coupling-part`` in top-route-10's run
+(part-route-4, with the top's M6 of top-route-10 cut over ``g_part[1]``,
+south row, MX: 594.9 um of signal wire on M6 above it, the most of the six,
+which range from 56.0 to 594.9 um, and M6 covering 10.1 to 10.2% of each
+copy's box) and from the same target run in the scratch clone of
+part-route-5 with the track cover only (``COUPLING_COVERS=tracks``). Without
+a cover each run gives its partition's own sign-off figures, so only the
+cover differs.
 
 .. list-table::
    :header-rows: 1
@@ -407,54 +412,67 @@ own figures for part-route-2, so only the cover differs.
      - Hold at SS (ps)
      - Hold at FF (ps)
      - Failing endpoints
-   * - none
-     - 6.0
-     - 18.7
-     - 0.3
+   * - none, part-route-4
+     - 8.4
+     - 8.6
+     - 1.5
      - none
-   * - the top's M6 over ``g_part[5]``
-     - 5.5
-     - 18.7
-     - 0.2
+   * - the top's M6 over ``g_part[1]``, part-route-4
+     - 7.8
+     - 8.7
+     - 1.3
      - none
-   * - a grounded wire on every track
-     - 2.3
-     - 18.7
-     - -1.1
-     - 1 (hold at FF)
+   * - a grounded wire on every track, part-route-4
+     - -6.8
+     - 10.2
+     - 0.4
+     - 1 (setup at SS)
+   * - none, part-route-5
+     - 28.6
+     - 16.8
+     - 0.6
+     - none
+   * - a grounded wire on every track, part-route-5
+     - 29.1
+     - 16.6
+     - 1.0
+     - none
 
 .. list-table::
    :header-rows: 1
 
    * - M6 above the partition
-     - Median increase, 1,823 nets on M5
+     - Median increase, nets on M5
      - Total increase
-     - Median increase, 631 nets with over 20 um of M5
+     - Median increase, nets with over 20 um of M5
      - Added per um of M5 (fF)
-   * - the top's M6 over ``g_part[5]``
-     - 0.3%
-     - 0.6%
-     - 0.7%
-     - 0.002
-   * - a grounded wire on every track
-     - 6.4%
-     - 8.7%
-     - 10.6%
-     - 0.025
+   * - the top's M6 over ``g_part[1]``, part-route-4
+     - 0.7% of 1,839
+     - 1.0%
+     - 1.2% of 664
+     - 0.0029
+   * - a grounded wire on every track, part-route-4
+     - 6.2% of 1,839
+     - 8.5%
+     - 10.3% of 664
+     - 0.0246
+   * - a grounded wire on every track, part-route-5
+     - 6.0% of 1,964
+     - 8.8%
+     - 10.8% of 640
+     - 0.0243
 
-The increases are in the wire capacitance that the timer sees at SS. Setup
-is met under both covers. The worst setup slack, at the register file of
-bank 0 with and without a cover, drops by 3.7 ps under the full cover. Hold at FF fails under the full
-cover at one endpoint, the scan input of
-``u_release_queue.g_entry[2].stored[354]``, which is also the worst hold
-endpoint without a cover (0.3 ps). Its capture clock leaf
-(``clkbuf_leaf_20`` of that entry's gated clock) drives a long M5 wire and
-slows more than the launch side, so the check loses 1.4 ps. The top's actual
-M6 costs only 0.5 ps of setup and 0.1 ps of hold, because top-route-2 has
-little signal wire on M6 over any copy. A capture bus routed on M6 over the
-north row, as the floorplan plans it, would bring the cover closer to the
-full case, so the partition is held to that one. Its hold at FF is open
-until that endpoint gains margin.
+The increases are in the wire capacitance that the timer sees at SS. On
+part-route-4 one setup path misses by 6.8 ps under the full cover, 15.2 ps
+below its slack without one. A capture bus routed on M6 over the north row,
+as the floorplan plans it, would bring the cover closer to the full case, so
+the partition is held to that one. Since commit 0c2dc76 the partition's
+final ECO times setup on an extraction under the full cover
+(``mk/flow_part.mk``), and the same commit's fanout bound took setup to
++28.6 ps; on part-route-5 the ECO read +29.1 ps under the cover and swapped
+nothing. Hold at FF, which the ECO does not repair, is +1.0 ps under the
+cover and +0.6 ps without it. On part-route-2 (the first run of this
+target) setup was +2.3 ps under the full cover and hold at FF -1.1 ps.
 
 The cover is grounded. A top wire that switches against a partition wire
 raises its effective coupling for setup and lowers it for hold, and that is

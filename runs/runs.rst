@@ -259,3 +259,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - 24,040 placed cells by sign-off's count, 56.4%
      - `part-route-5 <part_route_5.rst>`_
+   * - top-route-10
+     - ``abarb_top``, top-route-7's routed database with the rerouting ECO of commits 7f7780b and 65b47e4 (make signoff on commit eb35e44)
+     - GDS, routed clean; SIGNOFF OPEN (27 passed; slew on 1 pin open, 0.3224 ns)
+     - +10.9 (sign-off)
+     - 0
+     - +37.4 (+7.3 at FF)
+     - 0
+     - 0 (router and drc)
+     - 40,637 standard cells, 1,790 new or resized by the ECO
+     - `top-route-10 <top_route_10.rst>`_

@@ -18,16 +18,16 @@ abarb_part,wire_length_um,207176
 abarb_top,bench_capture_latency_cycles,3
 abarb_top,bench_in_sequence_latency_cycles,8
 abarb_top,bench_line_rate_permille,1000
-abarb_top,cell_area_um2,7921.98
+abarb_top,cell_area_um2,7925.24
 abarb_top,core_area_um2,153080
 abarb_top,die_area_um2,154793
 abarb_top,excepted_endpoints,704
 abarb_top,exceptions,8
-abarb_top,hold_slack_ns,0.011363
+abarb_top,hold_slack_ns,0.007296
 abarb_top,max_delays_ns,1.176
 abarb_top,period_ns,1.176
-abarb_top,power_mw,291.522
-abarb_top,setup_slack_ns,0.010739
+abarb_top,power_mw,291.524
+abarb_top,setup_slack_ns,0.01091
 abarb_top,synth_cells,26551
 abarb_top,timed_endpoints,61294
-abarb_top,wire_length_um,1.20355e+06
+abarb_top,wire_length_um,1.20048e+06
