@@ -78,10 +78,10 @@ On part-route-4 the worst were 319.5 ps (48 loads) and 310.0 ps (85 loads).
 What is open or was not checked
 -------------------------------
 
-* The top has not been built on this partition. Its views change, so the
-  top is rebuilt from synthesis; a scratch build of it (top-route-11) was
-  started beside top-route-10's sign-off and is recorded in the README's
-  state, not here.
+* No top on this partition has been signed off. Its views change, so the
+  top is rebuilt from synthesis; a scratch build of it (top-route-11) ran
+  through its final stage beside top-route-10's sign-off, and the README's
+  state gives its ECO readings.
 * Hold at FF is +0.6 ps. Flat timing has read hold inside a block a few ps
   worse than the block alone; that reading waits for the top.
 * Port skew rose from 24.6 to 42.0 ps and is within its limit. Its cause was

@@ -46,9 +46,12 @@ Main has moved on since eb35e44, and no `make signoff` has run on it yet:
   `make part-final` on the same content) reads SIGNOFF PASS (28 checks),
   setup +28.6 ps (part-route-4: +8.4 ps), worst slew 0.2664 ns, hold
   +0.6 ps at FF, and meets setup under the full M6 cover (+29.1 ps). Its
-  views differ, so the top is rebuilt from synthesis on it; that build
-  (top-route-11) has reached its final stage in a scratch clone and has no
-  figures yet.
+  views differ, so the top is rebuilt from synthesis on it. That build
+  (top-route-11, a scratch clone on main's content at commit 6fcebd7) was
+  routed with no violation and ran its final stage: its footprint ECO read
+  setup +23.9 ps and three delay cells' outputs over the slew limit (worst
+  hold11290/Y, 0.372 ns). Those are the ECO's readings; top-route-11 has
+  not been signed off.
 - Commit 6fcebd7 lets the rerouting ECO size a driver that is already SLVT
   from 85% of the slew limit, the cause of top-route-10's one slew pin.
 
