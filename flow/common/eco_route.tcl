@@ -180,6 +180,10 @@ proc net_ratio {net slew_limit} {
   }
   return $worst
 }
+# The kit's delay cells, which hold repair uses (see above)
+proc delay_cell {master} {
+  return [regexp {^HB[1-4]xp67_ASAP7_75t_(L|SL)$} $master]
+}
 proc size_drivers {stage} {
   for {set round 1} {$round <= 3} {incr round} {
     set violations [drv_violations]
@@ -206,6 +210,8 @@ proc size_drivers {stage} {
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
       set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+      # A delay cell's net is buffered instead (buffer_delay_cells)
+      if {[delay_cell $master]} continue
       if {$lib_cell eq "" || ![regexp {^(.+?)x(\d+f?|p\d+)_ASAP7_75t_(L|SL)$} $master -> family]} {
         utl::info FLW 895 "eco_route: [get_full_name $cell] ($master) has no family to size in"
         continue
@@ -260,6 +266,61 @@ proc size_drivers {stage} {
     if {!$sized} break
   }
 }
+# A delay cell has one size, and it is weak: on top-route-11 hold repair
+# had placed HB4xp67 cells at the driver's end of the ring's links between
+# partitions, each driving some 80 um of wire to the next partition's
+# input. This round took 53 of them, whose nets read over the working
+# limit, to their SLVT twin (up to 123% of the working limit after it), and
+# after the reroute three ended over the libraries' limit (hold11290/Y at
+# 0.3718 ns, 1.50 times its reading here). So a delay cell whose net is
+# over the working limit gets a buffer at its output, in its own place,
+# that drives the net's loads; sizing then takes that buffer to the size
+# the wire needs, and hold repair, which follows, sees the delay cell's
+# lighter load. A delay cell on a path with less than
+# ECO_DELAY_BUFFER_SETUP_PS of setup slack (30 unless set) keeps its net,
+# and is logged.
+set ::delay_buffer_setup 30
+if {[info exists ::env(ECO_DELAY_BUFFER_SETUP_PS)]} {
+  set ::delay_buffer_setup $::env(ECO_DELAY_BUFFER_SETUP_PS)
+}
+set ::delay_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+if {$::delay_buffer_cell eq ""} {
+  utl::error FLW 878 "eco_route: no BUFx2_ASAP7_75t_L in the libraries"
+}
+proc buffer_delay_cells {stage} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach violation [drv_violations] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $violation 0]]]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[delay_cell [get_property $cell ref_name]]} {
+        dict set drivers [get_full_name $cell] $driver
+      }
+    }
+  }
+  set buffered 0
+  dict for {name driver} $drivers {
+    set net [get_nets -of_objects $driver]
+    set ratio [net_ratio $net $::working_limit]
+    set setup [get_property $driver slack_max]
+    if {$setup ne "" && $setup < $::delay_buffer_setup} {
+      utl::info FLW 877 "eco_route: $name keeps its net at [format %.0f%% [expr {$ratio * 100}]] of the working limit, setup slack [format %.1f $setup] ps"
+      continue
+    }
+    lassign [[$block findInst $name] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::delay_buffer_cell -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name dbuf_$name -net_name dbuf_net_$name]
+    incr buffered
+    utl::info FLW 876 "eco_route: $name drove its net at [format %.0f%% [expr {$ratio * 100}]] of the working limit, buffered by [get_full_name $buffer]"
+  }
+  utl::info FLW 875 "eco_route: $stage, [dict size $drivers] delay cells over the working limit, $buffered buffered"
+  return $buffered
+}
+
 size_drivers "on the extraction"
 eco_figures "after sizing"
 
@@ -288,24 +349,49 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
+# The buffers' nets are new, and time on the estimate
+if {[buffer_delay_cells "on the extraction"]} {
+  size_drivers "after buffering the delay cells"
+  eco_figures "after buffering the delay cells"
+}
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 eco_figures "after repair (estimate for the nets it made or changed)"
 # The nets that the repair made or split, on the estimate, under the same
-# working limit
+# working limit; a delay cell that the repair placed on a long net is
+# buffered too, and hold is repaired again, since the lighter load speeds
+# the delay cell up
 size_drivers "after hold repair"
+if {[buffer_delay_cells "after hold repair"]} {
+  size_drivers "after buffering the repair's delay cells"
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  size_drivers "after the second hold repair"
+  eco_figures "after the second hold repair"
+}
 # The design's limit goes back to none of its own: the libraries' limits
 # bind again
 set_max_transition 1e9 [current_design]
 eco_figures "after repair and sizing"
 
-# Only what the repair made or resized moves
+# Only what the repair made or resized to a new footprint moves. A cell
+# that took its threshold twin keeps its footprint, and stays where it is:
+# on top-route-11, legalization moved 128 of the 313 such cells, by up to
+# 21.9 um (hold11290, 11.3 um away from its load), while it moved the 297
+# cells sized to a larger footprint by 5.8 um at most.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  set master [$inst getMaster]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$master getName]} {
     $inst setPlacementStatus LOCKED
   } else {
+    if {[dict exists $before $name]} {
+      set old_master [[ord::get_db] findMaster [dict get $before $name]]
+      if {[$old_master getWidth] == [$master getWidth] && [$old_master getHeight] == [$master getHeight]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
     lappend moved $inst
     set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
     utl::info FLW 894 "eco_route: $name $was to [[$inst getMaster] getName]"
