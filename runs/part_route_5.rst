@@ -84,8 +84,16 @@ What is open or was not checked
   state gives its ECO readings.
 * Hold at FF is +0.6 ps. Flat timing has read hold inside a block a few ps
   worse than the block alone; that reading waits for the top.
-* Port skew rose from 24.6 to 42.0 ps and is within its limit. Its cause was
-  not read.
+* Port skew rose from 24.6 to 42.0 ps and is within its limit. Read after
+  the run (OpenSTA on both final databases with sign-off's SS extraction,
+  clock arrival at every core_clk register, a scratch script): the main
+  register branch arrives later than on part-route-4 (median 350.3 ps
+  against 291.7 ps; the tree builder placed 41 delay buffers against 36),
+  while the branch behind the drain's output clock gate
+  (``u_drain.u_out_gate``, 297 registers) rose less (median 315.4 ps against
+  281.8 ps). The drain's output registers, which are port registers, so
+  sit further before the mean. The tree is the stock builder's; no change
+  was made for this.
 * The ECO under the cover swapped no cell, so this run does not show it
   repairing a path; it reads the cover and would repair one.
 * Hold under the cover is judged by ``make coupling-part`` only; the ECO

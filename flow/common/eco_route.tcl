@@ -210,8 +210,6 @@ proc size_drivers {stage} {
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
       set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
-      # A delay cell's net is buffered instead (buffer_delay_cells)
-      if {[delay_cell $master]} continue
       if {$lib_cell eq "" || ![regexp {^(.+?)x(\d+f?|p\d+)_ASAP7_75t_(L|SL)$} $master -> family]} {
         utl::info FLW 895 "eco_route: [get_full_name $cell] ($master) has no family to size in"
         continue
@@ -267,62 +265,120 @@ proc size_drivers {stage} {
   }
 }
 # A delay cell has one size, and it is weak: on top-route-11 hold repair
-# had placed HB4xp67 cells at the driver's end of the ring's links between
-# partitions, each driving some 80 um of wire to the next partition's
-# input. This round took 53 of them, whose nets read over the working
-# limit, to their SLVT twin (up to 123% of the working limit after it), and
-# after the reroute three ended over the libraries' limit (hold11290/Y at
-# 0.3718 ns, 1.50 times its reading here). So a delay cell whose net is
-# over the working limit gets a buffer at its output, in its own place,
-# that drives the net's loads; sizing then takes that buffer to the size
-# the wire needs, and hold repair, which follows, sees the delay cell's
-# lighter load. A delay cell on a path with less than
-# ECO_DELAY_BUFFER_SETUP_PS of setup slack (30 unless set) keeps its net,
-# and is logged.
-set ::delay_buffer_setup 30
-if {[info exists ::env(ECO_DELAY_BUFFER_SETUP_PS)]} {
-  set ::delay_buffer_setup $::env(ECO_DELAY_BUFFER_SETUP_PS)
-}
-set ::delay_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
-if {$::delay_buffer_cell eq ""} {
-  utl::error FLW 878 "eco_route: no BUFx2_ASAP7_75t_L in the libraries"
-}
-proc buffer_delay_cells {stage} {
+# had left HB4xp67 chains whose last cell drives some 50 um of wire, and the
+# ring's links between partitions each had one in the middle of a 105 um
+# link. This round took 53 of them to their SLVT twin, 17 still over the
+# working limit after it (up to 123%), and after the reroute three ended
+# over the libraries' limit (hold11290/Y at 0.3718 ns, 1.50 times its
+# reading here, moved 11.3 um away from its load by legalization).
+#
+# A delay cell whose net is still over the working limit after sizing moves
+# to the midpoint between the pin that drives it and its loads' centroid,
+# so that it and its driver each drive about half of the wire (a midpoint
+# inside a hardened block goes to the block's nearest edge). No cell is
+# added: a buffer at the delay cell's output (first trial of this round) made hold
+# repair add 40 insertions instead of 4, and the incremental global route
+# that follows was still in maze routing after 45 minutes, against 13
+# seconds without it (top-route-12's first attempt and scratch runs on its
+# first extraction).
+set ::relocated [dict create]
+set ::row_height [[lindex [$block getRows] 0] getSite]
+set ::row_height [$::row_height getHeight]
+proc relocate_delay_cells {stage} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set drivers [dict create]
+  set names [dict create]
   foreach violation [drv_violations] {
     set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $violation 0]]]
     if {![llength $net]} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
       if {[delay_cell [get_property $cell ref_name]]} {
-        dict set drivers [get_full_name $cell] $driver
+        dict set names [get_full_name $cell] [get_full_name $net]
       }
     }
   }
-  set buffered 0
-  dict for {name driver} $drivers {
-    set net [get_nets -of_objects $driver]
-    set ratio [net_ratio $net $::working_limit]
-    set setup [get_property $driver slack_max]
-    if {$setup ne "" && $setup < $::delay_buffer_setup} {
-      utl::info FLW 877 "eco_route: $name keeps its net at [format %.0f%% [expr {$ratio * 100}]] of the working limit, setup slack [format %.1f $setup] ps"
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set moved 0
+  dict for {name net_name} $names {
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    set in_net [[$inst findITerm A] getNet]
+    set ratio [net_ratio [get_nets $net_name] $::working_limit]
+    # The loads' centroid and the driving pin, by their pins' centres
+    set lx 0.0
+    set ly 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr loads
+    }
+    set driver ""
+    if {$in_net ne "NULL"} {
+      foreach iterm [$in_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getBBox]
+        }
+      }
+      # or an input port
+      if {$driver eq ""} {
+        foreach bterm [$in_net getBTerms] {
+          set driver [$bterm getBBox]
+        }
+      }
+    }
+    if {!$loads || $driver eq ""} {
+      utl::info FLW 877 "eco_route: $name ([format %.0f%% [expr {$ratio * 100}]] of the working limit) has no driving pin or load to place it between"
       continue
     }
-    lassign [[$block findInst $name] getLocation] x y
-    set buffer [insert_buffer -buffer_cell $::delay_buffer_cell -net $net \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name dbuf_$name -net_name dbuf_net_$name]
-    incr buffered
-    utl::info FLW 876 "eco_route: $name drove its net at [format %.0f%% [expr {$ratio * 100}]] of the working limit, buffered by [get_full_name $buffer]"
+    set x [expr {round((([$driver xMin] + [$driver xMax]) / 2.0 + $lx / $loads) / 2.0)}]
+    set y [expr {round((([$driver yMin] + [$driver yMax]) / 2.0 + $ly / $loads) / 2.0)}]
+    # A midpoint inside a hardened block goes to the block's nearest edge,
+    # one row outside: the ring's links run between pins on the same edge
+    # of two partitions
+    foreach box $blocks {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set edges [list \
+          [list [expr {$x - [$box xMin]}] x [expr {[$box xMin] - $::row_height}]] \
+          [list [expr {[$box xMax] - $x}] x [expr {[$box xMax] + $::row_height}]] \
+          [list [expr {$y - [$box yMin]}] y [expr {[$box yMin] - $::row_height}]] \
+          [list [expr {[$box yMax] - $y}] y [expr {[$box yMax] + $::row_height}]]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] distance axis value
+        set $axis $value
+      }
+    }
+    set inside 0
+    foreach box $blocks {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      utl::info FLW 877 "eco_route: $name ([format %.0f%% [expr {$ratio * 100}]] of the working limit) keeps its place: the midpoint of its wire lies in a hardened block"
+      continue
+    }
+    $inst setLocation $x $y
+    dict set ::relocated $name 1
+    incr moved
+    utl::info FLW 876 "eco_route: $name ([format %.0f%% [expr {$ratio * 100}]] of the working limit) moved to the midpoint of its wire, ([format %.2f [expr {$x / 1000.0}]], [format %.2f [expr {$y / 1000.0}]]) um"
   }
-  utl::info FLW 875 "eco_route: $stage, [dict size $drivers] delay cells over the working limit, $buffered buffered"
-  return $buffered
+  utl::info FLW 875 "eco_route: $stage, [dict size $names] delay cells over the working limit, $moved moved"
 }
 
 size_drivers "on the extraction"
 eco_figures "after sizing"
+# Before the placement estimate is set up: moving a cell whose nets carry
+# the extraction under it stopped the hold repair (EST-0104, inconsistent
+# parasitics state). The moved cells' nets keep their extracted figures
+# for the hold repair.
+relocate_delay_cells "after sizing"
 
 # The nets that hold repair makes or splits have no extraction, and with
 # the extraction alone the repair read them as wires of no length: on
@@ -349,32 +405,20 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
-# The buffers' nets are new, and time on the estimate
-if {[buffer_delay_cells "on the extraction"]} {
-  size_drivers "after buffering the delay cells"
-  eco_figures "after buffering the delay cells"
-}
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 eco_figures "after repair (estimate for the nets it made or changed)"
 # The nets that the repair made or split, on the estimate, under the same
-# working limit; a delay cell that the repair placed on a long net is
-# buffered too, and hold is repaired again, since the lighter load speeds
-# the delay cell up
+# working limit
 size_drivers "after hold repair"
-if {[buffer_delay_cells "after hold repair"]} {
-  size_drivers "after buffering the repair's delay cells"
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  size_drivers "after the second hold repair"
-  eco_figures "after the second hold repair"
-}
 # The design's limit goes back to none of its own: the libraries' limits
 # bind again
 set_max_transition 1e9 [current_design]
 eco_figures "after repair and sizing"
 
-# Only what the repair made or resized to a new footprint moves. A cell
-# that took its threshold twin keeps its footprint, and stays where it is:
+# Only what the repair made, resized to a new footprint or moved to the
+# midpoint of its wire moves. A cell that took its threshold twin keeps its
+# footprint, and stays where it is:
 # on top-route-11, legalization moved 128 of the 313 such cells, by up to
 # 21.9 um (hold11290, 11.3 um away from its load), while it moved the 297
 # cells sized to a larger footprint by 5.8 um at most.
@@ -383,10 +427,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
   set master [$inst getMaster]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$master getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [$master getName] && ![dict exists $::relocated $name]} {
     $inst setPlacementStatus LOCKED
   } else {
-    if {[dict exists $before $name]} {
+    if {[dict exists $before $name] && ![dict exists $::relocated $name]} {
       set old_master [[ord::get_db] findMaster [dict get $before $name]]
       if {[$old_master getWidth] == [$master getWidth] && [$old_master getHeight] == [$master getHeight]} {
         $inst setPlacementStatus LOCKED
