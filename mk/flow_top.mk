@@ -216,7 +216,7 @@ TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DATABASE=$(RESULTS)/6_final.odb ECO_OUTPUT=
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	$(TOP_ECO_ROUTE_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco_route.tcl > $(TOP_BUILD)/logs/6_eco_route.log 2>&1
-	grep -E "FLW-0(89|87[5-8])" $(TOP_BUILD)/logs/6_eco_route.log
+	grep FLW-089 $(TOP_BUILD)/logs/6_eco_route.log
 	$(ORFS) do-6_report
 	$(TOP_ECO_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco.tcl > $(TOP_BUILD)/logs/6_eco.log 2>&1
 	grep FLW-088 $(TOP_BUILD)/logs/6_eco.log

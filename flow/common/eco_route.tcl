@@ -180,10 +180,6 @@ proc net_ratio {net slew_limit} {
   }
   return $worst
 }
-# The kit's delay cells, which hold repair uses (see above)
-proc delay_cell {master} {
-  return [regexp {^HB[1-4]xp67_ASAP7_75t_(L|SL)$} $master]
-}
 proc size_drivers {stage} {
   for {set round 1} {$round <= 3} {incr round} {
     set violations [drv_violations]
@@ -264,121 +260,8 @@ proc size_drivers {stage} {
     if {!$sized} break
   }
 }
-# A delay cell has one size, and it is weak: on top-route-11 hold repair
-# had left HB4xp67 chains whose last cell drives some 50 um of wire, and the
-# ring's links between partitions each had one in the middle of a 105 um
-# link. This round took 53 of them to their SLVT twin, 17 still over the
-# working limit after it (up to 123%), and after the reroute three ended
-# over the libraries' limit (hold11290/Y at 0.3718 ns, 1.50 times its
-# reading here, moved 11.3 um away from its load by legalization).
-#
-# A delay cell whose net is still over the working limit after sizing moves
-# to the midpoint between the pin that drives it and its loads' centroid,
-# so that it and its driver each drive about half of the wire (a midpoint
-# inside a hardened block goes to the block's nearest edge). No cell is
-# added: a buffer at the delay cell's output (first trial of this round) made hold
-# repair add 40 insertions instead of 4, and the incremental global route
-# that follows was still in maze routing after 45 minutes, against 13
-# seconds without it (top-route-12's first attempt and scratch runs on its
-# first extraction).
-set ::relocated [dict create]
-set ::row_height [[lindex [$block getRows] 0] getSite]
-set ::row_height [$::row_height getHeight]
-proc relocate_delay_cells {stage} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  foreach violation [drv_violations] {
-    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $violation 0]]]
-    if {![llength $net]} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set cell [get_cells -of_objects $driver]
-      if {[delay_cell [get_property $cell ref_name]]} {
-        dict set names [get_full_name $cell] [get_full_name $net]
-      }
-    }
-  }
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend blocks [$inst getBBox]
-    }
-  }
-  set moved 0
-  dict for {name net_name} $names {
-    set inst [$block findInst $name]
-    set net [$block findNet $net_name]
-    set in_net [[$inst findITerm A] getNet]
-    set ratio [net_ratio [get_nets $net_name] $::working_limit]
-    # The loads' centroid and the driving pin, by their pins' centres
-    set lx 0.0
-    set ly 0.0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set box [$iterm getBBox]
-      set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0}]
-      set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr loads
-    }
-    set driver ""
-    if {$in_net ne "NULL"} {
-      foreach iterm [$in_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getBBox]
-        }
-      }
-      # or an input port
-      if {$driver eq ""} {
-        foreach bterm [$in_net getBTerms] {
-          set driver [$bterm getBBox]
-        }
-      }
-    }
-    if {!$loads || $driver eq ""} {
-      utl::info FLW 877 "eco_route: $name ([format %.0f%% [expr {$ratio * 100}]] of the working limit) has no driving pin or load to place it between"
-      continue
-    }
-    set x [expr {round((([$driver xMin] + [$driver xMax]) / 2.0 + $lx / $loads) / 2.0)}]
-    set y [expr {round((([$driver yMin] + [$driver yMax]) / 2.0 + $ly / $loads) / 2.0)}]
-    # A midpoint inside a hardened block goes to the block's nearest edge,
-    # one row outside: the ring's links run between pins on the same edge
-    # of two partitions
-    foreach box $blocks {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        set edges [list \
-          [list [expr {$x - [$box xMin]}] x [expr {[$box xMin] - $::row_height}]] \
-          [list [expr {[$box xMax] - $x}] x [expr {[$box xMax] + $::row_height}]] \
-          [list [expr {$y - [$box yMin]}] y [expr {[$box yMin] - $::row_height}]] \
-          [list [expr {[$box yMax] - $y}] y [expr {[$box yMax] + $::row_height}]]]
-        lassign [lindex [lsort -real -index 0 $edges] 0] distance axis value
-        set $axis $value
-      }
-    }
-    set inside 0
-    foreach box $blocks {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        set inside 1
-      }
-    }
-    if {$inside} {
-      utl::info FLW 877 "eco_route: $name ([format %.0f%% [expr {$ratio * 100}]] of the working limit) keeps its place: the midpoint of its wire lies in a hardened block"
-      continue
-    }
-    $inst setLocation $x $y
-    dict set ::relocated $name 1
-    incr moved
-    utl::info FLW 876 "eco_route: $name ([format %.0f%% [expr {$ratio * 100}]] of the working limit) moved to the midpoint of its wire, ([format %.2f [expr {$x / 1000.0}]], [format %.2f [expr {$y / 1000.0}]]) um"
-  }
-  utl::info FLW 875 "eco_route: $stage, [dict size $names] delay cells over the working limit, $moved moved"
-}
-
 size_drivers "on the extraction"
 eco_figures "after sizing"
-# Before the placement estimate is set up: moving a cell whose nets carry
-# the extraction under it stopped the hold repair (EST-0104, inconsistent
-# parasitics state). The moved cells' nets keep their extracted figures
-# for the hold repair.
-relocate_delay_cells "after sizing"
 
 # The nets that hold repair makes or splits have no extraction, and with
 # the extraction alone the repair read them as wires of no length: on
@@ -416,21 +299,34 @@ size_drivers "after hold repair"
 set_max_transition 1e9 [current_design]
 eco_figures "after repair and sizing"
 
-# Only what the repair made, resized to a new footprint or moved to the
-# midpoint of its wire moves. A cell that took its threshold twin keeps its
-# footprint, and stays where it is:
-# on top-route-11, legalization moved 128 of the 313 such cells, by up to
-# 21.9 um (hold11290, 11.3 um away from its load), while it moved the 297
-# cells sized to a larger footprint by 5.8 um at most.
+# Only what the repair made or resized to a new footprint moves. A cell
+# that took its threshold twin keeps its footprint, and stays where it is.
+# On top-route-11, legalization moved 128 of the 313 such cells, by up to
+# 21.9 um, while it moved the 297 cells sized to a larger footprint by
+# 5.8 um at most. Its three slew pins were all on such twins, delay cells
+# (HB4xp67, which has no other size) that legalization had moved 11 to
+# 12 um further from their loads: hold11290/Y read 0.3718 ns at sign-off,
+# 1.50 times its reading in this round. Of the 17 delay cells that were
+# still over the working limit after their twin, the ones that stayed in
+# place read 0.94 to 1.06 times as much after the reroute.
+#
+# Two other remedies for a delay cell on a long wire were tried on
+# top-route-12's first extraction and dropped (scratch runs of this round
+# up to its global route): a buffer at the delay cell's output made hold
+# repair add 40 insertions instead of 4, and the incremental global route
+# after it was still in maze routing after 45 minutes (13 seconds
+# without); moving the delay cell to the midpoint of its wire left it,
+# after legalization, up to 24 um from that point, since the rows there
+# are full of delay cells.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
   set master [$inst getMaster]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$master getName] && ![dict exists $::relocated $name]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [$master getName]} {
     $inst setPlacementStatus LOCKED
   } else {
-    if {[dict exists $before $name] && ![dict exists $::relocated $name]} {
+    if {[dict exists $before $name]} {
       set old_master [[ord::get_db] findMaster [dict get $before $name]]
       if {[$old_master getWidth] == [$master getWidth] && [$old_master getHeight] == [$master getHeight]} {
         $inst setPlacementStatus LOCKED
