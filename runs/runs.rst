@@ -269,3 +269,23 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - 40,637 standard cells, 1,790 new or resized by the ECO
      - `top-route-10 <top_route_10.rst>`_
+   * - top-route-11
+     - ``abarb_top``, rebuilt from synthesis on part-route-5's views (scratch clone on main's content at commit 6fcebd7, ``make top-route`` and ``make top-final``)
+     - GDS, routed clean; only ``signoff run --only electrical,slack``: slack passes (setup +31.0, hold +7.7 at FF), 3 delay-cell outputs over the slew limit (worst 0.3718 ns); not signed off
+     - +31.0 (sign-off subset)
+     - 0
+     - +34.4 (+7.7 at FF)
+     - 0
+     - 0 (router)
+     - 2,225 cells new or resized by the ECO
+     - `top-route-12 <top_route_12.rst>`_
+   * - top-route-12
+     - ``abarb_top``, top-route-11's routed database with the rerouting ECO of commit 997d597 (threshold twins stay in place; make signoff on commit 997d597, partition part-route-5)
+     - GDS, routed clean; SIGNOFF FAIL (26 passed; hold at FF -0.122 ps on 1 endpoint; no pin over the slew or capacitance limit; electrical fails only on the stale pending row); partition part-route-5 SIGNOFF PASS; flat timing misses hold (-11.9 ps at SS)
+     - +26.8 (sign-off)
+     - 0
+     - +32.3 (-0.122 at FF)
+     - 0
+     - 0 (router and drc)
+     - 41,485 standard cells, 2,225 new or resized by the ECO
+     - `top-route-12 <top_route_12.rst>`_

@@ -9,7 +9,7 @@ top level and one hardened partition (`abarb_part`, 128 units) placed six
 times, with 36 SRAM macros, and serves as the lead vehicle of our
 OpenROAD-flow-scripts production flow.
 
-![The top level with its six partitions, routed with no violation (top-route-10)](runs/top_route_10.png)
+![The top level with its six partitions, routed with no violation (top-route-12)](runs/top_route_12.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, integration notes in `doc/integration.rst`, the clock
@@ -17,100 +17,84 @@ tree in `doc/clocking.rst`, the power grid and bumps in `doc/power.rst`, the
 design review in `doc/design_review.rst`, and the per-layer RC, stage margins
 and their correlation in `doc/parasitics.rst`.
 
-## State: top-route-10 on release 1.0's build, and part-route-5
+## State: top-route-12 on part-route-5
 
 Release 1.0 is the design and flow of commit 2ec7932, built and judged by
 `make signoff SIGNOFF_FLAGS=--record` (the release run, `runs/release_1_0.rst`:
-partition part-route-4, top top-route-7). The run began from a clean clone
-and an empty build folder on commit bb2f320, was stopped in the top's global
-routing for a fix of the clock tree's leaves and restarted twice on the same
-clone and folder (commits 46dc47c and 2ec7932); make reused the partition
-and the top up to placement, whose inputs had not changed, and rebuilt the
-top from the tree on. The record says how each part was built.
+partition part-route-4, top top-route-7). Later runs of the same command
+rebuilt the top's final stage, the rerouting ECO on the first extraction
+(`flow/common/eco_route.tcl`): top-route-8, top-route-9 and top-route-10
+(`runs/top_route_10.rst`, commit eb35e44: partition part-route-4 signed
+off, the top open on one slew pin).
 
-Three later runs of `make signoff SIGNOFF_FLAGS=--record` in the same clone
-and build folder rebuilt only the top's final stage, the rerouting ECO on
-the first extraction (`flow/common/eco_route.tcl`), and kept the partition
-(part-route-4, signed off again in each) and top-route-7's routed database:
-top-route-8 on commit 172efee (`runs/top_route_8.rst`: 17 slew pins left),
-top-route-9 on commit 7f7780b (stopped in its reroute, `runs/top_route_9.rst`)
-and top-route-10 on commit eb35e44 (`runs/top_route_10.rst`, 166 minutes,
-18:21 to 21:07 UTC on 2026-12-27). The top's figures below are
-top-route-10's.
-
-Main has moved on since eb35e44, and no `make signoff` has run on it yet:
-
-- Commit 0c2dc76 changes the partition: a fanout bound of 31 loads in its
-  SDC, and its final ECO times setup on an extraction under a grounded
-  wire on every M6 track. part-route-5 (`runs/part_route_5.rst`, a scratch
-  `make part-final` on the same content) reads SIGNOFF PASS (28 checks),
-  setup +28.6 ps (part-route-4: +8.4 ps), worst slew 0.2664 ns, hold
-  +0.6 ps at FF, and meets setup under the full M6 cover (+29.1 ps). Its
-  views differ, so the top is rebuilt from synthesis on it. That build
-  (top-route-11, a scratch clone on main's content at commit 6fcebd7) was
-  routed with no violation and ran its final stage: its footprint ECO read
-  setup +23.9 ps and three delay cells' outputs over the slew limit (worst
-  hold11290/Y, 0.372 ns). Those are the ECO's readings; top-route-11 has
-  not been signed off.
-- Commit 6fcebd7 lets the rerouting ECO size a driver that is already SLVT
-  from 85% of the slew limit, the cause of top-route-10's one slew pin.
+The latest run is top-route-12 (`runs/top_route_12.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on commit 997d597, from 01:43 UTC on
+2026-12-28 (the top's sign-off ended at 05:15), in the clone that built part-route-5 (commit 0c2dc76: a fanout
+bound in the partition's SDC, and its final ECO timed under a grounded wire
+on every M6 track, `runs/part_route_5.rst`) and the top rebuilt from
+synthesis on it (top-route-11). make kept the partition and the top's
+routed database and rebuilt the top's final stage, in which a cell that
+took its threshold twin now keeps its place. The figures below are
+top-route-12's and part-route-5's unless a run is named.
 
 **The block is not signed off.** The partition is: `abarb_part` reads
-SIGNOFF PASS (27 checks in top-route-10's run, part-route-4). The top reads
-SIGNOFF OPEN with 27 checks passed, drc, lvs, setup, hold at every corner,
-port skew, clock slew, IR drop, equivalence and every function check among
-them. It misses the slew limit on one pin (0.3224 ns against 0.32 ns), in
-`signoff/pending` with figure and cause. Each figure below names its run.
+SIGNOFF PASS (27 checks, part-route-5, signed off in top-route-12's run).
+The top reads SIGNOFF FAIL with 26 checks passed: it meets the slew and
+capacitance limits at every corner for the first time (worst 0.3195 ns),
+and drc, lvs, setup, port skew, clock slew, IR drop, equivalence and every
+function check pass; it misses hold at FF on one endpoint by 0.122 ps (the
+ring head, in `signoff/pending`), and the electrical check fails only on
+the pending row of the slew limit, which this record removes. Flat timing
+misses hold by 11.9 ps at SS (in `signoff/pending`). Each figure below
+names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +8.4 ps (part-route-5: +28.6 ps); top +10.9 ps after its ECOs, through the partitions' views; flat +8.4 ps, inside the partitions | part-route-4, top-route-10 |
-| Hold at FF and SS, 8 ps uncertainty | no violation | partition +1.5 ps at FF, +8.6 ps at SS (part-route-5: +0.6 and +16.8 ps); top +7.3 ps at FF, +19.3 ps at TT, +37.4 ps at SS; flat +1.5 ps at FF, +9.3 ps at SS | part-route-4, top-route-10 |
-| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 24.6 ps (part-route-5: 42.0 ps); top 26.9 ps at SS | part-route-4, top-route-10 |
-| Clock slew at TT | 60 ps | partition 34.4 ps; top 43.6 ps | part-route-4, top-route-10 |
-| Slew at SS | 0.32 ns | partition within (part-route-5: worst 0.2664 ns); top 1 pin over, 0.3224 ns, no capacitance pin (top-route-8: 17 pins, worst 0.462 ns, one capacitance pin) | part-route-4, top-route-10 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | partition +28.6 ps; top +26.8 ps after its ECOs, through the partitions' views; flat +26.8 ps | part-route-5, top-route-12 |
+| Hold at FF and SS, 8 ps uncertainty | no violation | partition +0.6 ps at FF, +16.8 ps at SS; top -0.122 ps at FF on one endpoint (missed), +20.5 ps at TT, +32.3 ps at SS; flat -1.9 ps at FF and -11.9 ps at SS (missed; top-route-10 on part-route-4 met it: +1.5 and +9.3 ps) | part-route-5, top-route-12 |
+| Port registers within 5% of the period of the mean clock arrival | 58.8 ps | partition 42.0 ps; top 26.1 ps at SS | part-route-5, top-route-12 |
+| Clock slew at TT | 60 ps | partition 38.2 ps; top 42.0 ps | part-route-5, top-route-12 |
+| Slew at SS | 0.32 ns | partition within, worst 0.2664 ns; top within, worst 0.3195 ns, no capacitance pin (top-route-10: 1 pin over, 0.3224 ns) | part-route-5, top-route-12 |
 | Line rate, even workload | 1,000 per 1,000 cycles | 1,000 | bench run `workload` |
 | In-sequence latency | at most 9 cycles | 8 (9 where the timeout scanner issued the same unit in the cycle before) | bench run `latency` |
 | Capture bus latency | exactly 3 cycles | 3 | bench run `capture` |
-| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | part-route-4, top-route-10 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | part-route-4, top-route-10 sign-off |
-| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-10's top has 40,637 standard cells, and part-route-4 23,357 cells | top-route-2, top-route-10, part-route-4 |
-| Partition outline | 1:1.8 at 54%, at most 18,000 um2 | 100.22 x 179.55 um (1:1.79, 17,995 um2), 56.1% routed (part-route-5: 56.4%) | part-route-4 |
-| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-10 |
-| SLVT share | at most 28% of instances | partition 0.5%, top 8.2% | part-route-4, top-route-10 (`make checks`) |
-| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.31% on VDD and 1.54% on VSS from the bump array | part-route-4, top-route-10 |
-| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops; top: 9 chains, 46,414 flops through the partitions' chains, all pass with the full pattern in Verilator | part-route-4, top-route-10 |
-| Flat timing across the hierarchy | met | met in both modes at SS and FF: setup +8.4 ps (inside the partitions), hold +9.3 ps at SS (a partition output into a merge buffer) and +1.5 ps at FF (inside the partitions), port budgets counted from the registers that the hierarchical reading chooses, clock gates timed in mode shift | top-route-10 |
-| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition median 1.410 and 47.2% of long nets within 10%, top 0.909 and 26.4% (missed); placement estimate: partition 0.953 and 40.8%, top 0.788 and 12.6% | part-route-4, top-route-10 |
-| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 | part-route-4, top-route-10 |
+| Line and branch coverage | 90% | partition 99.4% and 99.4%; top 99.6% and 98.3% | part-route-5, top-route-12 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 in control logic; top 26 of 30 and 19 of 20 | part-route-5, top-route-12 sign-off |
+| Placed instances | about 183,000 | 200,353 in top-route-2: the top's 32,344 cells and 8,139 taps, and six partitions of 23,740 cells, 2,899 taps and 6 macros; top-route-12's top has 41,485 standard cells, and part-route-5 24,040 cells | top-route-2, top-route-12, part-route-5 |
+| Partition outline | 1:1.8 at 54%, at most 18,000 um2 | 100.22 x 179.55 um (1:1.79, 17,995 um2), 56.4% routed (part-route-4: 56.1%) | part-route-5 |
+| Top outline and plain channels | at most 155,000 um2, channels at most 12 um | 340.85 x 454.14 um (154,793 um2), channels 10.08 um | top-route-12 |
+| SLVT share | at most 28% of instances | partition 0.5%, top 7.8% | part-route-5, top-route-12 (`make checks`) |
+| Static IR drop | 1% partition, 2% top | partition 0.69%; top 1.31% on VDD and 1.54% on VSS from the bump array | part-route-5, top-route-12 |
+| Scan shift through every chain | pass | partition: 5 chains, 5,587 flops; top: 9 chains, 46,414 flops through the partitions' chains, all pass with the full pattern in Verilator | part-route-5, top-route-12 |
+| Flat timing across the hierarchy | met | setup met (+26.8 ps at SS); hold missed in both modes, -11.9 ps at SS (10 endpoints, a partition's drain outputs into the merge's buffers) and -1.9 ps at FF (top-route-10 on part-route-4: met, hold +9.3 ps at SS and +1.5 ps at FF) | top-route-12 |
+| Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition median 1.384 and 49.3% of long nets within 10%, top 0.903 and 26.2% (missed); placement estimate: partition 0.946 and 41.5%, top 0.781 and 12.3% | part-route-5, top-route-12 |
+| Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 | part-route-5, top-route-12 |
 
 ## Closed and open
 
-Closed: the partition's sign-off; at the top, detailed routing with no
-violation, drc and lvs, setup, hold at every corner (top-route-8: the
-rerouting ECO times the extraction at SS and FF; top-route-10 again), port skew, clock slew at
-TT (the leaves reshaped after the tree, `doc/clocking.rst`), IR drop, power,
-placement, levels, equivalence, the rtl check and every function check;
-flat timing in both modes at SS and FF; scan shift on both levels' final
+Closed: the partition's sign-off (part-route-5), with its setup under a
+grounded wire on every M6 track (`make coupling-part`: +29.1 ps); at the
+top, detailed routing with no violation, drc and lvs, setup, the slew and
+capacitance limits (top-route-12: a cell that took its threshold twin keeps
+its place in the rerouting ECO's legalization), hold at SS and TT, port
+skew, clock slew at TT (the leaves reshaped after the tree,
+`doc/clocking.rst`), IR drop, power, placement, levels, equivalence, the
+rtl check and every function check; scan shift on both levels' final
 netlists; the locked outline goals at both levels.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- slew on one top pin (top-route-10, 0.3224 ns): the net of an OR4x1 SLVT
-  in the merge's chain that read 86% of the limit before the rerouting
-  ECO; the ECO gave drivers within 90% only their threshold twin, and an
-  SLVT driver has none, and the reroute raised this net over the limit.
-  Commit 6fcebd7 sizes such drivers from 85% of the limit; it has not run
-  to sign-off. Earlier attempts: top-route-8 (17 pins), an incremental
-  reroute (stopped with DRT-1231), top-route-9 (stopped in its reroute);
+- hold at FF on one top endpoint, -0.122 ps (top-route-12): the ring
+  head's port register into its node register, on two branches of the
+  ring_clk tree 177 ps apart; the rerouting ECO read it met with its 15 ps
+  margin, and the footprint ECO after the reroute times SS only;
+- flat timing's hold, -11.9 ps at SS on a partition's drain outputs into
+  the merge's buffers, which the partitions' views read met (top-route-10,
+  on part-route-4, met flat timing);
 - the capacitance correlation at both levels: short nets carry the router's
   gcell stubs in the partition, and the top's spine packs its wires more
   tightly than the partition's track use that the layer figures take
-  (`doc/parasitics.rst`);
-- the partition's setup under a grounded wire on every M6 track (-6.8 ps on
-  one path of part-route-4; under top-route-10's own M6 it meets setup by
-  7.8 ps and hold by 1.3 ps). part-route-5 meets it (+29.1 ps), and no top
-  has been built on part-route-5 yet.
+  (`doc/parasitics.rst`).
 
 Surviving mutants: partition 19, 96 and 109, which no output can show in a
 short run (a write value that no write stores, the time base's reset that
