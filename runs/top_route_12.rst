@@ -2,7 +2,7 @@ top-route-12: the top on part-route-5, slew met, one hold endpoint 0.1 ps short 
 ================================================================================================
 
 top-route-12 is the run of ``make signoff SIGNOFF_FLAGS=--record`` on commit
-997d597, from 01:43 UTC on 2026-12-28, in the scratch clone that built
+997d597, 01:43 to 05:38 UTC on 2026-12-28 (235 minutes), in the scratch clone that built
 part-route-5 and top-route-11 (one clone path and build folder, so the
 top's stamps, which hold absolute paths, could be reused). By their content
 stamps, make kept the kit, the partition (part-route-5, which this run
@@ -175,9 +175,11 @@ Own checks
 - ``coupling-part`` on part-route-5: pass. Setup at SS +28.6 ps without a
   cover, +29.1 ps under a grounded wire on every M6 track and +29.0 ps
   under top-route-12's own M6; hold at FF +0.6, +1.0 and +0.5 ps.
-- ``abstract-check``, ``handoff``, ``bench-cases``: ``handoff`` wrote its 24 views; ``abstract-check`` and
-  ``bench-cases`` were still running at 05:32, when this record was
-  written, and their results are not in it.
+- ``abstract-check``, ``handoff``, ``bench-cases``: pass. ``abstract-check`` compared 4,038
+  arcs of the partition's views with the partition's own timing at SS and
+  FF, none beyond 5 ps (worst 0.6 ps), and rejected its bad cases; the
+  bench's bad cases were rejected. Of the project's own checks only
+  ``timing`` failed.
 
 What is open or was not checked
 -------------------------------

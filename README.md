@@ -28,8 +28,8 @@ rebuilt the top's final stage, the rerouting ECO on the first extraction
 off, the top open on one slew pin).
 
 The latest run is top-route-12 (`runs/top_route_12.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on commit 997d597, from 01:43 UTC on
-2026-12-28 (the top's sign-off ended at 05:15), in the clone that built part-route-5 (commit 0c2dc76: a fanout
+SIGNOFF_FLAGS=--record` on commit 997d597, 01:43 to 05:38 UTC on
+2026-12-28 (235 minutes), in the clone that built part-route-5 (commit 0c2dc76: a fanout
 bound in the partition's SDC, and its final ECO timed under a grounded wire
 on every M6 track, `runs/part_route_5.rst`) and the top rebuilt from
 synthesis on it (top-route-11). make kept the partition and the top's
