@@ -726,6 +726,31 @@ On top-route-2 flat timing missed on paths from the partitions' outputs into
 the merge (setup into the grant registers, hold into the merge buffers), where
 the views read about 60 ps less hold miss.
 
+Coupling at the partitions' pins. ``read_spef -path`` grounds a coupling
+capacitance only on an end that lies on the net being read, and under
+``-path`` a port's node is the partition copy's pin, whose net is the top's
+net outside, so every coupling capacitance with an end on a port node was
+lost, while the partition's own reading (its sign-off, its views and the
+abstract check) grounds it on the port. part-route-5's extraction puts the
+long last segment of an output wire on its port node: ``out_data[203]``
+carries 17.87 fF, 15.4 fF of it coupling to ``out_data[100]`` and
+``out_data[207]`` at the port, and flat timing of top-route-12 saw 6.3 fF on
+the whole net, the top's part included. Its hold miss of -11.9 ps at SS
+(``u_drain.out_data[203]`` into the merge's buffers) came from that: with the
+coupling counted the same endpoint reads +23.9 ps and the worst hold at SS
++19.5 ps (a run of the session on top-route-12's files). Since then each
+session reads every partition SPEF from a copy in which each coupling line
+with an end on a port of its own net is a grounded capacitance on the ends
+that lie on that net (2,113 lines, 189.4 fF in part-route-5's file), and
+it fails if any boundary net of any copy carries another capacitance than
+the two files give it: the top's ``*D_NET`` total of its net plus each
+copy's inner total on that net, within 1% and 0.02 fF (6,072 boundary nets
+on top-route-12; bad case ``heavier_boundary_net``: the total of the first
+boundary net, an input, raised by 10 fF in one copy's file). Every flat figure of earlier runs in
+this document and in ``runs/`` was read without that coupling: hold on
+paths out of and into the partitions reads too pessimistic there, and
+setup on them too kind.
+
 .. list-table::
    :header-rows: 1
 

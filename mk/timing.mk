@@ -150,6 +150,13 @@ timing-flat-cases: $(TIMING_ICG_LIBS)
 	@sed -E 's/\[at_mean_arrival ([a-z_]+)\]/[list -clock \1]/' $(TIMING_ROOT)/flow/abarb_top/func.sdc > $(TIMING_CASES_DIR)/no_mean_arrival/func.sdc
 	$(call timing_case,no_mean_arrival,TIMING_SDC=$(TIMING_CASES_DIR)/no_mean_arrival/func.sdc,no \[at_mean_arrival core_clk\])
 	$(call timing_case,missing_part_view,TIMING_PART_VIEW=$(TIMING_CASES_DIR)/absent.lib,missing .*absent.lib)
+	@awk 'function flush() { if (held) printf "%s\n%s", header, body; held = 0 } \
+	  /^\*D_NET/ { flush(); header = $$0; held = 1; port = 0; body = ""; next } \
+	  held && /^\*P / { port = 1 } \
+	  held && /^\*CAP/ { if (port && !done) { split(header, field, " "); header = field[1] " " field[2] " " field[3] + 0.01; done = 1 } \
+	    flush(); print; next } \
+	  held { body = body $$0 "\n"; next } { print } END { flush() }' $(TIMING_PART_SPEF) > $(TIMING_CASES_DIR)/heavier_boundary.spef
+	$(call timing_case,heavier_boundary_net,TIMING_COPY_SPEFS="$(TIMING_CASE_COPY)=$(TIMING_CASES_DIR)/heavier_boundary.spef",boundary nets carry another capacitance)
 	@if $(call timing_icg_liberty,$(firstword $(TIMING_ICG_LIBS)),$(TIMING_CASES_DIR)/icg_when_gone.lib) \
 	  > $(TIMING_CASES_DIR)/icg_when_gone.log 2>&1; then echo "icg_when_gone: the ICG copy passed a file without the when lines"; exit 1; fi; \
 	grep -q -E '^FAIL icg_liberty: .*removed 0 when lines.*expected $(TIMING_ICG_WHEN_LINES)$$' $(TIMING_CASES_DIR)/icg_when_gone.log \

@@ -274,14 +274,99 @@ if {$unlinked} {
 # SPEF. The top is read first. Each copy's SPEF then joins its boundary nets onto
 # the top's networks at the partition pins, and nothing may be timed before
 # the last one, or the drivers keep the reduction of the top's part alone.
+#
+# Coupling at a partition pin: read_spef -path drops it. It grounds a
+# coupling capacitance on each end that lies on the net being read, and under
+# -path a port's node is the partition's pin, whose net is the top's net
+# outside, so a coupling capacitance with an end on the port is lost, while
+# the same file read alone (the partition's sign-off and its views) grounds
+# it on the port. On part-route-5 the extraction puts the long last segment
+# of an output's wire on its port node: out_data[203] carries 17.87 fF, 15.4
+# fF of it coupling to out_data[100] and out_data[207] at the port, and flat
+# timing saw 6.3 fF on the whole net, top included (top-route-12, hold
+# -11.9 ps at SS into the merge's buffers, where the views read +45 ps).
+# Each partition SPEF is therefore read from a copy in which every coupling
+# line with an end on a port of its own net is a grounded capacitance on the
+# ends that lie on that net, as the partition's own reading counts it.
+proc port_coupling_grounded {source target} {
+  set in [open $source]
+  set out [open $target w]
+  set ports {}
+  set net_id ""
+  set section ""
+  set to_ff ""
+  set moved 0
+  set moved_cap 0.0
+  set totals {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> scale unit]} {
+      set factors {PF 1000.0 FF 1.0 NF 1e6}
+      if {![dict exists $factors [string toupper $unit]]} {
+        fail "[file tail $source]: capacitance unit '$unit' is not read"
+      }
+      set to_ff [expr {$scale * [dict get $factors [string toupper $unit]]}]
+    } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> net_id net_total]} {
+      set ports {}
+      set section conn
+    } elseif {[regexp {^\*(CONN|CAP|RES|INDUC|END)\M} $line -> keyword]} {
+      set section [string tolower $keyword]
+    } elseif {$section eq "conn" && [regexp {^\*P\s+(\S+)} $line -> port]} {
+      if {[llength $ports] == 0} {
+        dict set totals $port $net_total
+      }
+      lappend ports $port
+    } elseif {$section eq "cap" && [llength $ports]
+              && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> id node1 node2 value]} {
+      if {$node1 in $ports || $node2 in $ports} {
+        set own {}
+        foreach node [list $node1 $node2] {
+          if {$node in $ports || [string first "$net_id:" $node] == 0} {
+            lappend own "$id $node $value"
+          }
+        }
+        set line [join $own "\n"]
+        incr moved
+        set moved_cap [expr {$moved_cap + $value}]
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$to_ff eq ""} {
+    fail "[file tail $source] has no *C_UNIT line"
+  }
+  set totals_ff {}
+  dict for {port total} $totals {
+    dict set totals_ff $port [expr {$total * $to_ff}]
+  }
+  return [list $moved [expr {$moved_cap * $to_ff}] $totals_ff]
+}
+
 checked "read_spef $top_spef" {read_spef $top_spef}
+set grounded_copies {}
+set boundary_totals {}
+set copy_files {}
+set port_coupling {}
 foreach instance $copies {
   set file $part_spef
   if {[dict exists $copy_spefs $instance]} {
     set file [dict get $copy_spefs $instance]
   }
-  checked "read_spef -path $instance $file" {read_spef -path $instance $file}
+  dict set copy_files $instance $file
+  if {![dict exists $grounded_copies $file]} {
+    file mkdir $out_dir/spef
+    set grounded $out_dir/spef/[dict size $grounded_copies].spef
+    lassign [port_coupling_grounded $file $grounded] moved moved_cap totals
+    dict set grounded_copies $file $grounded
+    dict set boundary_totals $file $totals
+    lappend port_coupling "[file tail $file] $moved [format %.2f $moved_cap]"
+    puts "flat_timing: [file tail $file]: $moved coupling capacitances at a port grounded on their own net"
+  }
+  set grounded [dict get $grounded_copies $file]
+  checked "read_spef -path $instance $file" {read_spef -path $instance $grounded}
 }
+file delete -force $out_dir/spef
 
 # A driver without parasitics counts when its net has a load. Unused
 # outputs, such as the tree's dummy loads, have no wire to annotate.
@@ -323,12 +408,114 @@ set annotation_file [open $out_dir/annotation.txt w]
 puts $annotation_file "unannotated_nets [llength $unannotated]"
 puts $annotation_file "partially_annotated_nets $partial"
 puts $annotation_file "unloaded_drivers $unloaded"
+foreach entry $port_coupling {
+  lassign $entry name moved moved_ff
+  puts $annotation_file "port_coupling_grounded $name $moved capacitances ${moved_ff} fF"
+}
 foreach name $unannotated {
   puts $annotation_file "unannotated $name"
 }
 close $annotation_file
 if {[llength $unannotated] || $partial} {
   fail "[llength $unannotated] unannotated and $partial partially annotated nets, first [lrange $unannotated 0 4] (see $out_dir/annotation.txt)"
+}
+
+# Each boundary net must carry in flat timing what the two SPEF give it:
+# the top's *D_NET total of its net plus the partition's *D_NET total of
+# each copy's inner part on that net, within 1% and 0.02 fF. This is what
+# would have shown the coupling that read_spef -path dropped
+# (out_data[203]: 6.3 fF where the files give 19.86 fF).
+# Returns {pins totals}: each copy pin's top net, and each top net's total
+# in fF.
+proc top_boundary_nets {file copies} {
+  set in [open $file]
+  set ids {}
+  set pins {}
+  set totals {}
+  set to_ff ""
+  set net ""
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] ne "*"} continue
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> scale unit]} {
+      set factors {PF 1000.0 FF 1.0 NF 1e6}
+      if {![dict exists $factors [string toupper $unit]]} {
+        fail "[file tail $file]: capacitance unit '$unit' is not read"
+      }
+      set to_ff [expr {$scale * [dict get $factors [string toupper $unit]]}]
+    } elseif {[regexp {^\*NAME_MAP} $line]} {
+      set section names
+    } elseif {$section eq "names" && [regexp {^(\*[0-9]+)\s+(\S+)$} $line -> id name]} {
+      set plain [string map [list "\\" ""] $name]
+      if {$plain in $copies} {
+        dict set ids $id $plain
+      }
+    } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> net total]} {
+      dict set totals $net $total
+      set section conn
+    } elseif {[regexp {^\*(CAP|RES|INDUC|END)\M} $line]} {
+      set section other
+    } elseif {$section eq "conn" && [regexp {^\*I\s+(\*[0-9]+):(\S+)} $line -> id pin] && [dict exists $ids $id]} {
+      dict set pins [dict get $ids $id]/$pin $net
+    }
+  }
+  close $in
+  if {$to_ff eq ""} {
+    fail "[file tail $file] has no *C_UNIT line"
+  }
+  if {[dict size $ids] != [llength $copies]} {
+    fail "[file tail $file] names [dict size $ids] of the [llength $copies] partition copies"
+  }
+  set used {}
+  foreach net [lsort -unique [dict values $pins]] {
+    dict set used $net [expr {[dict get $totals $net] * $to_ff}]
+  }
+  return [list $pins $used]
+}
+
+lassign [top_boundary_nets $top_spef $copies] top_pins top_totals
+set expected {}
+foreach instance $copies {
+  dict for {port total} [dict get $boundary_totals [dict get $copy_files $instance]] {
+    set key $instance/$port
+    set group [expr {[dict exists $top_pins $key] ? [dict get $top_pins $key] : $key}]
+    if {![dict exists $expected $group]} {
+      dict set expected $group [expr {[dict exists $top_totals $group] ? [dict get $top_totals $group] : 0.0}]
+    }
+    dict set expected $group [expr {[dict get $expected $group] + $total}]
+  }
+}
+set boundary_checked 0
+set boundary_off {}
+foreach instance $copies {
+  dict for {port total} [dict get $boundary_totals [dict get $copy_files $instance]] {
+    set key $instance/$port
+    set group [expr {[dict exists $top_pins $key] ? [dict get $top_pins $key] : $key}]
+    set want [dict get $expected $group]
+    sta::redirect_string_begin
+    set code [catch {report_net -digits 4 $key} result]
+    set text [sta::redirect_string_end]
+    if {$code || ![regexp {Wire capacitance: ([0-9.eE+]+)} $text -> wire]} {
+      fail "no wire capacitance for the boundary net $key: [string range "$result $text" 0 200]"
+    }
+    incr boundary_checked
+    if {abs($wire - $want) > 0.01 * $want + 0.02} {
+      lappend boundary_off "$key [format %.2f $wire] fF for [format %.2f $want]"
+    }
+  }
+}
+set annotation_file [open $out_dir/annotation.txt a]
+puts $annotation_file "boundary_nets_checked $boundary_checked"
+puts $annotation_file "boundary_nets_off [llength $boundary_off]"
+foreach entry $boundary_off {
+  puts $annotation_file "boundary_off $entry"
+}
+close $annotation_file
+if {$boundary_checked == 0} {
+  fail "no boundary net of a partition copy was checked"
+}
+if {[llength $boundary_off]} {
+  fail "[llength $boundary_off] boundary nets carry another capacitance in flat timing than the two SPEF give them, first [lrange $boundary_off 0 2] (see $out_dir/annotation.txt)"
 }
 
 # Constraints
