@@ -213,13 +213,39 @@ TOP_ECO_ROUTE_ENV := $(TOP_ECO_COMMON) ECO_DATABASE=$(RESULTS)/6_final.odb ECO_O
 TOP_ECO_ENV := $(TOP_ECO_COMMON) ECO_DATABASE=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
   ECO_SETUP_SPARE_PS=20 ECO_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib"
 
-$(RESULTS)/6_final.odb: $(STAMPS)/final.sum
+# The two ECO rounds' database and extraction are kept as 6_eco.odb and
+# 6_eco.spef, so that the hold round below starts again from them alone.
+$(RESULTS)/6_eco.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	$(TOP_ECO_ROUTE_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco_route.tcl > $(TOP_BUILD)/logs/6_eco_route.log 2>&1
 	grep FLW-089 $(TOP_BUILD)/logs/6_eco_route.log
 	$(ORFS) do-6_report
 	$(TOP_ECO_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco.tcl > $(TOP_BUILD)/logs/6_eco.log 2>&1
 	grep FLW-088 $(TOP_BUILD)/logs/6_eco.log
+	$(ORFS) do-6_report
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_eco.spef
+	cp $(RESULTS)/6_final.odb $@
+
+# Hold by threshold swaps on the final extraction (flow/common/eco_hold.tcl):
+# the rerouting round repairs hold on its first extraction, and on
+# top-route-12 detailed routing then left one endpoint 0.122 ps short at FF.
+# This round times SS, TT and FF, swaps only twins of one footprint, so that
+# no wire moves, and is followed by the final report's extraction and the
+# GDS.
+TOP_ECO_HOLD_ENV := ECO_SDC_FILE=$(TOP_FLOW)/func.sdc ECO_DATABASE=$(RESULTS)/6_final.odb \
+  ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+  ECO_SLOW_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib" \
+  ECO_TYPICAL_LIB_FILES="$(PART_LIB_typical) $(PART_VIEWS)/abarb_part_typical.lib" \
+  ECO_FAST_LIB_FILES="$(PART_LIB_fast) $(PART_VIEWS)/abarb_part_fast.lib" \
+  ECO_HOLD_TARGET_PS=3 ECO_SETUP_FLOOR_PS=20
+$(eval $(call stamp,hold,$(RESULTS)/6_eco.odb $(RESULTS)/6_eco.spef $(PROJECT_ROOT)/flow/common/eco_hold.tcl $(TOP_FLOW)/func.sdc \
+  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib),$(NUM_CORES)))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/hold.sum
+	cp $(RESULTS)/6_eco.odb $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_eco.spef $(RESULTS)/6_final.spef
+	$(TOP_ECO_HOLD_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco_hold.tcl > $(TOP_BUILD)/logs/6_eco_hold.log 2>&1
+	grep -E 'FLW-090[2-5]' $(TOP_BUILD)/logs/6_eco_hold.log
 	$(ORFS) do-6_report
 	$(ORFS) $(TOP_GDS_ARGS) do-gds
 
