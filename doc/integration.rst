@@ -749,7 +749,11 @@ on top-route-12; bad case ``heavier_boundary_net``: the total of the first
 boundary net, an input, raised by 10 fF in one copy's file). Every flat figure of earlier runs in
 this document and in ``runs/`` was read without that coupling: hold on
 paths out of and into the partitions reads too pessimistic there, and
-setup on them too kind.
+setup on them too kind. With it, ``make timing`` in top-route-13's ``make
+signoff`` run (``runs/top_route_13.rst``) read flat timing met in both
+modes: setup +26.8 ps (SS) and +292.8 ps (FF) in ``func``, +475.6 and
++786.4 ps in ``shift``; hold +19.5 ps at SS (a drain output into the
+merge's buffers) and +0.6 ps at FF (inside the partitions) in both.
 
 .. list-table::
    :header-rows: 1

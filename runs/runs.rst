@@ -289,3 +289,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - 41,485 standard cells, 2,225 new or resized by the ECO
      - `top-route-12 <top_route_12.rst>`_
+   * - top-route-13
+     - ``abarb_top``, top-route-12's final database with the hold round by threshold swaps (``flow/common/eco_hold.tcl``, make signoff on commit 81811a0, partition part-route-5)
+     - GDS, routed clean; **SIGNOFF PASS** (28 passed); partition part-route-5 SIGNOFF PASS; flat timing met in both modes (hold +19.5 ps at SS, +0.6 ps at FF); the two correlations missed
+     - +26.8 (sign-off)
+     - 0
+     - +32.3 (+3.0 at FF)
+     - 0
+     - 0 (router and drc)
+     - 41,485 standard cells, 2 clock buffers swapped to SLVT
+     - `top-route-13 <top_route_13.rst>`_

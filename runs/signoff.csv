@@ -23,10 +23,10 @@ abarb_top,core_area_um2,153080
 abarb_top,die_area_um2,154793
 abarb_top,excepted_endpoints,704
 abarb_top,exceptions,8
-abarb_top,hold_slack_ns,-0.000122
+abarb_top,hold_slack_ns,0.003003
 abarb_top,max_delays_ns,1.176
 abarb_top,period_ns,1.176
-abarb_top,power_mw,292.378
+abarb_top,power_mw,292.379
 abarb_top,setup_slack_ns,0.026773
 abarb_top,synth_cells,26551
 abarb_top,timed_endpoints,61294
