@@ -803,4 +803,9 @@ the top, with the partitions' netlists and SPEF as flat timing does.
 (``runs/top_route_10.rst``) and built every view from part-route-4 and
 top-route-10. top-route-10 is routed with no violation and passes drc, lvs,
 setup and hold, but misses the slew limit on one pin (0.3224 ns against
-0.32 ns, ``signoff/pending``), so its views are not for tape-out.
+0.32 ns), so its views are not for tape-out. ``make handoff`` ran again
+inside top-route-13's run (``runs/top_route_13.rst``), whose two levels
+sign-off passes: it wrote the top's files from top-route-13 and kept the
+partition's, built from part-route-5 in top-route-12's run. That run reused
+builds in a scratch clone by their content stamps; no ``make signoff`` from
+a clean checkout has built these commits.

@@ -43,7 +43,10 @@ capacitance limits, port skew, clock slew, IR drop, power, equivalence and
 every function check pass. Flat timing across the hierarchy meets setup
 and hold in both modes at SS and FF. The project's own checks pass except
 the two capacitance correlations, which stay open in `signoff/pending`.
-Each figure below names its run.
+The run reused the clone's builds by their content stamps (the partition
+from part-route-5, the top's routed and ECO database from top-route-12);
+`make signoff` from a clean checkout of these commits, which rebuilds both
+levels from synthesis, has not been run. Each figure below names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
