@@ -807,5 +807,7 @@ setup and hold, but misses the slew limit on one pin (0.3224 ns against
 inside top-route-13's run (``runs/top_route_13.rst``), whose two levels
 sign-off passes: it wrote the top's files from top-route-13 and kept the
 partition's, built from part-route-5 in top-route-12's run. That run reused
-builds in a scratch clone by their content stamps; no ``make signoff`` from
-a clean checkout has built these commits.
+builds in a scratch clone by their content stamps. Release 2.0
+(``runs/release_2_0.rst``), ``make signoff`` from a clean checkout of
+commit d965dad, built both levels again from synthesis with the same
+databases byte for byte, and ran ``make handoff`` on them.

@@ -299,3 +299,13 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - 41,485 standard cells, 2 clock buffers swapped to SLVT
      - `top-route-13 <top_route_13.rst>`_
+   * - release 2.0
+     - ``abarb_part`` and ``abarb_top`` from a clean checkout (make signoff on commit d965dad, fresh clone, empty build folder); the same databases as part-route-5 and top-route-13 byte for byte
+     - GDS, routed clean; **SIGNOFF PASS** (28 passed); partition SIGNOFF PASS (27 passed); flat timing met in both modes; the two correlations missed
+     - +26.8 (sign-off)
+     - 0
+     - +32.3 (+3.0 at FF)
+     - 0
+     - 0 (router and drc)
+     - as part-route-5 and top-route-13
+     - `release 2.0 <release_2_0.rst>`_

@@ -27,26 +27,26 @@ rebuilt the top's final stage, the rerouting ECO on the first extraction
 (`runs/top_route_10.rst`) and top-route-12 (`runs/top_route_12.rst`, on
 part-route-5: one FF hold endpoint 0.122 ps short).
 
-The latest run is top-route-13 (`runs/top_route_13.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on commit 81811a0, 06:46 to 08:11 UTC on
-2026-12-28 (85 minutes), in the clone that built part-route-5 (commit
-0c2dc76, `runs/part_route_5.rst`) and top-route-11 and -12. make kept the
-partition and the top's final stage and ran the new hold stage
-(`flow/common/eco_hold.tcl`: two ring_clk leaf buffers swapped to SLVT, no
-cell or wire moved). The figures below are top-route-13's and
-part-route-5's unless a run is named.
+The latest run is release 2.0 (`runs/release_2_0.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on commit d965dad in a fresh clone of main with an
+empty build folder, started 09:30 UTC on 2026-12-28; both sign-offs had
+passed by 15:18. It built both levels from synthesis and gave the same files as the earlier runs byte for byte:
+the partition's final database equals part-route-5's (commit 0c2dc76,
+`runs/part_route_5.rst`), and the top's routed and final databases, netlist
+and extraction equal top-route-13's (`runs/top_route_13.rst`), whose
+stages had been built across several runs of one scratch clone. The figures
+below are part-route-5's and top-route-13's, which this run read again,
+unless a run is named.
 
 **Both levels are signed off.** `abarb_part` reads SIGNOFF PASS (27
 checks, part-route-5) and `abarb_top` SIGNOFF PASS (28 checks,
-top-route-13): drc, lvs, setup and hold at every corner, the slew and
-capacitance limits, port skew, clock slew, IR drop, power, equivalence and
-every function check pass. Flat timing across the hierarchy meets setup
-and hold in both modes at SS and FF. The project's own checks pass except
-the two capacitance correlations, which stay open in `signoff/pending`.
-The run reused the clone's builds by their content stamps (the partition
-from part-route-5, the top's routed and ECO database from top-route-12);
-`make signoff` from a clean checkout of these commits, which rebuilds both
-levels from synthesis, has not been run. Each figure below names its run.
+top-route-13), and release 2.0 gave both from a clean checkout: drc, lvs,
+setup and hold at every corner, the slew and capacitance limits, port skew,
+clock slew, IR drop, power, equivalence and every function check pass.
+Flat timing across the hierarchy meets setup and hold in both modes at SS
+and FF. The project's own checks pass except the two capacitance
+correlations, which stay open in `signoff/pending`. Each figure below
+names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,7 +73,7 @@ levels from synthesis, has not been run. Each figure below names its run.
 ## Closed and open
 
 Closed: the sign-off of both levels (part-route-5 and top-route-13,
-SIGNOFF PASS), with the partition's setup under a grounded wire on every M6
+SIGNOFF PASS, rebuilt from a clean checkout by release 2.0), with the partition's setup under a grounded wire on every M6
 track (`make coupling-part`: +29.1 ps); at the top, detailed routing with
 no violation, drc and lvs, setup, the slew and capacitance limits
 (top-route-12: a cell that took its threshold twin keeps its place in the
