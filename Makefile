@@ -18,4 +18,4 @@ help:
 	@echo "make ci          what CI runs (bench, mutants, partition placement, early sign-off, floorplan checks)"
 	@echo "make bench       the testbench on the RTL"
 	@echo "make model       the Murphi protocol models (outside CI)"
-	@echo "make signoff     every level from a clean checkout as far as the flow goes (placement), then sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the own checks"

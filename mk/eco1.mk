@@ -1,0 +1,47 @@
+# ECO 1: the released RTL, model and bench with the patches of eco/ applied, in build/eco1/src
+ECO1_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ECO1_DIR := $(abspath $(BUILD))/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_SOURCES := $(sort $(shell cd $(ECO1_ROOT) && find rtl model tb -type f))
+ECO1_PATCHES := $(sort $(wildcard $(addprefix $(ECO1_ROOT)/eco/,rtl_*.patch model_*.patch tb_*.patch)))
+
+.PHONY: eco1-src eco1-bench ECO1_FORCE
+
+# Content stamp of the sources and patches, with their names
+$(ECO1_DIR)/src.sum: ECO1_FORCE
+	@mkdir -p $(ECO1_DIR)
+	@tmp=$@.new.$$$$; \
+	{ cd $(ECO1_ROOT) && cat $(ECO1_SOURCES) $(ECO1_PATCHES) | sha256sum; echo $(ECO1_SOURCES) $(notdir $(ECO1_PATCHES)); } > "$$tmp"; \
+	if cmp -s "$$tmp" $@; then rm "$$tmp"; else mv "$$tmp" $@; echo "eco1-src: inputs changed"; fi
+
+# Patched copy
+# The copy is made beside its place and moved in only once every patch has
+# applied, so a patch that fails leaves no copy for a bench or sign-off to read.
+# Fuzz is off: a patch whose context has moved must be written again.
+$(ECO1_DIR)/src.done: $(ECO1_DIR)/src.sum
+	rm -rf $(ECO1_SRC) $(ECO1_SRC).new $@
+	mkdir -p $(ECO1_SRC).new
+	cp -r $(addprefix $(ECO1_ROOT)/,rtl model tb) $(ECO1_SRC).new/
+	@for file in $(ECO1_PATCHES); do \
+	  echo "eco1-src: $$(basename $$file)"; \
+	  patch -s -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC).new < $$file \
+	    || { echo "eco1-src: $$(basename $$file) does not apply, see $(ECO1_SRC).new"; exit 1; }; \
+	done
+	mv $(ECO1_SRC).new $(ECO1_SRC)
+	touch $@
+
+eco1-src: $(ECO1_DIR)/src.done
+
+# Testbench on the copy
+# The bench's makefile takes its include folder and its run folder from its
+# root, so the root here is a folder of links: the copy's rtl, model and tb,
+# and the project's tests and mk for the trace files and the runs' recursion.
+ECO1_BENCH_DIR := $(ECO1_DIR)/bench
+ECO1_BENCH_ROOT := $(ECO1_BENCH_DIR)/root
+
+eco1-bench: eco1-src
+	@mkdir -p $(ECO1_BENCH_ROOT)
+	@for dir in rtl model tb; do ln -sfn $(ECO1_SRC)/$$dir $(ECO1_BENCH_ROOT)/$$dir; done
+	@for dir in mk tests; do ln -sfn $(ECO1_ROOT)/$$dir $(ECO1_BENCH_ROOT)/$$dir; done
+	$(MAKE) --no-print-directory -f $(ECO1_ROOT)/mk/bench.mk BENCH_ROOT=$(ECO1_BENCH_ROOT) \
+	  BENCH_DIR=$(ECO1_BENCH_DIR) BENCH_RTL_DIR=$(ECO1_BENCH_ROOT)/rtl bench
