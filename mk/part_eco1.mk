@@ -1,0 +1,75 @@
+# ECO 1 on the released partition database
+#
+# The patched RTL (make eco1-src) is synthesized with the partition's own
+# settings, compared cone by cone with the released synthesis
+# (scripts/eco_cones.py), and the difference goes into the released final
+# database by flow/abarb_part/eco1.tcl. The flow's final report and GDS
+# stages then run on the result in a work folder of their own.
+ECO1_PART_WORK := $(abspath $(BUILD))/eco1/part
+ECO1_PART_RESULTS := $(ECO1_PART_WORK)/results/asap7/abarb_part/base
+ECO1_PART_LOGS := $(ECO1_PART_WORK)/logs/asap7/abarb_part/base
+ECO1_PART_REPORTS := $(ECO1_PART_WORK)/reports/asap7/abarb_part/base
+ECO1_PART_ORFS := $(subst WORK_HOME=$(PART_WORK),WORK_HOME=$(ECO1_PART_WORK),$(PART_ORFS))
+ECO1_PART_RTL = $(ECO1_SRC)/rtl/abarb_pkg.sv $(sort $(wildcard $(ECO1_SRC)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(ECO1_SRC)/rtl/part/*.sv))
+
+# Liberty for pin directions in the netlists' JSON
+ECO1_LIBERTY := $(sort $(wildcard $(PART_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+  $(PART_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PART_PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+ECO1_YOSYS_LIBS := $(foreach lib,$(ECO1_LIBERTY),read_liberty -lib $(lib);)
+
+PART_LIB_FF := $(sort $(filter-out %FAKE.lib,$(foreach vt,$(PART_VT), \
+  $(wildcard $(PART_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*))))
+
+.PHONY: eco1-part-synth eco1-part-patch part-eco1
+
+# Synthesis of the patched partition, the ECO's files.synth, again only
+# when the patched RTL's content changes (the copy is made anew for a bench
+# patch too)
+$(ECO1_PART_WORK)/rtl.sum: $(ECO1_DIR)/src.done PART_FORCE
+	@mkdir -p $(ECO1_PART_WORK)
+	@tmp=$@.new.$$$$; { cd $(ECO1_SRC) && find rtl -type f | sort | xargs sha256sum; } > "$$tmp"; \
+	if cmp -s "$$tmp" $@; then rm "$$tmp"; else mv "$$tmp" $@; echo "eco1-part-synth: patched RTL changed"; fi
+
+$(ECO1_PART_WORK)/1_synth.v: $(ECO1_PART_WORK)/rtl.sum $(PART_STAMPS)/synth.sum
+	@mkdir -p $(ECO1_PART_WORK)
+	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_SYNTH_DONT_USE)" VERILOG_FILES="$(ECO1_PART_RTL)" clean_synth synth
+	grep -E "Chip area|cells$$" $(ECO1_PART_REPORTS)/synth_stat.txt | tail -n 3
+	cp $(ECO1_PART_RESULTS)/1_2_yosys.v $@
+
+eco1-part-synth: $(ECO1_PART_WORK)/1_synth.v
+
+# The patch: cones that differ from the released synthesis
+$(ECO1_PART_WORK)/patch.json: $(ECO1_PART_WORK)/1_synth.v $(PART_WORK)/1_synth.v $(PART_WORK)/6_final.odb \
+  $(PART_ROOT)/scripts/eco_cones.py $(PART_ROOT)/scripts/driven_nets.tcl
+	NETS_DATABASE=$(PART_WORK)/6_final.odb NETS_OUTPUT=$(ECO1_PART_WORK)/released_nets.txt \
+	  openroad -no_init -no_splash -exit $(PART_ROOT)/scripts/driven_nets.tcl > $(ECO1_PART_WORK)/released_nets.log 2>&1
+	yosys -q -p "$(ECO1_YOSYS_LIBS) read_verilog $(PART_WORK)/1_synth.v; hierarchy -top abarb_part; write_json $(ECO1_PART_WORK)/released.json"
+	yosys -q -p "$(ECO1_YOSYS_LIBS) read_verilog $(ECO1_PART_WORK)/1_synth.v; hierarchy -top abarb_part; write_json $(ECO1_PART_WORK)/patched.json"
+	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_PART_WORK)/released.json $(ECO1_PART_WORK)/patched.json $@ \
+	  --available $(ECO1_PART_WORK)/released_nets.txt $(addprefix --liberty ,$(ECO1_LIBERTY))
+
+eco1-part-patch: $(ECO1_PART_WORK)/patch.json
+
+# The ECO stage on the released final database, then the flow's final
+# report (extraction, netlist) and GDS on its result
+ECO1_PART_ENV := ECO_DATABASE=$(PART_WORK)/6_final.odb ECO_PATCH=$(ECO1_PART_WORK)/patch.json ECO_PREFIX=eco1_ \
+  ECO_SLOW_LIB_FILES="$(PART_LIB_SS) $(PART_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PART_PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib" \
+  ECO_FAST_LIB_FILES="$(PART_LIB_FF) $(PART_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PART_PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib" \
+  ECO_SDC_FILE=$(PART_ROOT)/flow/abarb_part/func.sdc DONT_USE_CELLS="$(PART_DONT_USE)" \
+  LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_RCX_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
+  ECO_SCAN_CHAINS=$(PART_WORK)/scan_chains.json ECO_SCAN_CHAINS_OUT=$(ECO1_PART_WORK)/scan_chains.json \
+  ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
+
+$(ECO1_PART_WORK)/6_final.odb: $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(PART_ROOT)/flow/abarb_part/eco1.tcl
+	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)
+	cp $(PART_RESULTS)/5_route.sdc $(ECO1_PART_RESULTS)/6_1_fill.sdc
+	$(ECO1_PART_ENV) openroad -no_init -no_splash -threads $(PART_CORES) -exit $(PART_ROOT)/flow/abarb_part/eco1.tcl \
+	  > $(ECO1_PART_LOGS)/6_eco1.log 2>&1 || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1.log; exit 1; }
+	grep -E 'FLW-07(1[1-9]|20)' $(ECO1_PART_LOGS)/6_eco1.log
+	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report
+	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
+	for suffix in gds v sdc spef; do cp $(ECO1_PART_RESULTS)/6_final.$$suffix $(ECO1_PART_WORK)/6_final.$$suffix; done
+	cp $(ECO1_PART_RESULTS)/6_final.odb $@
+
+part-eco1: $(ECO1_PART_WORK)/6_final.odb

@@ -1,0 +1,400 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two synthesized netlists.
+
+Reads the released and the patched synthesis netlists as Yosys JSON and
+compares, endpoint by endpoint, the logic cone in front of every register
+input, clock-gate input, macro input and output port. A cone is compared by
+its value under random values of its leaves (register and macro outputs,
+input ports and constants), which synthesis restructuring does not change.
+Sign-off's equivalence check then proves the patched database against the
+patched synthesis. Every endpoint whose signature
+differs, and every new register, gets its whole cone copied as new cells.
+The result is a JSON patch that flow/abarb_part/eco1.tcl applies to the
+released database.
+
+usage: eco_cones.py OLD.json NEW.json PATCH.json --liberty LIB ... [--prefix eco1_]
+"""
+import argparse
+import gzip
+import hashlib
+import json
+import re
+import sys
+
+# Lanes of the random simulation: a decode of one 8-bit address value is
+# hit in about 16 of them
+LANES = 4096
+MASK = (1 << LANES) - 1
+FUNCTIONS = {}
+
+
+def read_liberty(path):
+    """Output functions of a Liberty file's cells, as Python callables"""
+    opener = gzip.open if path.endswith(".gz") else open
+    cell = pin = None
+    with opener(path, "rt") as handle:
+        for line in handle:
+            match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)", line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?([^\s\")]+)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                text = match.group(1)
+                expression = re.sub(r"!", " ~", text).replace("*", "&").replace("+", "|")
+                expression = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", r"v['\1']", expression)
+                expression = expression.replace("v['0']", "0").replace("v['1']", "MASK")
+                FUNCTIONS[(cell, pin)] = eval("lambda v: " + expression, {"MASK": MASK})
+
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fake)")
+FLOP = re.compile(r"^(DFF|SDF)")
+# The flow swaps every plain flop for its scan twin after the floorplan
+SCAN_TWIN = {"DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L"}
+
+
+def base_name(name):
+    """A register's name without the Yosys cell-type suffix"""
+    return name.split("$_", 1)[0] if "$_" in name else name
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            data = json.load(handle)
+        tops = [name for name, module in data["modules"].items()
+                if module.get("attributes", {}).get("top") in (1, "1", "00000000000000000000000000000001")]
+        if len(tops) != 1:
+            sys.exit(f"eco_cones: {path} has {len(tops)} top modules")
+        self.top = tops[0]
+        module = data["modules"][self.top]
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.driver = {}
+        self.loads = {}
+        self.port_bit = {}
+        for port, entry in self.ports.items():
+            for index, bit in enumerate(entry["bits"]):
+                if entry["direction"] == "input":
+                    self.driver[bit] = ("port", port, index)
+                self.port_bit[(port, index)] = bit
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions")
+            if not directions:
+                sys.exit(f"eco_cones: cell {name} ({cell['type']}) has no pin directions; read the Liberty first")
+            for pin, bits in cell["connections"].items():
+                for index, bit in enumerate(bits):
+                    if directions[pin] == "output":
+                        if isinstance(bit, int):
+                            self.driver[bit] = ("cell", name, pin, index)
+                    elif isinstance(bit, int):
+                        self.loads.setdefault(bit, []).append((name, pin, index))
+        self.names = {}
+        for name, entry in module["netnames"].items():
+            if entry.get("hide_name"):
+                continue
+            for index, bit in enumerate(entry["bits"]):
+                if isinstance(bit, int):
+                    label = name if len(entry["bits"]) == 1 else f"{name}[{index}]"
+                    if bit not in self.names or len(label) < len(self.names[bit]):
+                        self.names[bit] = label
+        self.memo = {}
+        self.rename = {}
+        self.registers = {base_name(name): name for name, cell in self.cells.items()
+                          if SEQUENTIAL.match(cell["type"])}
+
+    def is_sequential(self, name):
+        return bool(SEQUENTIAL.match(self.cells[name]["type"]))
+
+    def leaf(self, bit):
+        """The leaf that drives a bit, or None for a gate output"""
+        if not isinstance(bit, int):
+            return ("const", bit)
+        source = self.driver.get(bit)
+        if source is None:
+            return ("undriven", bit)
+        if source[0] == "port":
+            return ("port", source[1], source[2])
+        _, name, pin, index = source
+        if self.is_sequential(name):
+            register = base_name(name)
+            return ("register", self.rename.get(register, register), pin, index)
+        return None
+
+    def signature(self, bit):
+        """The cone's value under random leaf values in every lane: equal
+        functions give equal values. Two different functions that differ
+        only on a rare input can share one, so a cone that reaches a new
+        register counts as changed in any case, and sign-off's equivalence
+        check proves the result."""
+        key = bit if isinstance(bit, int) else ("c", bit)
+        if key in self.memo:
+            return self.memo[key]
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            current_key = current if isinstance(current, int) else ("c", current)
+            if current_key in self.memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                if leaf[0] == "const" and leaf[1] in ("0", "1"):
+                    value = MASK if leaf[1] == "1" else 0
+                else:
+                    value = int.from_bytes(hashlib.shake_256(repr(leaf).encode()).digest(LANES // 8), "big")
+                self.memo[current_key] = value
+                stack.pop()
+                continue
+            _, name, out_pin, _ = self.driver[current]
+            cell = self.cells[name]
+            inputs = {pin: bits[0] for pin, bits in cell["connections"].items()
+                      if cell["port_directions"][pin] == "input"}
+            missing = [b for b in inputs.values()
+                       if (b if isinstance(b, int) else ("c", b)) not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = FUNCTIONS.get((cell["type"], out_pin))
+            if function is None:
+                sys.exit(f"eco_cones: no Liberty function for {cell['type']}/{out_pin}")
+            values = {pin: self.memo[b if isinstance(b, int) else ("c", b)] for pin, b in inputs.items()}
+            self.memo[current_key] = function(values) & MASK
+            stack.pop()
+        return self.memo[key]
+
+    def endpoints(self):
+        """{key: bit} for every sequential input pin and output port bit"""
+        found = {}
+        for name, cell in self.cells.items():
+            if not self.is_sequential(name):
+                continue
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] != "input":
+                    continue
+                register = base_name(name)
+                for index, bit in enumerate(bits):
+                    found[("register", self.rename.get(register, register), pin, index)] = bit
+        for port, entry in self.ports.items():
+            if entry["direction"] == "output":
+                for index, bit in enumerate(entry["bits"]):
+                    found[("port", port, index)] = bit
+        return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("old")
+    parser.add_argument("new")
+    parser.add_argument("patch")
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--available", help="driven net names of the released database (scripts/driven_nets.tcl)")
+    args = parser.parse_args()
+    for path in args.liberty:
+        read_liberty(path)
+
+    old = Netlist(args.old)
+    new = Netlist(args.new)
+    # Synthesis names a register after the wire it drives, so a new alias of
+    # a released register renames it. Such pairs are matched by the
+    # signatures of their inputs, with every unmatched register's name
+    # hidden, then the patched netlist takes the released names.
+    removed = sorted(set(old.registers) - set(new.registers))
+    added = sorted(set(new.registers) - set(old.registers))
+    if removed:
+        for netlist, names in ((old, removed), (new, added)):
+            netlist.rename = {name: "?" for name in names}
+            netlist.memo = {}
+
+        def inputs(netlist, register):
+            cell = netlist.cells[netlist.registers[register]]
+            return (cell["type"],) + tuple(
+                (pin, tuple(netlist.signature(bit) for bit in bits))
+                for pin, bits in sorted(cell["connections"].items())
+                if cell["port_directions"][pin] == "input")
+
+        released_keys = {}
+        for name in removed:
+            released_keys.setdefault(inputs(old, name), []).append(name)
+        pairs = {}
+        for name in added:
+            matches = released_keys.get(inputs(new, name), [])
+            if len(matches) == 1:
+                pairs[name] = matches[0]
+        if len(set(pairs.values())) != len(pairs):
+            sys.exit("eco_cones: two patched registers match one released register")
+        old.rename = {}
+        old.memo = {}
+        new.rename = dict(pairs)
+        new.memo = {}
+        for new_name, old_name in pairs.items():
+            new.registers[old_name] = new.registers.pop(new_name)
+            print(f"eco_cones: {new_name} is the released {old_name}")
+        removed = sorted(set(old.registers) - set(new.registers))
+    if removed:
+        sys.exit(f"eco_cones: registers removed by the patch, which this ECO does not handle: {removed[:5]}")
+    old_ends = old.endpoints()
+    new_ends = new.endpoints()
+    for key in old_ends:
+        if key[0] == "port" and key not in new_ends:
+            sys.exit(f"eco_cones: output port {key} is gone")
+    for port, entry in new.ports.items():
+        if port not in old.ports or len(old.ports[port]["bits"]) != len(entry["bits"]):
+            sys.exit(f"eco_cones: port {port} differs; the partition's ports may not change")
+
+    added_registers = sorted(set(new.registers) - set(old.registers))
+    reach = {}
+
+    def reaches_new(bit):
+        """Whether a bit's cone reaches a register that the patch adds"""
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if not isinstance(current, int) or current in reach:
+                stack.pop()
+                continue
+            leaf = new.leaf(current)
+            if leaf is not None:
+                reach[current] = leaf[0] == "register" and leaf[1] in added_registers
+                stack.pop()
+                continue
+            _, name, _, _ = new.driver[current]
+            cell = new.cells[name]
+            inputs = [b for pin, bits in cell["connections"].items()
+                      if cell["port_directions"][pin] == "input" for b in bits if isinstance(b, int)]
+            missing = [b for b in inputs if b not in reach]
+            if missing:
+                stack.extend(missing)
+                continue
+            reach[current] = any(reach[b] for b in inputs)
+            stack.pop()
+        return bool(reach.get(bit)) if isinstance(bit, int) else False
+
+    changed = []
+    for key, bit in sorted(new_ends.items(), key=lambda item: repr(item[0])):
+        if key[0] == "register" and key[1] in added_registers:
+            changed.append(key)
+            continue
+        if key not in old_ends:
+            sys.exit(f"eco_cones: endpoint {key} has no released counterpart")
+        if new.signature(bit) != old.signature(old_ends[key]) or reaches_new(bit):
+            changed.append(key)
+    changed_ports = [key for key in changed if key[0] == "port"]
+    if changed_ports:
+        sys.exit(f"eco_cones: output ports change behaviour: {changed_ports[:5]}")
+
+    # Released gate outputs by signature: a cone stops at a net that the
+    # released netlist already computes, and takes the database's net of
+    # that name
+    available = None
+    if args.available:
+        with open(args.available) as handle:
+            available = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    released = {}
+    for bit, source in old.driver.items():
+        if source[0] == "cell" and not old.is_sequential(source[1]) and bit in old.names:
+            if available is None or old.names[bit] in available:
+                released.setdefault(old.signature(bit), old.names[bit])
+
+    # Copy the cones: every gate between a changed endpoint and its leaves
+    gates = {}
+    order = []
+    net_names = {}
+
+    def net_of(bit):
+        if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released:
+            return {"released_net": released[new.signature(bit)]}
+        leaf = new.leaf(bit)
+        if leaf is not None:
+            if leaf[0] == "const":
+                if bit not in ("0", "1"):
+                    sys.exit(f"eco_cones: constant {bit!r} in a copied cone")
+                return {"const": int(bit)}
+            if leaf[0] == "undriven":
+                sys.exit(f"eco_cones: undriven bit {bit} in a copied cone")
+            if leaf[0] == "port":
+                return {"port": leaf[1], "index": leaf[2],
+                        "width": len(new.ports[leaf[1]]["bits"])}
+            _, register, pin, index = leaf
+            full = new.registers[register]
+            cell = new.cells[full]
+            width = len(cell["connections"][pin])
+            pin_name = pin if width == 1 else f"{pin}[{index}]"
+            if register in added_registers:
+                return {"new_register": full, "pin": pin_name}
+            return {"register": old.registers[register], "pin": pin_name}
+        if bit not in net_names:
+            net_names[bit] = f"{args.prefix}net_{len(net_names)}"
+        return {"net": net_names[bit]}
+
+    stack = [new_ends[key] for key in changed]
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if not isinstance(bit, int) or bit in seen or new.leaf(bit) is not None:
+            continue
+        if new.signature(bit) in released:
+            continue
+        seen.add(bit)
+        _, name, _, _ = new.driver[bit]
+        if name in gates:
+            continue
+        gates[name] = f"{args.prefix}{len(gates)}"
+        order.append(name)
+        cell = new.cells[name]
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "input":
+                stack.extend(bits)
+
+    instances = []
+    for name in order:
+        cell = new.cells[name]
+        pins = {}
+        for pin, bits in cell["connections"].items():
+            if len(bits) != 1:
+                sys.exit(f"eco_cones: gate {name} has a bus pin {pin}")
+            pins[pin] = net_of(bits[0])
+        instances.append({"name": gates[name], "master": cell["type"], "pins": pins, "source": name})
+
+    registers = []
+    for full_name in (new.registers[register] for register in added_registers):
+        cell = new.cells[full_name]
+        master = SCAN_TWIN.get(cell["type"], cell["type"])
+        pins = {}
+        for pin, bits in cell["connections"].items():
+            if len(bits) != 1:
+                sys.exit(f"eco_cones: new register {full_name} has a bus pin {pin}")
+            if cell["port_directions"][pin] == "input":
+                pins[pin] = net_of(bits[0])
+        registers.append({"name": full_name, "master": master, "scan": bool(FLOP.match(cell["type"])),
+                          "pins": pins, "outputs": [pin for pin, direction in cell["port_directions"].items()
+                                                    if direction == "output"]})
+
+    reconnect = []
+    for key in changed:
+        if key[1] in added_registers:
+            continue
+        _, register, pin, index = key
+        width = len(new.cells[new.registers[register]]["connections"][pin])
+        reconnect.append({"register": old.registers[register],
+                          "pin": pin if width == 1 else f"{pin}[{index}]",
+                          "to": net_of(new_ends[key])})
+
+    patch = {"generator": "scripts/eco_cones.py", "old": args.old, "new": args.new,
+             "endpoints_compared": len(new_ends), "endpoints_changed": len(changed),
+             "registers_added": [r["name"] for r in registers],
+             "gates": instances, "registers": registers, "reconnect": reconnect}
+    with open(args.patch, "w") as handle:
+        json.dump(patch, handle, indent=1)
+    print(f"eco_cones: {len(new_ends)} endpoints compared, {len(changed)} changed "
+          f"({len(reconnect)} on released registers), {len(registers)} registers added, "
+          f"{len(instances)} gates copied")
+
+
+if __name__ == "__main__":
+    main()
