@@ -6,6 +6,8 @@
 # database by flow/abarb_part/eco1.tcl. The flow's final report and GDS
 # stages then run on the result in a work folder of their own.
 ECO1_PART_WORK := $(abspath $(BUILD))/eco1/part
+# Threads of the ECO stage, pinned so that it repeats exactly
+ECO1_PART_THREADS := 6
 ECO1_PART_RESULTS := $(ECO1_PART_WORK)/results/asap7/abarb_part/base
 ECO1_PART_LOGS := $(ECO1_PART_WORK)/logs/asap7/abarb_part/base
 ECO1_PART_REPORTS := $(ECO1_PART_WORK)/reports/asap7/abarb_part/base
@@ -59,12 +61,12 @@ ECO1_PART_ENV := ECO_DATABASE=$(PART_WORK)/6_final.odb ECO_PATCH=$(ECO1_PART_WOR
   ECO_SDC_FILE=$(PART_ROOT)/flow/abarb_part/func.sdc DONT_USE_CELLS="$(PART_DONT_USE)" \
   LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_RCX_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
   ECO_SCAN_CHAINS=$(PART_WORK)/scan_chains.json ECO_SCAN_CHAINS_OUT=$(ECO1_PART_WORK)/scan_chains.json \
-  ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
+  ECO_SPEF=$(PART_WORK)/6_final.spef ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
 
 $(ECO1_PART_WORK)/6_final.odb: $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(PART_ROOT)/flow/abarb_part/eco1.tcl
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)
 	cp $(PART_RESULTS)/5_route.sdc $(ECO1_PART_RESULTS)/6_1_fill.sdc
-	$(ECO1_PART_ENV) openroad -no_init -no_splash -threads $(PART_CORES) -exit $(PART_ROOT)/flow/abarb_part/eco1.tcl \
+	$(ECO1_PART_ENV) openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit $(PART_ROOT)/flow/abarb_part/eco1.tcl \
 	  > $(ECO1_PART_LOGS)/6_eco1.log 2>&1 || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1.log; exit 1; }
 	grep -E 'FLW-07(1[1-9]|20)' $(ECO1_PART_LOGS)/6_eco1.log
 	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report

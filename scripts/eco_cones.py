@@ -24,6 +24,8 @@ import sys
 # Lanes of the random simulation: a decode of one 8-bit address value is
 # hit in about 16 of them
 LANES = 4096
+# New loads that a released net may take
+MAX_REUSE_LOADS = 4
 MASK = (1 << LANES) - 1
 FUNCTIONS = {}
 
@@ -332,24 +334,44 @@ def main():
             net_names[bit] = f"{args.prefix}net_{len(net_names)}"
         return {"net": net_names[bit]}
 
-    stack = [new_ends[key] for key in changed]
-    seen = set()
-    while stack:
-        bit = stack.pop()
-        if not isinstance(bit, int) or bit in seen or new.leaf(bit) is not None:
-            continue
-        if new.signature(bit) in released:
-            continue
-        seen.add(bit)
-        _, name, _, _ = new.driver[bit]
-        if name in gates:
-            continue
-        gates[name] = f"{args.prefix}{len(gates)}"
-        order.append(name)
-        cell = new.cells[name]
-        for pin, bits in cell["connections"].items():
-            if cell["port_directions"][pin] == "input":
-                stack.extend(bits)
+    # A released net takes few new loads: one that a copied cone would load
+    # more heavily (a shared decode term, say) is copied instead, since its
+    # driver is sized and placed for its released loads
+    while True:
+        gates.clear()
+        order.clear()
+        stack = [new_ends[key] for key in changed]
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if not isinstance(bit, int) or bit in seen or new.leaf(bit) is not None:
+                continue
+            if new.signature(bit) in released:
+                continue
+            seen.add(bit)
+            _, name, _, _ = new.driver[bit]
+            if name in gates:
+                continue
+            gates[name] = f"{args.prefix}{len(gates)}"
+            order.append(name)
+            cell = new.cells[name]
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] == "input":
+                    stack.extend(bits)
+        reuse = {}
+        inputs = [new_ends[key] for key in changed]
+        for name in order + [new.registers[register] for register in added_registers]:
+            cell = new.cells[name]
+            inputs += [b for pin, bits in cell["connections"].items()
+                       if cell["port_directions"][pin] == "input" for b in bits]
+        for bit in inputs:
+            if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released:
+                reuse[new.signature(bit)] = reuse.get(new.signature(bit), 0) + 1
+        crowded = [signature for signature, loads in reuse.items() if loads > MAX_REUSE_LOADS]
+        if not crowded:
+            break
+        for signature in crowded:
+            del released[signature]
 
     instances = []
     for name in order:

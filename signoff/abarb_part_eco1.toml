@@ -3,9 +3,16 @@ design = "designs/abarb_part_eco1.json"
 patience = 2
 
 [files]
-synth = "build/part/1_synth.v"
-odb = "build/part/6_final.odb"
-gds = "build/part/6_final.gds"
+synth = "build/eco1/part/1_synth.v"
+odb = "build/eco1/part/6_final.odb"
+gds = "build/eco1/part/6_final.gds"
+
+# The ECO starts from the released partition (part-route-5, rebuilt by make
+# part-final). Only new cells are placed: every released cell keeps its
+# place, and the ports, pins and outline stay, so the top is unchanged.
+[frozen]
+start = "build/part/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[timing.port]]
 name = "*"

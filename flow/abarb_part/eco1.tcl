@@ -86,17 +86,30 @@ proc buffer_tree {net} {
   return $nets
 }
 
-# The net of the tree nearest to a point, among those that reach a register
-# pin when the root is a clock
-proc nearest_net {nets x y clock} {
+# The net of the tree nearest to a point. On a clock tree the net must
+# reach a register pin, and it must clock the released instance whose name
+# shares the longest start with the new instance's, so that a new register
+# or clock gate takes the branch of its neighbours in the RTL and is
+# balanced with them (u_regs.g_accepted[1] with u_regs.g_counter[6]).
+proc common_start {first second} {
+  set length [expr {min([string length $first], [string length $second])}]
+  for {set index 0} {$index < $length} {incr index} {
+    if {[string index $first $index] ne [string index $second $index]} break
+  }
+  return $index
+}
+proc nearest_net {nets x y clock {name ""}} {
   set best ""
-  set best_distance -1
+  set best_key {}
+  set plain [string map {\\ {}} $name]
   foreach net $nets {
+    set kin 0
     if {$clock} {
       set sinks 0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
           incr sinks
+          set kin [expr {max($kin, [common_start $plain [string map {\\ {}} [[$iterm getInst] getName]]])}]
         }
       }
       if {!$sinks} continue
@@ -111,9 +124,9 @@ proc nearest_net {nets x y clock} {
       set point [centre [$driver getInst]]
     }
     set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
+    if {$best eq "" || $kin > [lindex $best_key 0] || ($kin == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
       set best $net
-      set best_distance $distance
+      set best_key [list $kin $distance]
     }
   }
   return $best
@@ -255,7 +268,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
 # Leaves: a released register's or macro's output, a port or a constant,
 # each taken from the nearest net of its buffer tree
 set tie_count 0
-proc leaf_net {reference x y} {
+proc leaf_net {reference x y {name ""} {clock 0}} {
   if {[dict exists $reference net]} {
     return [new_net [dict get $reference net]]
   }
@@ -285,18 +298,14 @@ proc leaf_net {reference x y} {
     if {$bterm eq "NULL"} {
       utl::error FLW 706 "eco1: no port $name"
     }
-    set root [$bterm getNet]
-    set clock [expr {[$root getSigType] eq "CLOCK"}]
-    return [nearest_net [buffer_tree $root] $x $y $clock]
+    return [nearest_net [buffer_tree [$bterm getNet]] $x $y $clock $name]
   }
   set inst [find_inst [dict get $reference register]]
   set iterm [$inst findITerm [dict get $reference pin]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 707 "eco1: [dict get $reference register]/[dict get $reference pin] has no net"
   }
-  set root [$iterm getNet]
-  set clock [regexp {^ICG} [[$inst getMaster] getName]]
-  return [nearest_net [buffer_tree $root] $x $y $clock]
+  return [nearest_net [buffer_tree [$iterm getNet]] $x $y $clock $name]
 }
 
 foreach entry [concat [dict get $patch gates] [dict get $patch registers]] {
@@ -308,7 +317,9 @@ foreach entry [concat [dict get $patch gates] [dict get $patch registers]] {
       utl::error FLW 708 "eco1: [dict get $entry name] has no pin $pin"
     }
     if {[$iterm isOutputSignal]} continue
-    $iterm connect [leaf_net $reference $x $y]
+    # A clock pin takes a clock tree net that reaches registers
+    set clock [expr {[$iterm getSigType] eq "CLOCK"}]
+    $iterm connect [leaf_net $reference $x $y [dict get $entry name] $clock]
   }
 }
 
@@ -324,6 +335,80 @@ foreach entry [dict get $patch reconnect] {
   lappend reconnected "[$inst getName]/[dict get $entry pin]"
 }
 utl::info FLW 711 "eco1: [llength [dict get $patch gates]] gates and [llength [dict get $patch registers]] registers added, [llength $reconnected] released pins reconnected"
+
+# A new clock gate drives its registers through two levels of buffers, as
+# the released gates of the same module do (one buffer, then one for each
+# group of about eight registers), so that its registers' clock arrives
+# with their neighbours'
+proc sibling_gate_buffer {name} {
+  set best ""
+  set best_length -1
+  foreach inst [$::block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || [lsearch -exact $::created $inst] >= 0} continue
+    set length [common_start [string map {\\ {}} $name] [string map {\\ {}} [$inst getName]]]
+    if {$length > $best_length} {
+      set best $inst
+      set best_length $length
+    }
+  }
+  set loads [[[$best findITerm GCLK] getNet] getITerms]
+  foreach iterm $loads {
+    if {[$iterm isInputSignal]} {
+      return [[$iterm getInst] getMaster]
+    }
+  }
+  utl::error FLW 723 "eco1: the released gate [$best getName] drives no buffer"
+}
+set gate_buffers 0
+foreach entry [dict get $patch registers] {
+  set gate [dict get $masters [dict get $entry name]]
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+  set master [sibling_gate_buffer [dict get $entry name]]
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set root_buffer [odb::dbInst_create $block $master "${prefix}clkbuf_$gate_buffers"]
+  set root_net [odb::dbNet_create $block "${prefix}clknet_$gate_buffers"]
+  $root_net setSigType CLOCK
+  [$root_buffer findITerm A] connect $gated
+  [$root_buffer findITerm Y] connect $root_net
+  lappend created $root_buffer
+  lassign [dict get $position [$gate getId]] x y
+  dict set position [$root_buffer getId] [list $x $y]
+  incr gate_buffers
+  # Groups of eight by place, each behind its own buffer
+  set order [lsort -command {apply {{first second} {
+    lassign [dict get $::position [[$first getInst] getId]] x1 y1
+    lassign [dict get $::position [[$second getInst] getId]] x2 y2
+    expr {$y1 == $y2 ? ($x1 < $x2 ? -1 : ($x1 > $x2)) : ($y1 < $y2 ? -1 : 1)}
+  }}} $sinks]
+  for {set index 0} {$index < [llength $order]} {incr index 8} {
+    set group [lrange $order $index [expr {$index + 7}]]
+    set leaf_buffer [odb::dbInst_create $block $master "${prefix}clkbuf_$gate_buffers"]
+    set leaf_net [odb::dbNet_create $block "${prefix}clknet_$gate_buffers"]
+    $leaf_net setSigType CLOCK
+    [$leaf_buffer findITerm A] connect $root_net
+    [$leaf_buffer findITerm Y] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lassign [dict get $position [[$iterm getInst] getId]] sx sy
+      set sum_x [expr {$sum_x + $sx}]
+      set sum_y [expr {$sum_y + $sy}]
+    }
+    dict set position [$leaf_buffer getId] [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    lappend created $leaf_buffer
+    incr gate_buffers
+  }
+}
+utl::info FLW 724 "eco1: $gate_buffers buffers in the new gates' clock branches"
 
 # Sweep: released gates whose outputs nobody reads any more
 set removed {}
@@ -416,7 +501,6 @@ if {[llength $scan_flops]} {
   set before_inst [find_inst [string map {\\ {}} [dict get [lindex $elements $element_index] name]]]
   set after_inst [find_inst [string map {\\ {}} [dict get [lindex $elements [expr {$element_index + 1}]] name]]]
   set scan_in_net [[$after_inst findITerm SI] getNet]
-  set scan_enable [[$before_inst findITerm SE] getNet]
 
   # Order from the element before
   set order {}
@@ -438,10 +522,34 @@ if {[llength $scan_flops]} {
     set left [lreplace $left $best_index $best_index]
     lassign [dict get $position [$inst getId]] x y
   }
+  # The scan enable reaches the new flops through buffers of their own, one
+  # for each group of sixteen, each fed from the nearest net of the scan_en
+  # tree: the 66 flops on the neighbour's enable net read 562 ps of slew
+  set se_master [$db findMaster BUFx4f_ASAP7_75t_L]
+  for {set index 0} {$index < [llength $order]} {incr index 16} {
+    set group [lrange $order $index [expr {$index + 15}]]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lassign [dict get $position [$inst getId]] fx fy
+      set sum_x [expr {$sum_x + $fx}]
+      set sum_y [expr {$sum_y + $fy}]
+    }
+    set gx [expr {$sum_x / [llength $group]}]
+    set gy [expr {$sum_y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $se_master "${prefix}scan_en_buf_$index"]
+    set enable_net [odb::dbNet_create $block "${prefix}scan_en_$index"]
+    [$buffer findITerm A] connect [leaf_net [dict create port scan_en index 0 width 1] $gx $gy]
+    [$buffer findITerm Y] connect $enable_net
+    lappend created $buffer
+    dict set position [$buffer getId] [list $gx $gy]
+    foreach inst $group {
+      [$inst findITerm SE] connect $enable_net
+    }
+  }
   set previous $scan_in_net
   set inserted {}
   foreach inst $order {
-    [$inst findITerm SE] connect $scan_enable
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     lassign [dict get $position [$inst getId]] x y
@@ -522,47 +630,30 @@ foreach inst $created {
 global_connect
 legalize_new
 
-# Nets to route again: every net of a new cell, of a reconnected pin and of
-# a swept cell's neighbours
-proc reroute {nets} {
-  foreach net $nets {
+# Routing
+# On the released database the router stops with DRT-1231 (a pin without
+# an access point) on a scan enable pin that the ECO does not touch
+# (u_release_queue.g_entry[2].stored[263]/SE, 10 um from the nearest new
+# cell), as part-route-2's ECO did: with the wires of the other nets in
+# place it finds no access point there. So every signal and clock net's
+# wires go, and the router routes the whole partition from the global
+# routes, which the incremental global route has brought up to date for
+# the new and changed nets.
+proc reroute {} {
+  global_route -end_incremental
+  set destroyed 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  global_route -end_incremental
+  utl::info FLW 721 "eco1: wires of $destroyed nets removed, routing from the global routes"
   detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco1_route_drc.rpt -verbose 1 -droute_end_iter 64
 }
-proc touched_nets {insts} {
-  set nets [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-set touched [touched_nets $created]
-foreach pin $reconnected {
-  set inst [$block findInst [file dirname $pin]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set touched [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    dict set touched [$net getName] $net
-  }
-}
-reroute [dict values $touched]
 
-# Repair rounds on the extraction, with every released cell untouchable
 proc figures {stage} {
   set hold_figures {}
   foreach corner {slow fast} {
@@ -582,52 +673,165 @@ proc figures {stage} {
   }
   return [list $setup_slack $worst_hold [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
-proc released_untouchable {flag} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start [$inst getName]]} {
-      $inst setDoNotTouch $flag
+# Slew: a new driver of a net over the libraries' limit takes the next
+# size of its family, up to three times. Released drivers keep their size,
+# and the resizer's repair_design is not used because it sizes any driver
+# and cannot buffer a net whose loads are marked untouchable (RSZ-3006).
+proc size_new_drivers {} {
+  set new_ids [dict create]
+  foreach inst $::created {
+    dict set new_ids [$inst getId] 1
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst ne "NULL" && [dict exists $new_ids [$inst getId]]} {
+          dict set drivers [$inst getId] $inst
+        }
+      }
+    }
+    set sized 0
+    foreach inst [dict values $drivers] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(L|SL)$} $master -> family size suffix vt]} continue
+      foreach bigger [list [expr {$size + 1}] [expr {$size + 2}] [expr {$size * 2}]] {
+        set lib_cell [get_lib_cells -quiet */${family}x${bigger}${suffix}_ASAP7_75t_$vt]
+        if {[llength $lib_cell]} {
+          set cell [get_cells -quiet [$inst getName]]
+          if {[llength $cell]} {
+            replace_cell $cell [lindex $lib_cell 0]
+            incr sized
+          }
+          break
+        }
+      }
+    }
+    utl::info FLW 722 "eco1: slew pass [expr {$pass + 1}], [llength [dict values $drivers]] new drivers over the limit, $sized sized"
+    if {!$sized} break
+  }
+}
+
+# Hold that the resizer leaves (RSZ-0064, seen on the SI pin of a register
+# whose branch is clocked later than the counter before it in the chain):
+# a delay cell in front of each endpoint still failing, up to three passes.
+# Endpoints within the margin but not failing are left alone, since a delay
+# cell costs them about 30 ps of setup.
+set hold_cells 0
+proc pad_hold {} {
+  set master [$::db findMaster HB4xp67_ASAP7_75t_L]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins [dict create]
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 50 -sort_by_slack] {
+        if {[get_property $path slack] >= 0} continue
+        set pin [get_property $path endpoint]
+        # Output ports have no cell to pad
+        if {[string first / [get_full_name $pin]] < 0} continue
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $pins]} return
+    foreach name [dict keys $pins] {
+      set cell [get_full_name [get_cells -of_objects [dict get $pins $name]]]
+      set inst [$::block findInst $cell]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [db_name $cell]]
+      }
+      set iterm [$inst findITerm [file tail $name]]
+      set net [$iterm getNet]
+      set delay [odb::dbInst_create $::block $master "${::prefix}hold_$::hold_cells"]
+      set delayed [odb::dbNet_create $::block "${::prefix}hold_net_$::hold_cells"]
+      incr ::hold_cells
+      $iterm disconnect
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delayed
+      $iterm connect $delayed
+      lassign [centre $inst] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      lappend ::created $delay
+    }
+    utl::info FLW 725 "eco1: hold pass [expr {$pass + 1}], delay cells before [dict size $pins] endpoints"
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::spef
     }
   }
 }
-# New nets are timed on the placement estimate until they are extracted
+
+# Repair with new cells alone: the new drivers are sized for slew, and hold
+# is repaired by buffers, which the resizer inserts on the endpoints' nets
+proc repair {hold_margin} {
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  size_new_drivers
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  pad_hold
+  set added {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+      lappend ::created $inst
+    }
+  }
+  return $added
+}
+
+# Before routing: the released nets on their extraction, the new ones on
+# the placement estimate. The full reroute moves the released wires too, so
+# hold is repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to spare.
+set spef $::env(ECO_SPEF)
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+figures "before routing"
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set file [open $::env(ECO_REPORT_DIR)/eco1_slew_before_routing.rpt w]
+puts $file $slew_text
+close $file
+set added [repair $::env(ECO_PREROUTE_HOLD_MARGIN_PS)]
+utl::info FLW 716 "eco1: [llength $added] cells added before routing"
+legalize_new
+figures "before routing, repaired"
+reroute
+
+# Rounds on the extraction until nothing fails
 define_process_corner -ext_model_index 0 X
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $::env(ECO_REPORT_DIR)/eco1_round.spef
+  set spef $::env(ECO_REPORT_DIR)/eco1_round.spef
   estimate_parasitics -placement
   read_spef -corner slow $::env(ECO_REPORT_DIR)/eco1_round.spef
   read_spef -corner fast $::env(ECO_REPORT_DIR)/eco1_round.spef
   lassign [figures "round $round, extracted"] setup hold electrical
   if {$setup >= 0 && $hold >= $hold_margin && !$electrical} break
-  if {$round == 4} {
+  if {$round == 3} {
     utl::warn FLW 715 "eco1: violations remain after the last round"
     break
   }
-  set before_insts [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] 1
-  }
   global_route -start_incremental
-  released_untouchable 1
-  repair_design
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  released_untouchable 0
-  set added {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before_insts [$inst getName]]} {
-      lappend added $inst
-      lappend created $inst
-    }
-  }
+  set added [repair $hold_margin]
   utl::info FLW 716 "eco1: round $round added [llength $added] cells"
   if {![llength $added]} {
     utl::warn FLW 717 "eco1: the repair added nothing, violations remain"
     break
   }
   legalize_new
-  reroute [dict values [touched_nets $added]]
+  reroute
 }
 
 # Released cells that the ECO resized or moved, which [frozen] must list
