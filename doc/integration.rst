@@ -810,4 +810,43 @@ partition's, built from part-route-5 in top-route-12's run. That run reused
 builds in a scratch clone by their content stamps. Release 2.0
 (``runs/release_2_0.rst``), ``make signoff`` from a clean checkout of
 commit d965dad, built both levels again from synthesis with the same
-databases byte for byte, and ran ``make handoff`` on them.
+databases byte for byte on the machine that had built them, and ran
+``make handoff`` on them. On another machine of the same kind the top's
+layout came out different (``runs/rebuild_intel_1.rst``).
+
+Release 2.1 (ECO 1)
+-------------------
+
+Release 2.1 adds two counters to every partition's registers (node
+``p+1``): ``ACCEPTED_A`` at 0x0A and ``ACCEPTED_B`` at 0x0B. They count the
+records of each line that passed on arrival or were held, and they read and
+clear like the other counters (interface page, Partition registers). In
+release 2.0 both addresses answer with the error bit set, so software that
+reads them must first check the partition's release. Addresses 0x0C to 0x0F
+still answer with the error bit.
+
+The change is made as an ECO on release 2.0's routed partition database
+(``make part-eco1``, ``flow/abarb_part/eco1.tcl``). The partition's ports,
+pins, pin order and outline do not change, so its LEF stays the same and the
+top's netlist, placement, clock tree and wires stay those of top-route-13.
+An integrator swaps these partition views for release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1
+   * - GDS, Verilog netlist, SPEF
+     - new (``build/eco1/part``)
+   * - Liberty at each corner, and the early views
+     - new, written from the ECO database (``make part-eco1-views``)
+   * - LEF
+     - unchanged, compared with release 2.0's by ``make part-eco1-views``
+   * - Chain report
+     - core chain 2 is 66 flops longer (1,444 to 1,510), with the same
+       inversion parity
+   * - The top's GDS and chain report
+     - written again by ``make top-eco1`` with the new partition GDS and the
+       longer segments; the top's netlist is unchanged
+
+What has been run on release 2.1 so far is in ``runs/part_eco1_1.rst``.

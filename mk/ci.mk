@@ -8,10 +8,10 @@ CI_DIR := $(BUILD)/ci
 CI_PART_GP := $(ROOT)/build/part/3_3_place_gp.odb
 SIGNOFF_RUN := signoff run
 
-.PHONY: ci ci-function ci-function-top ci-function-part ci-early-part ci-top-synth ci-early-top ci-checks
+.PHONY: ci ci-function ci-function-top ci-function-part ci-function-eco1 ci-early-part ci-top-synth ci-early-top ci-checks
 
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-part ci-part-place
+	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-part ci-function-eco1 ci-part-place
 	$(MAKE) --no-print-directory -j 2 ci-early-part ci-early-top
 	$(MAKE) --no-print-directory ci-checks
 	@echo "CI: passed"
@@ -26,6 +26,12 @@ ci-function-top:
 ci-function-part:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF_RUN) signoff/abarb_part.toml --only lock,design,bench --out $(CI_DIR)/part_function
+
+# ECO 1's design and bench on the patched copy, at both levels' configurations
+ci-function-eco1: eco1-src
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF_RUN) signoff/abarb_top_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/top_eco1_function
+	$(SIGNOFF_RUN) signoff/abarb_part_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/part_eco1_function
 
 ci-early-part: $(CI_PART_GP)
 	$(SIGNOFF_RUN) signoff/abarb_part.toml --early $(CI_PART_GP) --out $(CI_DIR)/part_early

@@ -28,8 +28,17 @@ Times are UTC on 2026-12-28, from the stamps of the run's logs.
 - 14:26 the top's sign-off (``-j 8``) beside the project's own checks; the
   top's sign-off ended at 15:18.
 
-The same as the earlier runs, byte for byte
--------------------------------------------
+The same as the earlier runs, byte for byte, on one machine
+-----------------------------------------------------------
+
+The comparison below holds on the machine that built the earlier runs.
+A clean run of the same commit on another machine of this kind (AMD EPYC,
+15 cores, 47 GB) gave the same partition and the same top synthesis, but
+a different top layout: its rerouting ECO's first reading was setup
+-61.6 ps, hold -8.1 ps at SS and -19.7 ps at FF and 161 slew pins, against
+-18.6 ps, -7.9 ps, -11.8 ps and 138 here, and the run was stopped in that
+ECO's detailed routing before the top was judged. The stage table that
+finds the first differing stage is in ``runs/rebuild_intel_1.rst``.
 
 The partition's and the top's earlier builds came from one scratch clone
 whose stages were reused by their content stamps (part-route-5 on commit

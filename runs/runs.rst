@@ -300,7 +300,7 @@ router's total, from a route of the placed database without a clock tree.
      - 41,485 standard cells, 2 clock buffers swapped to SLVT
      - `top-route-13 <top_route_13.rst>`_
    * - release 2.0
-     - ``abarb_part`` and ``abarb_top`` from a clean checkout (make signoff on commit d965dad, fresh clone, empty build folder); the same databases as part-route-5 and top-route-13 byte for byte
+     - ``abarb_part`` and ``abarb_top`` from a clean checkout (make signoff on commit d965dad, fresh clone, empty build folder); the same databases as part-route-5 and top-route-13 byte for byte on the machine that built them
      - GDS, routed clean; **SIGNOFF PASS** (28 passed); partition SIGNOFF PASS (27 passed); flat timing met in both modes; the two correlations missed
      - +26.8 (sign-off)
      - 0

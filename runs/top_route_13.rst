@@ -170,7 +170,7 @@ What is open or was not checked
   signoff`` from a clean checkout of commit 81811a0, which rebuilds both
   levels from synthesis, was not run. Release 2.0 (``release_2_0.rst``)
   later ran it on commit d965dad, whose flow inputs are the same, and
-  rebuilt this run's databases byte for byte.
+  rebuilt this run's databases byte for byte, on the same machine.
 * FF hold at the top has 3.0 ps to spare, the partition's 0.6 ps (its
   sign-off and flat timing agree); the closing notes for the kit report hold
   inside a block 4 to 6 ps worse in flat timing than alone, which flat
