@@ -30,6 +30,7 @@ ci-function-part:
 # ECO 1's design and bench on the patched copy, at both levels' configurations
 ci-function-eco1: eco1-src
 	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory eco1-cones-cases
 	$(SIGNOFF_RUN) signoff/abarb_top_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/top_eco1_function
 	$(SIGNOFF_RUN) signoff/abarb_part_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/part_eco1_function
 

@@ -75,3 +75,22 @@ $(ECO1_PART_WORK)/6_final.odb: $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final
 	cp $(ECO1_PART_RESULTS)/6_final.odb $@
 
 part-eco1: $(ECO1_PART_WORK)/6_final.odb
+
+# The cone comparison on small cases: a restructured cone compares equal and
+# a new register is found, and a new port must stop it
+ECO1_CASE_DIR := $(ECO1_PART_WORK)/cases
+.PHONY: eco1-cones-cases
+eco1-cones-cases:
+	@mkdir -p $(ECO1_CASE_DIR)
+	@for case in released port_added restructured; do \
+	  yosys -q -p "$(ECO1_YOSYS_LIBS) read_verilog $(PART_ROOT)/tests/cases/eco_cones_$$case.v; hierarchy -top eco_case; write_json $(ECO1_CASE_DIR)/$$case.json" || exit 1; \
+	done
+	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/released.json $(ECO1_CASE_DIR)/restructured.json \
+	  $(ECO1_CASE_DIR)/restructured_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) | tee $(ECO1_CASE_DIR)/restructured.log
+	@grep -q "2 changed (0 on released registers), 1 registers added, 0 gates copied" $(ECO1_CASE_DIR)/restructured.log \
+	  || { echo "eco1-cones-cases: the restructured cone was not read as unchanged"; exit 1; }
+	@if python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/released.json $(ECO1_CASE_DIR)/port_added.json \
+	  $(ECO1_CASE_DIR)/port_added_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) > $(ECO1_CASE_DIR)/port_added.log 2>&1; then \
+	  echo "eco1-cones-cases: a new port passed"; exit 1; fi
+	@grep "port c differs" $(ECO1_CASE_DIR)/port_added.log
+	@echo "eco1-cones-cases: pass"

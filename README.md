@@ -17,36 +17,21 @@ tree in `doc/clocking.rst`, the power grid and bumps in `doc/power.rst`, the
 design review in `doc/design_review.rst`, and the per-layer RC, stage margins
 and their correlation in `doc/parasitics.rst`.
 
-## State: top-route-13 on part-route-5, signed off
+## Releases
 
-Release 1.0 is the design and flow of commit 2ec7932, built and judged by
-`make signoff SIGNOFF_FLAGS=--record` (the release run, `runs/release_1_0.rst`:
-partition part-route-4, top top-route-7). Later runs of the same command
-rebuilt the top's final stage, the rerouting ECO on the first extraction
-(`flow/common/eco_route.tcl`): top-route-8 to top-route-10
-(`runs/top_route_10.rst`) and top-route-12 (`runs/top_route_12.rst`, on
-part-route-5: one FF hold endpoint 0.122 ps short).
+| Release | What | Commit | State |
+|---|---|---|---|
+| 2.0 | partition part-route-5, top top-route-13 | 3bb59fe | signed off at both levels (`runs/release_2_0.rst`); its history is in `runs/history.rst` |
+| 2.0.1 | release 2.0 with the top's final stages closing to working margins on slew and FF hold (`doc/parasitics.rst`, Working margins) | RELEASE_201 | flow change written, not yet run on a full rebuild |
+| 2.1 | ECO 1: per-line accepted counters `ACCEPTED_A` and `ACCEPTED_B` at partition registers 0x0A and 0x0B, as a functional ECO on release 2.0's databases (`runs/part_eco1_1.rst`) | RELEASE_21 | PART_ECO1_STATE |
 
-The latest run is release 2.0 (`runs/release_2_0.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on commit d965dad in a fresh clone of main with an
-empty build folder, started 09:30 UTC on 2026-12-28; both sign-offs had
-passed by 15:18. It built both levels from synthesis and gave the same files as the earlier runs byte for byte:
-the partition's final database equals part-route-5's (commit 0c2dc76,
-`runs/part_route_5.rst`), and the top's routed and final databases, netlist
-and extraction equal top-route-13's (`runs/top_route_13.rst`), whose
-stages had been built across several runs of one scratch clone. The figures
-below are part-route-5's and top-route-13's, which this run read again,
-unless a run is named.
+Release 2.0's databases came out byte for byte the same in a clean rebuild
+on the machine that built them. A rebuild on another machine of the same
+kind (AMD EPYC) gave the same partition and top synthesis but a different
+top layout, and a rebuild on this session's machine (Intel Xeon) is
+compared stage by stage in `runs/rebuild_intel_1.rst`.
 
-**Both levels are signed off.** `abarb_part` reads SIGNOFF PASS (27
-checks, part-route-5) and `abarb_top` SIGNOFF PASS (28 checks,
-top-route-13), and release 2.0 gave both from a clean checkout: drc, lvs,
-setup and hold at every corner, the slew and capacitance limits, port skew,
-clock slew, IR drop, power, equivalence and every function check pass.
-Flat timing across the hierarchy meets setup and hold in both modes at SS
-and FF. The project's own checks pass except the two capacitance
-correlations, which stay open in `signoff/pending`. Each figure below
-names its run.
+The table gives release 2.0's figures; ECO 1's are in its run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,51 +55,19 @@ names its run.
 | Estimated against extracted net capacitance | median within 5%, 90% of nets over 20 um within 10% | estimate after global routing: partition median 1.384 and 49.3% of long nets within 10%, top 0.903 and 26.2% (missed); placement estimate: partition 0.946 and 41.5%, top 0.781 and 12.3% | part-route-5, top-route-13 |
 | Post-CTS margin against routed slack | no endpoint that met it fails | partition none of 12,261; top none of 30,647 | part-route-5, top-route-13 |
 
-## Closed and open
 
-Closed: the sign-off of both levels (part-route-5 and top-route-13,
-SIGNOFF PASS, rebuilt from a clean checkout by release 2.0), with the partition's setup under a grounded wire on every M6
-track (`make coupling-part`: +29.1 ps); at the top, detailed routing with
-no violation, drc and lvs, setup, the slew and capacitance limits
-(top-route-12: a cell that took its threshold twin keeps its place in the
-rerouting ECO's legalization), hold at every corner (top-route-13: the hold
-round by threshold swaps on the final extraction), port skew, clock slew at
-TT (the leaves reshaped after the tree, `doc/clocking.rst`), IR drop,
-power, placement, levels, equivalence, the rtl check and every function
-check; flat timing in both modes (top-route-13, with the coupling at the
-partitions' ports that `read_spef -path` had dropped, `doc/integration.rst`);
-scan shift on both levels' final netlists; the locked outline goals at both
-levels.
+## Open
 
-Open, in `signoff/pending` with its figure and cause:
-
-- the capacitance correlation at both levels: short nets carry the router's
-  gcell stubs in the partition, and the top's spine packs its wires more
-  tightly than the partition's track use that the layer figures take
-  (`doc/parasitics.rst`); three estimates measured at each level.
-
-Surviving mutants: partition 19, 96 and 109, which no output can show in a
-short run (a write value that no write stores, the time base's reset that
-every trusted start cancels, a 32-bit counter's saturation), and 102 (the
-time hold's term in the scanner), for which no test has been written; at
-the top 6 (as partition 19), 3 and 30 (clock-gate enables, which only save
-power), 101 (a release term that is false whenever a new head is written)
-and 28 (line B's blocked flag, not yet shown by a test).
-The hand-off views are built by `make handoff` (run inside both runs),
-and the integration notes are in `doc/integration.rst`.
-
-## RTL
-
-The RTL was frozen at commit 606591a. Two changes followed, each with the
-report that asked for it: the line inputs' credit counters became one
-register each and the reset synchronizers' per-partition copies are kept
-through synthesis (sign-off's rtl check of top-route-2 found 620 registers
-merged or renamed), in commit 80412dd. The same commit's registered-only
-merge grant, for the grant path's setup miss of top-route-2, made the
-in-sequence latency 10 in one case and was taken back in commit 5df69bf. For the top's detailed routing, which did not converge
-beside the single broadcast register (design review, the broadcast row),
-the broadcast registers the records once for each column of partitions
-since commit e14abcf; bench, mutants and equivalence were run on it.
+- ECO 1 at the top (`abarb_top_eco1`): the top's ECO stage (`make top-eco1`)
+  reads release 2.0's top final database, which a clean run builds about
+  five hours in; it has not been run and signed off yet.
+- Release 2.0.1: the working margins of the top's final stages have not yet
+  been through a full rebuild, so it is not yet known whether they hold on
+  another machine.
+- The capacitance correlation at both levels, in `signoff/pending` with its
+  figures and cause (`doc/parasitics.rst`); three estimates measured at each
+  level.
+- Surviving mutants and their tests are listed in the run records.
 
 ## Tools
 
@@ -163,4 +116,8 @@ The protocol models run outside CI with `make model`.
 | `make abstract-check`, `make abstract-check-case` | the partition's hand-off Liberty (late views for setup, early views for hold) against flat timing of its port paths at SS and FF, and its bad cases |
 | `make bench-cases` | the bench's gap-timer runs on RTL with the time_stop fix taken out, which must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: the partition's sign-off runs beside the top's flow, the top's beside the own checks (logs in `build/logs/signoff`); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make eco1-src`, `make eco1-bench` | the RTL, model and bench with the patches of `eco/` applied, in `build/eco1/src`, and the bench on that copy |
+| `make part-eco1` | ECO 1 on the released partition database: the patched synthesis, the cone comparison (`scripts/eco_cones.py`) and the ECO stage (`flow/abarb_part/eco1.tcl`), then the final report and GDS, in `build/eco1/part` |
+| `make part-eco1-views`, `make top-eco1` | the ECO partition's views, with its LEF compared with the release's, and the top's ECO stage on the released top database |
+| `make stage-table` | each stage's database checksum and figures for both levels, into `build/stage_table.csv` (`scripts/stage_table.py`) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO 1 included, `signoff run` on each, and the project's own checks: the partition's sign-off runs beside the top's flow, the top's beside the own checks (logs in `build/logs/signoff`); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
