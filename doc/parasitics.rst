@@ -220,6 +220,260 @@ setup uncertainty of the SDC.
      - 0
      - nothing, the SDC's uncertainty alone
 
+Working margins at the top's final stage
+----------------------------------------
+
+The top's final stage ends in three rounds. The rerouting ECO
+(``flow/common/eco_route.tcl``) sizes drivers to a working slew limit of
+256 ps and repairs hold with a 15 ps margin on the first extraction, and then
+routes the whole design again. The footprint ECO (``flow/common/eco.tcl``)
+swaps cells on the second extraction until setup has 20 ps to spare at SS,
+and swaps the drivers of pins over 320 ps. The hold round
+(``flow/common/eco_hold.tcl``) times the final extraction at SS, TT and FF
+and swaps threshold twins only, so no cell or wire moves after it and its
+reading is the flow's last. In release 2.0 the last two rounds stopped at the
+limits themselves, and sign-off passed with a worst slew of 0.3195 ns against
+0.32 ns and hold at FF of +3.0 ps.
+
+Two spreads set how far from the limits the last round must stop: the spread
+between the flow's last reading and sign-off's on one database, and the spread
+between rebuilds. The second matters because the same commit built on another
+machine of the same kind gives another layout, and that machine's last round
+then starts from another place.
+
+The flow's last reading against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Database
+     - Flow's last reading
+     - Sign-off
+     - Spread
+   * - Hold at FF
+     - top-route-12, final
+     - -0.122 ps (hold round)
+     - -0.122 ps
+     - 0
+   * -
+     - top-route-13, final
+     - +3.246 ps (hold round, worst)
+     - +3.003 ps (``cap_in_data[260]``)
+     - 0.24 ps, the flow kinder
+   * -
+     - part-route-5, rebuilt on the Intel machine
+     - +0.609 ps (hold round session)
+     - +0.609 ps
+     - 0
+   * -
+     - the same after 16 swaps of a scratch hold round
+     - +7.897 ps (the round's second session)
+     - +7.897 ps (``--only timing``)
+     - 0
+   * - Slew at SS
+     - top-route-10, final
+     - 322.5 ps (extraction of its scratch trial)
+     - 322.4 ps
+     - 0.1 ps, the flow harsher
+   * -
+     - part-route-5, rebuilt on the Intel machine
+     - 266.4 ps (hold round session)
+     - 266.4 ps
+     - 0
+   * - Setup at SS
+     - top-route-13, final
+     - +22.5 ps (hold round)
+     - +26.8 ps
+     - 4.3 ps, the flow harsher
+   * -
+     - top-route-6, after its footprint ECO
+     - +13.5 ps (footprint ECO)
+     - -2.1 ps
+     - 15.6 ps, the flow kinder
+
+The Intel machine is the one of the clean rebuild of release 2.0 on
+2026-12-29 (15 cores, Intel Xeon at 2.0 GHz). Its partition read SIGNOFF PASS
+with part-route-5's figures, and the hold round's session on its final
+database read what sign-off read to the last digit. The flow's SDC times the
+partitions' arcs 7% faster for hold and 4% slower for setup than sign-off does,
+so the flow reads the partitions' paths harsher: the hold round read release
+2.0's hold at +12.6 ps at SS and +14.6 ps at TT, where sign-off read +32.3 and
++21.7 ps.
+
+The 0.24 ps of top-route-13 lay on a port path, and its cause was not read.
+Port paths are where a session can drift from sign-off, because a session keeps
+the mean clock arrival of the port registers that its SDC gave at the start,
+and a clock swap moves that mean. Two scratch trials showed it. On
+part-route-5's database, a target high enough to make 227 clock swaps left
+the worst port path at SS 1.4 ps kinder within the session than in a fresh
+session on its output. On the global-route database of the Intel machine's
+rebuild (on the placement estimate), swaps in the clock of line B's entry
+registers read one of their inputs at +16.1 ps at FF within the session and at
+-1.2 ps afresh, since those registers are themselves port registers and the
+mean moved with them. Reading the SDC again within a session is no cure: on a
+database with no swap at all it moved a port path by 0.9 ps. The hold round
+therefore never speeds the capture clock of a path from an input port, and the
+flow runs the round a second time in a fresh session on its own output, which
+repairs what that reading still finds.
+
+The rerouting ECO's reading is not the last one, and its spread is larger:
+it read hold at FF +15.0 ps after its repair in top-route-8, top-route-10 and
+top-route-12, and sign-off then read +11.4, +7.3 and -0.122 ps, so the reroute
+took 3.6 to 15.1 ps. That is the reason for the hold round, and it is not a
+spread between readings of one layout.
+
+Between rebuilds
+~~~~~~~~~~~~~~~~
+
+The release machine's figures are those of top-route-12 and release 2.0,
+which gave the same files. The AMD machine (15 cores, AMD EPYC, 47 GB) built
+commit 3bb59fe from a clean checkout, and its run was stopped in the
+rerouting ECO's detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release machine
+     - AMD machine
+     - Intel machine
+   * - Partition, sign-off setup and hold at FF
+     - +28.551, +0.609 ps
+     - +28.551, +0.609 ps
+     - +28.551, +0.609 ps
+   * - Rerouting ECO, first reading: setup, hold at SS and FF
+     - -18.6, -7.9, -11.8 ps
+     - -61.6, -8.1, -19.7 ps
+     - -18.6, -7.9, -11.8 ps
+   * - Rerouting ECO, first reading: pins over 320 ps, and over 256 ps
+     - 138, 1,248
+     - 161, not recorded
+     - 138, 1,248
+   * - Rerouting ECO after repair: setup, hold at SS and FF
+     - not recorded, +15.1, +15.0 ps
+     - -27.6, +15.0, +14.6 ps
+     - -18.6, +15.1, +15.0 ps
+   * - Cells new or resized
+     - 2,225
+     - 2,348
+     - 2,225
+   * - Detailed route of the whole design
+     - 0 violations after 41 passes, 2 h 02 min
+     - 21 violations after about 28 passes, stopped at 6 h 45 min
+     - not reached
+   * - Sign-off: worst slew at SS, hold at FF
+     - 0.3195 ns, +3.0 ps
+     - not reached
+     - not reached
+
+The partition came out the same on all three machines, and the Intel
+machine's top read the release machine's figures to the last digit up to the
+rerouting ECO, whose detailed route was still running when these margins were
+derived. So two machines agree and the AMD machine is the outlier. The first
+reading is the last place where all three have been compared. After it the rerouting ECO repairs both layouts to its own margin,
+so their estimates agree within 0.4 ps, but the reroute that follows is not
+measured on the AMD machine.
+
+The margins
+~~~~~~~~~~~
+
+A rebuild's last round reads its own layout as well as the release
+machine's does. What it may lack is reach: it swaps twins only, and on another
+layout it can run out of them on a path where the release machine's round
+still had some. So we hold the result to a margin that covers the spread
+between rebuilds on top of the spread between readings. A rebuild whose last
+round starts worse by the rebuild spread and gains as much as the release
+machine's then still passes sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rebuild spread
+     - Reading spread
+     - Working margin
+   * - Hold, every corner
+     - 7.9 ps at FF (first reading, -11.8 against -19.7 ps)
+     - 0.24 ps (top-route-13)
+     - 9 ps, on top of the SDC's 8 ps hold uncertainty
+   * - Slew at SS
+     - 4.5 ps (below)
+     - 0.1 ps (top-route-10)
+     - 315 ps, the libraries' 320 ps less 5 ps
+   * - Setup at SS
+     - 43.0 ps at the first reading, repaired by sizing and swaps
+     - 15.6 ps (top-route-6)
+     - 20 ps, the footprint ECO's spare and the hold round's floor
+
+Hold takes 7.9 and 0.24 ps rounded up to a whole picosecond. At SS and TT,
+where the flow reads harsher than sign-off, the same target costs nothing
+in release 2.0.
+
+For slew the rebuilds give only counts: 138 pins over 320 ps on the release
+machine's first extraction and 161 on the AMD machine's. The release
+machine's first extraction also had 1,248 pins over 256 ps (the rerouting
+ECO's first sizing pass in top-route-12). If the count falls exponentially
+between these two points, 161 pins lie over 315.5 ps, so the AMD layout reads
+like the release machine's with 4.5 ps more slew everywhere. With the
+reading's 0.1 ps, the working limit is 315.4 ps, taken as 315 ps. The Intel
+machine's first extraction, the same as the release machine's, was read at SS
+afterwards (a scratch session): 190 pins over 315 ps, 167 over 317 ps, 155
+over 318 ps and 145 over 320 ps, so on the measured distribution the AMD
+count corresponds to about 2.5 to 3 ps, and the fit is on the safe side. The
+AMD machine's own distribution was not recorded.
+
+Setup is not held to its rebuild spread. The 43.0 ps at the first reading
+are repaired by the rerouting ECO's sizing (-61.6 to -27.6 ps on the AMD
+machine) and the footprint ECO's swaps, which stop at 20 ps to spare. That
+spare covers the largest reading spread, 15.6 ps. In release 2.0 the
+footprint ECO needed 4 of its 50 swaps. The hold round only guards setup: no
+swap takes it below 20 ps, or below its value before the swap where that is
+lower.
+
+What the hold round cannot reach stays at what the reroute left, and its log
+lists it. There are three cases:
+
+- A path whose data cells are all LVT and whose capturing register shares its
+  clock cells with the launching one. On part-route-5's database (a scratch
+  trial, since the partition's flow has no such round) the round with the
+  9 ps target lifted hold at FF from +0.6 to +7.9 ps in 16 swaps and stopped
+  on such scan paths. The fresh second session read the same figures and
+  swapped nothing.
+- A path from an input port or a partition's output. An input port's capture
+  clock is not sped up (above), a partition's clock cells are not known to the
+  round, and the data cells of both are mostly LVT delay cells already. In
+  release 2.0 the worst hold at FF, +3.0 ps on ``cap_in_data[260]``, was such
+  a path. The working margin
+  there rests on the rerouting ECO's 15 ps less what the reroute takes, which
+  was 3.6 to 15.1 ps in the runs above.
+- A net driven by an SLVT cell or by a partition's output, which has no
+  footprint-keeping remedy for slew. Of the library's other drive strengths
+  only ``CKINVDCx11`` and ``x12`` share a footprint and pins, so the round
+  resizes nothing.
+
+The round was also tried on the top's first extraction of the Intel
+machine's rebuild, the rerouting ECO's input, which is a far harder start than
+the round ever gets in the flow (a scratch run at 6 threads, 12 minutes). It
+made 154 swaps, 123 for slew and 31 for hold, and took the pins over 315 ps
+from 190 to 50 (the worst from 394.5 to 343.9 ps, 22 drivers without a twin)
+and hold at FF from -11.8 to -9.5 ps, with setup unchanged at -18.6 ps. What
+was left at FF and TT was line B's inputs, and at SS a partition's outputs
+into the merge's buffers, which only the rerouting ECO's delay cells can
+repair. A fresh session on its output read hold at FF -10.0 ps and at TT
+-4.2 ps where the round had read -9.5 and -3.6 ps, which is the drift that
+the second session is there for. That session made 2 more slew swaps in
+3 minutes and left 46 pins over 315 ps.
+
+The rerouting ECO keeps its 15 ps hold margin and its slew limits. Carrying
+the 9 ps to the input ports would take a margin of about 24 ps there (15.1 ps
+for the reroute and 9 ps), which adds delay cells and moved cells, and the AMD
+machine's reroute, with 2,348 cells new or resized, had not converged after
+6 h 45 min. Whether that helps or hurts can only be judged on a full run of
+the final stage, which has not been made, so the input ports' hold at FF is
+the one figure whose working margin is stated but not yet enforced.
+
 Correlation
 -----------
 
@@ -325,11 +579,14 @@ At the top the long nets miss for a different reason: their extracted
 capacitance per micron is higher than the layer figures, because the spine
 between the two rows of partitions packs its wires more tightly than the
 partition, whose track use the figures of M2 to M5 take. Length and layer
-choice are not the cause. These figures come from a reading of the release
-run's files (top-route-7, with part-route-4 for the partition): the routed
-wires of each level's final database, the flow's route guides, and the net
-table and SPEF files of ``make timing-rc``. The scripts that made them are not
-in the repository. Of the 21,621 nets over 20 um, 20,643 run mostly in the
+choice are not the cause. These figures come from a single reading of the
+release run's files (top-route-7, with part-route-4 for the partition): the
+routed wires of each level's final database, the flow's route guides, and the
+net table and SPEF files of ``make timing-rc``. The scripts of that reading
+(the split by region and main layer, the neighbour figure per wire) were not
+committed, so the figures below cannot be made again from the repository. They
+are a one-off reading, kept as read, and no check, margin or setting of the
+flow rests on them. Of the 21,621 nets over 20 um, 20,643 run mostly in the
 spine (median 0.848, 26.9% within 10%), 840 in the channels and along the edge
 (0.935, 31.1%) and 83 mostly over the partitions (1.158, 12.0%). Every length
 bin from 20 to 150 um has its median between 0.83 and 0.89. By main layer, the
