@@ -33,6 +33,22 @@ set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set unread_at_start [dict create]
+foreach inst [$block getInsts] {
+  set read 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+      incr read
+    }
+  }
+  if {$outputs && !$read} {
+    dict set unread_at_start [$inst getName] 1
+  }
+}
 set fill_masters [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -410,7 +426,9 @@ foreach entry [dict get $patch registers] {
 }
 utl::info FLW 724 "eco1: $gate_buffers buffers in the new gates' clock branches"
 
-# Sweep: released gates whose outputs nobody reads any more
+# Sweep: released gates whose outputs nobody reads any more. A cell that
+# no output read in the released database stays: the tree builder's dummy
+# loads (clkload*) balance their clock nets.
 set removed {}
 set sweeping 1
 while {$sweeping} {
@@ -436,7 +454,7 @@ while {$sweeping} {
         }
       }
     }
-    if {!$outputs || $read} continue
+    if {!$outputs || $read || [dict exists $unread_at_start [$inst getName]]} continue
     if {[lsearch -exact $created $inst] >= 0} {
       utl::error FLW 709 "eco1: new cell [$inst getName] drives nothing"
     }
