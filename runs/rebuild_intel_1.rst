@@ -21,6 +21,10 @@ table by checksum.
 How it ran
 ----------
 
+The machine also ran the development of ECO 1 and its helpers' tests beside
+this run (a load of 8 to 17 on 15 cores), so its times are no measure of
+the machine's speed.
+
 Times are UTC, from the stamps of the run's logs, against release 2.0's
 record (2026-12-28).
 

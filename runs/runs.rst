@@ -309,3 +309,23 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and drc)
      - as part-route-5 and top-route-13
      - `release 2.0 <release_2_0.rst>`_
+   * - rebuild-intel-1
+     - both levels, make signoff on commit 3bb59fe in a fresh clone on an Intel Xeon machine (15 cores, 47 GB)
+     - partition SIGNOFF PASS (27 passed), the top in its rerouting ECO's detailed routing when the run ended
+     - partition +28.6 (sign-off); top -18.6 at the rerouting ECO's first reading, as release 2.0
+     - n/a
+     - partition +0.6 at FF; top -7.9 at SS and -11.8 at FF at the first reading, as release 2.0
+     - as release 2.0 through the top's routing
+     - partition 0
+     - as release 2.0
+     - `rebuild-intel-1 <rebuild_intel_1.rst>`_
+   * - part-eco1-1
+     - ``abarb_part`` with ECO 1 on the released database (make part-eco1)
+     - detailed routing of the full reroute not finished (9 violations in its 5th pass)
+     - +16.2 before routing (estimate)
+     - n/a
+     - +15.9 at SS and +0.2 at FF before routing (estimate)
+     - n/a
+     - not finished
+     - 653 gates and 68 registers added, 229 released cells swept, 78 repair cells
+     - `part-eco1-1 <part_eco1_1.rst>`_

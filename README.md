@@ -22,14 +22,15 @@ and their correlation in `doc/parasitics.rst`.
 | Release | What | Commit | State |
 |---|---|---|---|
 | 2.0 | partition part-route-5, top top-route-13 | 3bb59fe | signed off at both levels (`runs/release_2_0.rst`); its history is in `runs/history.rst` |
-| 2.0.1 | release 2.0 with the top's final stages closing to working margins on slew and FF hold (`doc/parasitics.rst`, Working margins) | RELEASE_201 | flow change written, not yet run on a full rebuild |
-| 2.1 | ECO 1: per-line accepted counters `ACCEPTED_A` and `ACCEPTED_B` at partition registers 0x0A and 0x0B, as a functional ECO on release 2.0's databases (`runs/part_eco1_1.rst`) | RELEASE_21 | PART_ECO1_STATE |
+| 2.0.1 | release 2.0 with the top's final stages closing to working margins on slew and FF hold (`doc/parasitics.rst`, Working margins) | 2cd87c5 (candidate) | the hold round's change, tried on this machine's first extraction of the top and on the partition; not yet through a full final stage, so not released |
+| 2.1 | ECO 1: per-line accepted counters `ACCEPTED_A` and `ACCEPTED_B` at partition registers 0x0A and 0x0B, as a functional ECO on release 2.0's databases (`runs/part_eco1_1.rst`) | not released | RTL patch, flow stages and both ECO configurations written, the model and bench patches not yet; the partition's ECO stage had not finished detailed routing (`runs/part_eco1_1.rst`), and nothing of ECO 1 is signed off |
 
 Release 2.0's databases came out byte for byte the same in a clean rebuild
 on the machine that built them. A rebuild on another machine of the same
 kind (AMD EPYC) gave the same partition and top synthesis but a different
-top layout, and a rebuild on this session's machine (Intel Xeon) is
-compared stage by stage in `runs/rebuild_intel_1.rst`.
+top layout. A rebuild on an Intel Xeon machine of the same kind matched the
+release at every stage it reached (the top's rerouting ECO), stage by stage
+in `runs/rebuild_intel_1.rst`.
 
 The table gives release 2.0's figures; ECO 1's are in its run record.
 
