@@ -74,7 +74,9 @@ set_max_fanout 31 [current_design]
 #   Input (top part): clock to Q of the broadcast register (about 50), a
 #   repeated M6/M7 run from the middle of the spine to the farthest pin,
 #   1.5 partition pitches plus half an edge and half the spine, about 240 um
-#   (about 130), and the fan-out to eight partitions (about 40). That is about
+#   (about 130), and the fan-out to the partitions of its column (about 40,
+#   set with one register for all partitions; since the broadcast registers
+#   once for each column, a register feeds two partitions). That is about
 #   220 ps. With room for detours in the crowded spine, the top gets 600 ps
 #   (51% of the period) and the partition keeps 576 ps, less uncertainty, for
 #   its port buffer, the input FIFO's write and setup.
