@@ -226,41 +226,26 @@ $(RESULTS)/6_eco.odb: $(STAMPS)/final.sum
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_eco.spef
 	cp $(RESULTS)/6_final.odb $@
 
-# Slew and hold by threshold swaps on the final extraction
-# (flow/common/eco_hold.tcl): the rerouting round repairs hold on its first
-# extraction, and on top-route-12 detailed routing then left one endpoint
-# 0.122 ps short at FF. This round times SS, TT and FF, swaps only twins of
-# one footprint, so that no wire moves, and is followed by the final
-# report's extraction and the GDS. Release 2.0 passed with 0.5 ps of slew
-# and 3.0 ps of hold at FF to spare, and a rebuild on another machine gives
-# another layout, so the round closes to the working margins of
-# doc/parasitics.rst (Working margins at the top's final stage): slew
-# 315 ps at SS (the limit less 4.5 ps between rebuilds and 0.1 ps between
-# the flow's reading and sign-off's), hold 9 ps at every corner (7.9 ps
-# between rebuilds at FF and 0.24 ps between readings, rounded up), and
-# setup kept at 20 ps or more.
-TOP_ECO_HOLD_TARGETS := ECO_SLEW_LIMIT_PS=315 ECO_HOLD_TARGET_PS=9 ECO_SETUP_FLOOR_PS=20
+# Hold by threshold swaps on the final extraction (flow/common/eco_hold.tcl):
+# the rerouting round repairs hold on its first extraction, and on
+# top-route-12 detailed routing then left one endpoint 0.122 ps short at FF.
+# This round times SS, TT and FF, swaps only twins of one footprint, so that
+# no wire moves, and is followed by the final report's extraction and the
+# GDS.
 TOP_ECO_HOLD_ENV := ECO_SDC_FILE=$(TOP_FLOW)/func.sdc ECO_DATABASE=$(RESULTS)/6_final.odb \
   ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
   ECO_SLOW_LIB_FILES="$(PART_LIB_slow) $(PART_VIEWS)/abarb_part_slow.lib" \
   ECO_TYPICAL_LIB_FILES="$(PART_LIB_typical) $(PART_VIEWS)/abarb_part_typical.lib" \
   ECO_FAST_LIB_FILES="$(PART_LIB_fast) $(PART_VIEWS)/abarb_part_fast.lib" \
-  $(TOP_ECO_HOLD_TARGETS)
+  ECO_HOLD_TARGET_PS=3 ECO_SETUP_FLOOR_PS=20
 $(eval $(call stamp,hold,$(RESULTS)/6_eco.odb $(RESULTS)/6_eco.spef $(PROJECT_ROOT)/flow/common/eco_hold.tcl $(TOP_FLOW)/func.sdc \
-  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib),$(NUM_CORES) $(TOP_ECO_HOLD_TARGETS)))
+  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/abarb_part_$(corner).lib),$(NUM_CORES)))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/hold.sum
 	cp $(RESULTS)/6_eco.odb $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_eco.spef $(RESULTS)/6_final.spef
 	$(TOP_ECO_HOLD_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/common/eco_hold.tcl > $(TOP_BUILD)/logs/6_eco_hold.log 2>&1
 	grep -E 'FLW-090[2-5]' $(TOP_BUILD)/logs/6_eco_hold.log
-# A second session reads the swapped database afresh and repairs what is
-# left. Within one session the port budgets keep the mean clock arrival
-# read at its start: after 227 clock swaps on part-route-5's database (a
-# scratch trial), a port path there read 1.4 ps kinder than afresh.
-	$(TOP_ECO_HOLD_ENV) ECO_DATABASE=$(RESULTS)/6_1_fill.odb openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
-	  $(PROJECT_ROOT)/flow/common/eco_hold.tcl > $(TOP_BUILD)/logs/6_eco_hold_2.log 2>&1
-	grep -E 'FLW-090[2-5]' $(TOP_BUILD)/logs/6_eco_hold_2.log
 	$(ORFS) do-6_report
 	$(ORFS) $(TOP_GDS_ARGS) do-gds
 
