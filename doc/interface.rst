@@ -354,55 +354,11 @@ Partition registers (node ``p+1``)
      - read, read and clear
      - 0
      - Records held in a reorder slot
-   * - 0x0A
-     - ``ACCEPTED_A``
-     - read, read and clear
-     - 0
-     - Records from line A that were passed on arrival or held, including
-       resynchronizing records (release 2.1)
-   * - 0x0B
-     - ``ACCEPTED_B``
-     - read, read and clear
-     - 0
-     - Records from line B, counted as for ``ACCEPTED_A`` (release 2.1)
 
 Bits that a register does not define read 0 and ignore writes. Counters are
 32 bits and stop at 0xFFFFFFFF. A read and clear returns the count of every
 event before the cycle in which the clear takes effect. An event in that cycle
 is kept, so the counter then reads 1.
-
-Accepted records by line (release 2.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``ACCEPTED_A`` and ``ACCEPTED_B`` are added in release 2.1 (ECO 1). They
-show how each partition's accepted records split between the two lines, so a
-line that starts to fall behind can be seen before any record goes missing.
-In release 2.0 a partition has no
-register above 0x09 and answers 0x0A and 0x0B with the error bit. Addresses
-from 0x0C up are undefined in both releases.
-
-A record is counted on the line that delivered it when the partition passes it
-on arrival or holds it. A resynchronizing record counts as a pass. Duplicates
-and overflows are not counted, and neither is the release of a held record,
-which was counted when it was held. A record is counted in ``ACCEPTED_A`` or
-``ACCEPTED_B`` on the same edge as in ``PASSED`` or ``HELD``.
-
-The invariant is stated on totals. The total of a counter is its value plus
-everything that its reads and clears have returned since the last core reset.
-While none of the four counters has stopped at 0xFFFFFFFF since that reset:
-
-   total(``ACCEPTED_A``) + total(``ACCEPTED_B``) = total(``PASSED``) + total(``HELD``)
-
-The values alone do not have to satisfy it, because a read and clear clears
-one counter only. For example, after 25 records from line A have passed and
-``PASSED`` has been read and cleared, returning 25, ``PASSED`` reads 0 and
-``ACCEPTED_A`` reads 25, and both sides total 25. A counter that has stopped
-has lost events, and the totals then no longer add up even after it is
-cleared. A read and clear whose frame a ring reset loses may have cleared its
-counter unseen (see Resets), and the totals can't be formed from then until
-the next core reset. Each counter is read in its own ring access, so the
-totals can only be compared while no record reaches the partition between the
-reads.
 
 Resets
 ------

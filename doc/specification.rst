@@ -437,53 +437,11 @@ the 16-bit time base between two visits.
 Counters and ring node
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's registers (``IDENT`` to ``HELD``, and in release 2.1 up to
-``ACCEPTED_B``) sit beside the ring node.
+The partition's registers (``IDENT`` to ``HELD``) sit beside the ring node.
 The counters are 32 bits, stop at all ones and are clock-gated with the
 enable "event or clear or reset". A read and clear loads the counter with the
 event of the same cycle, so that event is kept. ``TIMEOUT`` holds bits 14:0
 and ``PRESCALE`` bits 15:0.
-
-Release 2.1 (ECO 1) adds the per-line counters ``ACCEPTED_A`` and
-``ACCEPTED_B`` (0x0A and 0x0B), as a functional ECO on release 2.0's routed
-partition. No partition port is added or removed, and the top's netlist is
-the released one. S1 and S2 are the partition's critical stages, so the counters
-take their events only from registers and add no load to an S1 or S2 net:
-
-* The issue arbiter's turn flag ``b_first`` is loaded on the S0 edge of every
-  record with that record's line (1 after line A), so its inverse is the line
-  tag of the record in S0 (``s0_line_b``). A new S0 flop would have loaded
-  ``issue_a`` or ``issue_b``, which select the 320-bit record multiplexer and
-  the register file's read address.
-* S2 registers the tag beside the record on its gated clock (``line_b``).
-* The register block registers it once more (``line_b_registered``), beside
-  the registered events of ``PASSED`` and ``HELD``, which are never set
-  together.
-* A registered pass or hold steps ``ACCEPTED_B`` when the tag is 1 and
-  ``ACCEPTED_A`` when it is 0.
-
-The two counters are ``abarb_part_counter`` instances like the other seven,
-with the same gate enable, so a read and clear keeps the event of its cycle
-and a core reset clears them. Both step on the same edge as ``PASSED`` and
-``HELD``, so the interface page's relation between their totals holds in every
-cycle. They are decoded apart from the seven (``is_accepted``, address bit 0
-selecting the line), and their read value is chosen behind the seven's read
-multiplexer. The seven keep their 3-bit index and decode, and addresses from
-0x0C up still set the error bit. One index over nine counters would have
-needed 4 bits, since with 3 bits 0x0B aliases ``PASSED`` for reads and clears.
-
-The change adds 66 flops: 64 count bits, the S2 tag and the registered tag.
-In the synthesized netlist these are ``u_regs.g_accepted[0..1].u_counter.count``,
-``u_seq_pipe.u_s2.event_line_b`` (the S2 tag, named after the net it drives)
-and ``u_regs.line_b_registered``, with two clock gates
-``u_regs.g_accepted[0..1].u_counter.u_gate.u_icg``. Every released flop and
-gate keeps its name. The new logic starts at ``b_first``, the two tags,
-``event_registered`` bits 0 and 18 (pass and hold), the core reset stage and
-the ring node's request, command and address, and ends at the new counters
-and ``reg_read_data``. The released nets that gain a load are these start
-points, S2's gated clock, and the core clock and ``scan_en`` at the two new
-gates. Of the released registers only ``reg_read_data`` and ``reg_error``
-change their input logic, by the multiplexer and the decode of 0x0A and 0x0B.
 
 The ring node is ``abarb_ring_node`` with ``node_id`` = ``part_index + 1``.
 Its ``core_in_reset`` is the partition's last core reset stage, so a frame

@@ -61,7 +61,7 @@ ECO1_PART_ENV := ECO_DATABASE=$(PART_WORK)/6_final.odb ECO_PATCH=$(ECO1_PART_WOR
   ECO_SDC_FILE=$(PART_ROOT)/flow/abarb_part/func.sdc DONT_USE_CELLS="$(PART_DONT_USE)" \
   LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_RCX_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
   ECO_SCAN_CHAINS=$(PART_WORK)/scan_chains.json ECO_SCAN_CHAINS_OUT=$(ECO1_PART_WORK)/scan_chains.json \
-  ECO_SPEF=$(PART_WORK)/6_final.spef ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
+  ECO_SPEF=$(PART_WORK)/6_final.spef ECO_REROUTE_PINS="u_release_queue.g_entry[2].stored[263]/SE" ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
 
 $(ECO1_PART_WORK)/6_final.odb: $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(PART_ROOT)/flow/abarb_part/eco1.tcl
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)
@@ -87,8 +87,19 @@ eco1-cones-cases:
 	done
 	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/released.json $(ECO1_CASE_DIR)/restructured.json \
 	  $(ECO1_CASE_DIR)/restructured_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) | tee $(ECO1_CASE_DIR)/restructured.log
-	@grep -q "2 changed (0 on released registers), 1 registers added, 0 gates copied" $(ECO1_CASE_DIR)/restructured.log \
+	@grep -q "2 changed (0 on released registers), 1 registers added, 0 released nets redriven, 0 gates copied" $(ECO1_CASE_DIR)/restructured.log \
 	  || { echo "eco1-cones-cases: the restructured cone was not read as unchanged"; exit 1; }
+	@for case in select_released select_patched select_shared_released select_shared_patched; do \
+	  yosys -q -p "$(ECO1_YOSYS_LIBS) read_verilog $(PART_ROOT)/tests/cases/eco_cones_$$case.v; hierarchy -top eco_case; write_json $(ECO1_CASE_DIR)/$$case.json" || exit 1; \
+	done
+	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/select_released.json $(ECO1_CASE_DIR)/select_patched.json \
+	  $(ECO1_CASE_DIR)/select_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) | tee $(ECO1_CASE_DIR)/select.log
+	@grep -q "0 changed (0 on released registers), 0 registers added, 1 released nets redriven, 2 gates copied" $(ECO1_CASE_DIR)/select.log \
+	  || { echo "eco1-cones-cases: the changed select did not take a new driver"; exit 1; }
+	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/select_shared_released.json $(ECO1_CASE_DIR)/select_shared_patched.json \
+	  $(ECO1_CASE_DIR)/select_shared_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) | tee $(ECO1_CASE_DIR)/select_shared.log
+	@grep -q "4 changed (4 on released registers), 0 registers added, 0 released nets redriven" $(ECO1_CASE_DIR)/select_shared.log \
+	  || { echo "eco1-cones-cases: a select that another register reads took a new driver"; exit 1; }
 	@if python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/released.json $(ECO1_CASE_DIR)/port_added.json \
 	  $(ECO1_CASE_DIR)/port_added_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) > $(ECO1_CASE_DIR)/port_added.log 2>&1; then \
 	  echo "eco1-cones-cases: a new port passed"; exit 1; fi

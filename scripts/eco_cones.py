@@ -7,8 +7,11 @@ input, clock-gate input, macro input and output port. A cone is compared by
 its value under random values of its leaves (register and macro outputs,
 input ports and constants), which synthesis restructuring does not change.
 Sign-off's equivalence check then proves the patched database against the
-patched synthesis. Every endpoint whose signature
-differs, and every new register, gets its whole cone copied as new cells.
+patched synthesis. Where an endpoint differs, both cones are walked back
+together through gates of the same cell type, and a released net whose new
+function is all that differs there takes a new driver (a redrive), so the
+released gates behind it stay. Every other endpoint that differs, and every
+new register, gets its whole cone copied as new cells.
 The result is a JSON patch that flow/abarb_part/eco1.tcl applies to the
 released database.
 
@@ -26,6 +29,8 @@ import sys
 LANES = 4096
 # New loads that a released net may take
 MAX_REUSE_LOADS = 4
+# Gates walked back from an endpoint in search of a net to redrive
+MAX_REDRIVE_DEPTH = 12
 MASK = (1 << LANES) - 1
 FUNCTIONS = {}
 
@@ -55,6 +60,8 @@ def read_liberty(path):
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fake)")
 FLOP = re.compile(r"^(DFF|SDF)")
+# Buffers, which the flow removes after synthesis and builds again
+BUFFER = re.compile(r"^(BUF|HB)")
 # The flow swaps every plain flop for its scan twin after the floorplan
 SCAN_TWIN = {"DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L"}
 
@@ -195,7 +202,7 @@ def main():
     parser.add_argument("patch")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--liberty", action="append", default=[])
-    parser.add_argument("--available", help="driven net names of the released database (scripts/driven_nets.tcl)")
+    parser.add_argument("--available", help="driven nets of the released database with their drivers (scripts/driven_nets.tcl)")
     args = parser.parse_args()
     for path in args.liberty:
         read_liberty(path)
@@ -290,16 +297,146 @@ def main():
     if changed_ports:
         sys.exit(f"eco_cones: output ports change behaviour: {changed_ports[:5]}")
 
-    # Released gate outputs by signature: a cone stops at a net that the
-    # released netlist already computes, and takes the database's net of
-    # that name
+    # Driven nets of the released database, each with its driver
     available = None
     if args.available:
+        available = {}
         with open(args.available) as handle:
-            available = {line.strip().replace("\\", "") for line in handle if line.strip()}
+            for line in handle:
+                fields = line.replace("\\", "").split()
+                if fields:
+                    available[fields[0]] = fields[1] if len(fields) > 1 else None
+
+    # Redrives: a released net whose function changes, where the gates
+    # between it and a changed endpoint are the same in both netlists,
+    # takes a new driver. A shared select, say, then changes once instead
+    # of every mux behind it being copied.
+    redrive = {}
+    forbidden = set()
+
+    def root(netlist, bit):
+        """A net with the synthesis buffers in front of it passed through"""
+        while isinstance(bit, int) and netlist.leaf(bit) is None:
+            _, name, _, _ = netlist.driver[bit]
+            cell = netlist.cells[name]
+            if not BUFFER.match(cell["type"]):
+                break
+            bit = cell["connections"]["A"][0]
+        return bit
+
+    def can_redrive(old_bit, new_bit):
+        if not isinstance(old_bit, int) or not isinstance(new_bit, int) or old_bit in forbidden:
+            return False
+        if old.leaf(old_bit) is not None:
+            return False
+        leaf = new.leaf(new_bit)
+        if leaf is not None and leaf[0] not in ("register", "port"):
+            return False
+        if old_bit not in old.names:
+            return False
+        # The database must still have the net on its synthesis driver
+        if available is not None and available.get(old.names[old_bit], "") != old.driver[old_bit][1]:
+            return False
+        if old_bit in redrive and new.signature(redrive[old_bit]) != new.signature(new_bit):
+            return False
+        return True
+
+    def walk(old_bit, new_bit, depth, found):
+        """Redrive points below a differing pair of nets, or None"""
+        if depth > MAX_REDRIVE_DEPTH or not isinstance(old_bit, int) or not isinstance(new_bit, int):
+            return None
+        old_bit = root(old, old_bit)
+        new_bit = root(new, new_bit)
+        if old.leaf(old_bit) is not None or new.leaf(new_bit) is not None:
+            return None
+        _, old_name, old_pin, _ = old.driver[old_bit]
+        _, new_name, new_pin, _ = new.driver[new_bit]
+        old_cell = old.cells[old_name]
+        new_cell = new.cells[new_name]
+        if old_cell["type"] != new_cell["type"] or old_pin != new_pin:
+            return None
+        differing = []
+        for pin, bits in new_cell["connections"].items():
+            if new_cell["port_directions"][pin] != "input":
+                continue
+            pair = (root(old, old_cell["connections"][pin][0]), root(new, bits[0]))
+            if old.signature(pair[0]) != new.signature(pair[1]):
+                differing.append(pair)
+        if not differing:
+            return None
+        points = dict(found)
+        for pair in differing:
+            below = walk(pair[0], pair[1], depth + 1, points)
+            if below is not None:
+                points = below
+            elif can_redrive(*pair) and (pair[0] not in points or
+                                         new.signature(points[pair[0]]) == new.signature(pair[1])):
+                points[pair[0]] = pair[1]
+            else:
+                return None
+        return points
+
+    # The released netlist with the redrives in place: endpoints that it now
+    # matches need no copy. A net whose redrive breaks an endpoint that the
+    # patch leaves alone is barred, and the walk looks again further up.
+    def cone_nets(bit):
+        nets = set()
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            if not isinstance(current, int) or current in nets:
+                continue
+            nets.add(current)
+            if old.leaf(current) is None:
+                _, name, _, _ = old.driver[current]
+                cell = old.cells[name]
+                for pin, bits in cell["connections"].items():
+                    if cell["port_directions"][pin] == "input":
+                        stack.extend(bits)
+        return nets
+
+    plain_memo = old.memo
+    plain_signatures = {key: old.signature(bit) for key, bit in old_ends.items()}
+    while True:
+        old.memo = plain_memo
+        redrive = {}
+        for key in changed:
+            if key[0] != "register" or key[1] in added_registers:
+                continue
+            points = walk(old_ends[key], new_ends[key], 0, redrive)
+            if points is not None:
+                redrive = points
+        old.memo = {bit: new.signature(source) for bit, source in redrive.items()}
+        broken = [key for key, bit in old_ends.items()
+                  if key not in changed and key in new_ends and old.signature(bit) != plain_signatures[key]]
+        if not broken:
+            break
+        barred = set()
+        for key in broken:
+            barred |= cone_nets(old_ends[key]) & set(redrive)
+        if not barred - forbidden:
+            sys.exit(f"eco_cones: redrives break {broken[:3]} and none of them can be barred")
+        forbidden |= barred
+    still_changed = []
+    for key in changed:
+        if key[0] == "register" and key[1] not in added_registers and redrive and \
+                old.signature(old_ends[key]) == new.signature(new_ends[key]):
+            continue
+        still_changed.append(key)
+    if redrive:
+        print(f"eco_cones: {len(redrive)} released nets redriven, "
+              f"{len(changed) - len(still_changed)} changed endpoints follow from them")
+    changed = still_changed
+    redrive_sources = set(redrive.values())
+
+    # Released gate outputs by signature, with the redrives in place: a cone
+    # stops at a net that the released netlist already computes, and takes
+    # the database's net of that name. A redriven net is never reused: its
+    # new driver is being built.
     released = {}
     for bit, source in old.driver.items():
-        if source[0] == "cell" and not old.is_sequential(source[1]) and bit in old.names:
+        if source[0] == "cell" and not old.is_sequential(source[1]) and bit in old.names \
+                and bit not in redrive:
             if available is None or old.names[bit] in available:
                 released.setdefault(old.signature(bit), old.names[bit])
 
@@ -309,7 +446,8 @@ def main():
     net_names = {}
 
     def net_of(bit):
-        if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released:
+        if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released \
+                and bit not in redrive_sources:
             return {"released_net": released[new.signature(bit)]}
         leaf = new.leaf(bit)
         if leaf is not None:
@@ -340,13 +478,13 @@ def main():
     while True:
         gates.clear()
         order.clear()
-        stack = [new_ends[key] for key in changed]
+        stack = [new_ends[key] for key in changed] + sorted(redrive_sources)
         seen = set()
         while stack:
             bit = stack.pop()
             if not isinstance(bit, int) or bit in seen or new.leaf(bit) is not None:
                 continue
-            if new.signature(bit) in released:
+            if new.signature(bit) in released and bit not in redrive_sources:
                 continue
             seen.add(bit)
             _, name, _, _ = new.driver[bit]
@@ -359,7 +497,7 @@ def main():
                 if cell["port_directions"][pin] == "input":
                     stack.extend(bits)
         reuse = {}
-        inputs = [new_ends[key] for key in changed]
+        inputs = [new_ends[key] for key in changed] + [b for b in redrive_sources if new.leaf(b) is not None]
         for name in order + [new.registers[register] for register in added_registers]:
             cell = new.cells[name]
             inputs += [b for pin, bits in cell["connections"].items()
@@ -407,15 +545,28 @@ def main():
                           "pin": pin if width == 1 else f"{pin}[{index}]",
                           "to": net_of(new_ends[key])})
 
+    # A redrive from a register or a port takes a buffer of its own
+    redrives = []
+    for old_bit, new_bit in sorted(redrive.items()):
+        _, driver, pin, _ = old.driver[old_bit]
+        source = net_of(new_bit)
+        if "net" not in source:
+            name = f"{args.prefix}redrive_{len(redrives)}"
+            net = f"{args.prefix}redrive_net_{len(redrives)}"
+            instances.append({"name": name, "master": "BUFx2_ASAP7_75t_L",
+                              "pins": {"A": source, "Y": {"net": net}}, "source": "redrive"})
+            source = {"net": net}
+        redrives.append({"net": old.names[old_bit], "driver": driver, "pin": pin, "from": source})
+
     patch = {"generator": "scripts/eco_cones.py", "old": args.old, "new": args.new,
              "endpoints_compared": len(new_ends), "endpoints_changed": len(changed),
              "registers_added": [r["name"] for r in registers],
-             "gates": instances, "registers": registers, "reconnect": reconnect}
+             "gates": instances, "registers": registers, "reconnect": reconnect, "redrive": redrives}
     with open(args.patch, "w") as handle:
         json.dump(patch, handle, indent=1)
     print(f"eco_cones: {len(new_ends)} endpoints compared, {len(changed)} changed "
           f"({len(reconnect)} on released registers), {len(registers)} registers added, "
-          f"{len(instances)} gates copied")
+          f"{len(redrives)} released nets redriven, {len(instances)} gates copied")
 
 
 if __name__ == "__main__":

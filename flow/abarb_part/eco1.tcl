@@ -1,4 +1,4 @@
-# ECO 1 on the released partition: per-line accepted counters
+# ECO 1 on the released partition
 #
 # The patch (scripts/eco_cones.py) lists the cones of the patched synthesis
 # that differ from the released one. They come in as new cells, the released
@@ -55,6 +55,25 @@ foreach inst [$block getInsts] {
     dict set fill_masters [[$inst getMaster] getName] 1
   }
 }
+# Pins of every routed net, so that only the wires of nets whose pins
+# changed, moved or took another master are routed again
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_start [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  dict set net_start [$net getName] [net_signature $net]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -255,6 +274,13 @@ foreach entry [dict get $patch reconnect] {
     add_link [dict get $drivers [dict get $reference net]] $inst
   }
 }
+# A new driver of a released net goes where the released driver stands
+foreach entry [dict get $patch redrive] {
+  set driver [dict get $drivers [dict get $entry from net]]
+  set released_driver [find_inst [dict get $entry driver]]
+  add_link $driver $released_driver
+  add_link $driver $released_driver
+}
 set core [$block getCoreArea]
 set position [dict create]
 foreach inst $created {
@@ -350,7 +376,26 @@ foreach entry [dict get $patch reconnect] {
   $iterm connect $net
   lappend reconnected "[$inst getName]/[dict get $entry pin]"
 }
-utl::info FLW 711 "eco1: [llength [dict get $patch gates]] gates and [llength [dict get $patch registers]] registers added, [llength $reconnected] released pins reconnected"
+
+# Released nets whose driver changes: the new driver takes the net with its
+# buffer tree and loads, and the released driver is left to the sweep
+foreach entry [dict get $patch redrive] {
+  set net [released_net [dict get $entry net]]
+  set old_driver [$net getFirstOutput]
+  set released_driver [find_inst [dict get $entry driver]]
+  if {[$old_driver getInst] ne $released_driver} {
+    utl::error FLW 727 "eco1: [dict get $entry net] is driven by [[$old_driver getInst] getName], not by [dict get $entry driver]"
+  }
+  set new [new_net [dict get $entry from net]]
+  $old_driver disconnect
+  foreach iterm [$new getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $new
+  dict set ::new_nets [dict get $entry from net] $net
+}
+utl::info FLW 711 "eco1: [llength [dict get $patch gates]] gates and [llength [dict get $patch registers]] registers added, [llength $reconnected] released pins reconnected, [llength [dict get $patch redrive]] released nets redriven"
 
 # A new clock gate drives its registers through two levels of buffers, as
 # the released gates of the same module do (one buffer, then one for each
@@ -649,26 +694,34 @@ global_connect
 legalize_new
 
 # Routing
-# On the released database the router stops with DRT-1231 (a pin without
-# an access point) on a scan enable pin that the ECO does not touch
-# (u_release_queue.g_entry[2].stored[263]/SE, 10 um from the nearest new
-# cell), as part-route-2's ECO did: with the wires of the other nets in
-# place it finds no access point there. So every signal and clock net's
-# wires go, and the router routes the whole partition from the global
-# routes, which the incremental global route has brought up to date for
-# the new and changed nets.
+# Only nets whose pins changed lose their wires. The router can still stop
+# with DRT-1231 (a pin without an access point) on a pin that the ECO does
+# not touch, when the wires around it leave no access: part-route-2's ECO
+# and ECO 1's first tries met it on u_release_queue.g_entry[2].stored[263]/SE.
+# The nets of the pins in ECO_REROUTE_PINS lose their wires too; a pin that
+# the router names in a new DRT-1231 belongs on that list.
 proc reroute {} {
   global_route -end_incremental
+  set reroute_nets [dict create]
+  foreach name $::env(ECO_REROUTE_PINS) {
+    set iterm [$::block findITerm [db_name $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 726 "eco1: no net on the pin $name of ECO_REROUTE_PINS"
+    }
+    dict set reroute_nets [[$iterm getNet] getName] 1
+  }
   set destroyed 0
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $reroute_nets $name] && [dict exists $::net_start $name] \
+          && [dict get $::net_start $name] eq [net_signature $net]} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  utl::info FLW 721 "eco1: wires of $destroyed nets removed, routing from the global routes"
+  utl::info FLW 721 "eco1: wires of $destroyed nets removed, routing them again"
   detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco1_route_drc.rpt -verbose 1 -droute_end_iter 64
 }
 
@@ -806,8 +859,8 @@ proc repair {hold_margin} {
 }
 
 # Before routing: the released nets on their extraction, the new ones on
-# the placement estimate. The full reroute moves the released wires too, so
-# hold is repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to spare.
+# the placement estimate. Rerouted nets can change their wires, so hold is
+# repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to spare.
 set spef $::env(ECO_SPEF)
 estimate_parasitics -placement
 read_spef -corner slow $spef
