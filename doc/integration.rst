@@ -483,8 +483,8 @@ from it, and nothing else (the interface page, Resets):
      - Effect at the ports
    * - ``core_rst_n``
      - Every record in the block, every unit's state, the partitions'
-       ``TIMEOUT`` and ``PRESCALE`` and all counters are cleared, so software
-       must write ``TIMEOUT`` and ``PRESCALE`` again. ``line_a_ready`` and
+       ``TIMEOUT`` and ``PRESCALE``, node 0's ``SCRATCH`` and all counters are
+       cleared, so software must write ``TIMEOUT`` and ``PRESCALE`` again. ``line_a_ready`` and
        ``line_b_ready`` fall one edge before the line inputs enter reset and
        rise only after the partitions' input FIFOs have left it, about 8
        ``core_clk`` cycles after the release. ``merge_valid`` is low from the
@@ -496,7 +496,8 @@ from it, and nothing else (the interface page, Resets):
        ``ring_out_valid`` are low until the ring has left reset. The core
        side of each node's handshake is cleared through its own synchronizer,
        and the core registers, counters and traffic keep going. A read and
-       clear whose frame is lost may still have cleared its counter.
+       clear whose frame is lost may still have cleared its counter, and a
+       lost frame executes, if at all, before ``ring_in_ready`` rises again.
 
 The capture pipe has no reset at all, so the MAC cluster must drive
 ``cap_in_valid`` from power-up, and ``cap_out_valid`` is known three

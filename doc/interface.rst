@@ -40,8 +40,9 @@ Clocks and resets
        chains after placement, and in the final netlist each is the last
        flop of its chain (order in the chain report of the hand-off)
 
-Both clocks must run while either reset is asserted. Each reset must be held
-low for its minimum length:
+Both clocks must run while either reset is asserted. Outside reset, either
+clock may stop while low, and the block resumes where it stopped. Each reset
+must be held low for its minimum length:
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,9 @@ When the timer passes the partition's timeout:
 Resynchronization is cleared by a record with ``d = 0`` too, which passes
 without a report. A record with ``d < 0`` stays a duplicate.
 
+A unit must not restart its numbering. After a restart, its records are
+duplicates until the next core reset.
+
 Records of one unit, and its gap reports, leave in sequence order. A gap
 report leaves ahead of the records that it releases. Records of different
 units may leave in any order.
@@ -245,8 +249,8 @@ The ring carries 48-bit frames on ``ring_clk`` with valid/ready.
    * - 45
      - done, set by the node that executed the frame
    * - 44
-     - error, set with done for an unknown register, a write to a read-only
-       register, or command 3
+     - error, set with done for an unknown register, a write to a register
+       without write access, or command 3
    * - 43:40
      - node: 0 for the top, ``p+1`` for partition ``p``
    * - 39:32
@@ -256,8 +260,8 @@ The ring carries 48-bit frames on ``ring_clk`` with valid/ready.
 
 Every frame taken on ``ring_in`` leaves on ``ring_out`` exactly once, in the
 order taken. A frame enters with done and error at 0. The node that it names
-executes it, sets done and puts the value read (or, for a write, the written
-value) into the data field. A frame whose node does not exist leaves with done
+executes it, sets done and puts the value read (or, for a write, the
+register's value after the write) into the data field. A frame whose node does not exist leaves with done
 at 0 and its data unchanged. A frame that enters with done set passes through
 unchanged.
 
@@ -358,7 +362,8 @@ Partition registers (node ``p+1``)
 Bits that a register does not define read 0 and ignore writes. Counters are
 32 bits and stop at 0xFFFFFFFF. A read and clear returns the count of every
 event before the cycle in which the clear takes effect. An event in that cycle
-is kept, so the counter then reads 1.
+is kept, so the counter then reads 1. A read and clear of any other register
+is a plain read.
 
 Resets
 ------
@@ -367,7 +372,8 @@ A reset of one domain alone clears that domain and the handshakes that cross
 from it, and nothing else.
 
 * ``core_rst_n`` clears every record in the block, every unit's state, the
-  partitions' timeout and prescale registers and all counters. The capture
+  partitions' timeout and prescale registers, node 0's ``SCRATCH`` and all
+  counters. The capture
   bus keeps flowing. ``line_a_ready`` and ``line_b_ready`` fall on the edge
   before the line inputs enter reset, and rise only after the partitions'
   input FIFOs have left it. ``merge_valid`` is low from the edge on which the
@@ -382,7 +388,8 @@ from it, and nothing else.
   ``ring_in_ready`` and ``ring_out_valid`` are low until it has left reset.
   The core side of each node's handshake is cleared with it, and the core
   registers and counters keep their values. A read and clear whose frame is
-  lost may still have cleared its counter.
+  lost may still have cleared its counter. A lost frame executes, if at all,
+  before ``ring_in_ready`` rises again.
 
 Requests that meet
 ------------------

@@ -745,11 +745,15 @@ Both credit loops take four edges from using a credit to using it again.
      - the credit can be used again
 
 With four entries (``LINE_FIFO_DEPTH``) one line can send a record to one
-partition in every cycle, which the issue arbiter can take while the other
-line is idle. A merge buffer needs two entries for one record every second
-cycle from one partition, which is the single-unit rate. We use four
-(``MERGE_DEPTH``), so that one partition alone can fill the stream, as it does
-when a filled gap releases up to four held records behind a pass.
+partition in every cycle. While the other line is idle, the issue arbiter
+takes 14 of them in every 15 cycles, because the timeout scanner goes first
+after 14 cycles without a visit. A merge buffer needs two entries for one
+record every second cycle from one partition, which is the single-unit rate.
+We use four (``MERGE_DEPTH``), so that one partition alone fills the stream
+for the length of one action, a pass and the up to four held records that it
+releases. Back-to-back actions of that kind carry five records in six cycles,
+because a pass or gap report that follows a pool read waits one cycle in the
+drain.
 
 Clocks
 ------
