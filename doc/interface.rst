@@ -161,12 +161,12 @@ number.
    * - ``d`` above 0, resynchronization pending
      - gap report for ``E`` to ``seq-1``, then pass, ``E = seq + 1``
 
-A unit has a gap while it holds a record, has an overflow mark or has the
-saturated flag set. The gap timer starts when the gap starts, and restarts on
-every advance of ``E`` while a gap remains. The mark holds overflowed numbers up to ``E+1022``. An
+A unit has a gap while it holds a record or has an overflow mark. The gap
+timer starts when the gap starts, and restarts on every advance of ``E`` while
+a gap remains. The mark holds overflowed numbers up to ``E+1022``. An
 overflow at ``E+1023`` or beyond sets the mark to ``E+1022`` and sets its
-saturated flag. The mark is cleared once ``E`` passes it. The saturated flag
-stays until the timer expires, and a unit with the flag set has a gap.
+saturated flag. The mark and its flag are cleared once ``E`` passes the
+mark.
 
 When the timer passes the partition's timeout:
 

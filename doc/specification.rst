@@ -229,11 +229,15 @@ edge. Each entry that the FIFO frees sends one pulse on ``line_*_credit``.
 
 The issue arbiter loads one operation a cycle into S0. It chooses among the
 head of line A, the head of line B and the timeout scanner. The lines take
-turns, and the scanner takes any cycle the lines leave free. It never issues
-an operation for the unit that it issued in the cycle before, so a unit gets
-at most one operation every second cycle. It issues nothing while the release
-queue could overflow, that is while the queue's fill plus the operations in
-S0 and S2 reaches the queue's depth of 4.
+turns, and the scanner takes any cycle the lines leave free. An operation
+one cycle behind another of its unit would read the unit's entry before that
+operation's write, so the arbiter never issues a record or a revisit for the
+unit in S0. The scanner's visit is the exception (a trailing visit, see
+Timeout scanner and gap time). It writes nothing, so a record of its unit may
+follow it in the next cycle. A unit therefore gets at most one record every
+second cycle, and its visit costs it none of them. The arbiter issues
+nothing while the release queue could overflow, that is while the queue's
+fill plus the operations in S0 and S2 reaches the queue's depth of 4.
 
 The two lines reach the issue arbiter through separate port buffers, credits
 and FIFOs, so the order in which A and B records of one unit are judged does
@@ -310,10 +314,10 @@ record. A
 record with ``d`` of 1,023 or more sets the count to 1,023 (through
 ``E+1022``) and sets the saturated flag. Every advance of ``E`` by ``k``
 lowers the count by ``k``, for a saturated mark too, so the mark stays on the
-same number while ``E`` moves. A count of ``k`` or less is cleared, which is
-the point at which ``E`` passes the mark. The flag stays until the timer
-expires. The mark needs only the low 10 bits of ``seq - E`` and a test that
-the upper bits are zero.
+same number while ``E`` moves. A count of ``k`` or less is cleared together
+with its flag, which is the point at which ``E`` passes the mark. A saturated
+flag therefore always has a count of 1 or more. The mark needs only the low
+10 bits of ``seq - E`` and a test that the upper bits are zero.
 
 For example, with ``E`` = 103 a record 110 (``d`` = 7) is dropped and the mark
 becomes 8 (numbers 103 to 110). The gap timer starts. Records 103 to 109 then
@@ -330,8 +334,14 @@ and 103, so ``E`` = 104 and the count is 1,020. The second expiry reports 104
 to 1,123, sets ``E`` to 1,124, clears the mark and sets resynchronization. The
 next record with ``d`` above 0, say 2,148, then reports 1,124 to 2,147 and
 passes. A record with ``d`` = 0 clears resynchronization and passes without a
-report. If ``E`` has already passed a saturated mark, the expiry reports
-nothing and only sets resynchronization.
+report.
+
+When the other line delivers the overflowed numbers instead, ``E`` passes the
+mark and the flag goes with the count, so the unit has no gap left from it.
+Take line B leading by 1,100 numbers after a loss, so that its records
+saturate the mark, and line A then delivering every number. After a pause of
+more than ``TIMEOUT``, a new loss on line B (1,202 arriving before 1,201) is
+held, and line A's 1,201 fills it, as for any unit.
 
 The count must fall with ``E`` even when saturated. The Murphi message model
 found that a saturated count that stood still let the report run past the
@@ -375,11 +385,31 @@ Timeout scanner and gap time
 
 The scanner offers one unit at a time to the issue arbiter and moves on
 round-robin after each visit. After 14 cycles without a visit it asks for
-priority, so visits are at most 16 cycles apart even when its unit was issued
-in the cycle before. A sweep of 128 units therefore takes at most 2,048
-cycles. A visit reads the unit's entry like a record. If the unit has a gap
+priority. A visit reads the unit's entry like a record. If the unit has a gap
 and the elapsed ticks (tick count less gap start, modulo 2^16) exceed
 ``TIMEOUT``, S2 applies the expiry that the interface page describes.
+
+A visit may be issued in the cycle after an operation of its unit. Such a
+trailing visit reads the entry before that operation's write, so it applies
+nothing, writes nothing and sends nothing to the release queue. In S2 it
+tests the state that the operation left, which is then in the forward
+register. If that state's gap has passed ``TIMEOUT``, S2 asks the scanner for
+a revisit of the unit. The revisit is an ordinary visit that goes ahead of the
+lines and of the scanner's own visit as soon as the unit is not in S0, and it
+applies the expiry. It does not move the scanner's pointer or restart its
+wait. Only one trailing visit is in S0 or S2 at a time, and none is issued
+while a revisit waits, so two requests never meet.
+
+Take one unit that both lines keep busy, with a record every second cycle.
+Every free cycle follows one of its records, so its visit can only trail one.
+It takes the cycle between two records, and the next record follows it in
+the next cycle, so the unit still takes 1,000 records in 2,000 cycles.
+
+Since a visit is never held back by its unit, visits are at most 15 cycles
+apart while the partition can issue, and a sweep of 128 units takes at most
+1,920 cycles. A revisit is issued within six cycles of its trailing visit, at
+the latest after one cycle in which its unit is in S0, so every gap is judged
+within 2,048 cycles of the visit before.
 
 The time base is a 16-bit tick counter with a prescaler, one per partition.
 Time and the prescaler stop in every cycle in which ``time_stop`` is high
@@ -677,10 +707,10 @@ counted from the one that takes the record on its line.
      - taken on ``merge_data``
      -
 
-That is 8 edges against the limit of 9. The one spare cycle is taken where
-the timeout scanner issued the record's unit in the cycle before, since the
-issue arbiter never issues one unit in two cycles running: the latency run
-reads 9 on one of its seeds. A grant that waits for a record to be held in
+That is 8 edges against the limit of 9. The one spare cycle is taken where a
+visit or revisit of the record's unit was issued in the cycle before, since
+only a trailing visit may be followed by a record of its unit in the next
+cycle: the latency run reads 9 on one of its seeds. A grant that waits for a record to be held in
 its buffer before it counts it (tried for the grant path's setup miss in
 top-route-2) makes that case 10, so the merge grants a record on the edge its
 partition writes it.
@@ -690,8 +720,8 @@ line must take a record in every cycle. B repeats A, so the merged stream then
 carries one record a cycle, and the merge must grant in every cycle in which a
 buffer holds a record. A partition then sees two records (A and B) every
 ``PARTITIONS`` cycles and issues one operation a cycle, so it has room for the
-scanner and for bursts. A single unit gets one operation every second cycle,
-over both lines.
+scanner and for bursts. A single unit gets one record every second cycle,
+over both lines, and its visits trail its records.
 
 The testbench measures these figures in its ``latency``, ``capture`` and
 ``workload`` runs on the RTL.
