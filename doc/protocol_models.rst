@@ -62,6 +62,24 @@ a state without a gap can be reached, and so can one in which every published
 number has been delivered or reported. A state with no move at all is a
 deadlock.
 
+One more check covers the saturated flag. A ghost copy keeps the highest
+overflowed number while the flag is set and notes when ``E`` has passed it.
+If an expiry sets resynchronization on such a spent flag, the numbers that
+the resynchronizing record then reports are kept, and a record of one of them
+that arrives in time and is dropped as a duplicate is an error.
+
+The model reaches the case that this check guards. A record saturates the
+mark only from 6 ahead of ``E``, and with a skew of two the other line has
+then passed ``E`` too, so ``E`` was lost on both lines. The count can then run
+out only after an expiry has released the window and moved ``E`` up by at
+most five, when the trailing line delivers the rest of the counted numbers in
+sequence. The window of 4 and the skew of 2 together span the mark limit of 6,
+so the model gets there (``messages_flag_outlives_count`` under
+Counterexamples). In the design the same case needs the leading line at least
+1,019 numbers (the mark limit less the window) ahead of the other. A leading
+line that alone runs the whole mark limit ahead, with no loss on the other
+line, would need a skew of 7 and is not in the model.
+
 Left out: the timer's arithmetic and the scanner period, reset, counters, the
 first record of a unit beyond number 3, and the loss of a record exactly 7
 ahead of ``E`` (a lost record there would leave both lines beyond the numbers
@@ -81,19 +99,43 @@ backpressure. The timeout scanner alternates between the units and is issued
 when its unit has a gap, as if its timer had expired. S0 computes ``seq-1`` to
 ``seq-4`` and S1 classifies by equality against them, as the plan does.
 
+No operation is issued in the cycle after an operation of its unit, with one
+exception. The scanner's visit may follow its unit, and it is then a trailing
+visit. A trailing visit applies nothing and writes nothing to the bank, the
+forward register or the release queue, so any operation of its unit may
+follow it in the next cycle. In S2 it tests the forward register, which then
+holds the state that the operation ahead of it left. If that state has a gap,
+it sets the revisit request, a register that the issue arbiter reads from the
+next edge on. The revisit is issued ahead of the lines and the scanner as soon
+as its unit was not issued as an ordinary operation in the cycle before and
+the release queue has room. It is an ordinary visit and does not move the
+scanner.
+
 At issue, every operation is also applied atomically to a shadow copy of its
 unit's state, with the rules of the message model. At S2 the pipeline's new
-state and action must equal the shadow's. The drain asserts that a pool slot
-is never written while it still holds a record that it has not read, and that
-a released slot holds the record with that number. The output checker is the
-one of the message model, per unit. The liveness property requires that every
-record and every action can drain to the output with backpressure, which is
-also the deadlock check, since the clock rule is always enabled.
+state and action must equal the shadow's, so every operation is judged
+against the state that its predecessors left. The drain asserts that a pool
+slot is never written while it still holds a record that it has not read, and
+that a released slot holds the record with that number. The output checker is
+the one of the message model, per unit. A liveness property requires that
+every record and every action can drain to the output with backpressure,
+which is also the deadlock check, since the clock rule is always enabled.
+
+A trailing visit is a no-op on the shadow, and the expiry that it was issued
+for is owed to its unit. An invariant requires that an owed expiry is carried
+by the trailing visit in flight or by the revisit request until an ordinary
+visit of that unit is issued, and a second liveness property requires that
+it can be applied.
 
 Unit 0 gets three records and unit 1 one, with numbers 0 to 6, enough to
 hold, release, reuse a slot, overflow, time out and interleave another unit
 between two operations. Wrap and the timer rules are left to the message
-model.
+model. Unit 1 never has a gap, so the scanner visits unit 0 once and then
+stays on unit 1. A run therefore holds at most one trailing visit and one
+revisit. It reaches a record one cycle behind a trailing visit, a revisit
+that applies the expiry and a revisit that finds the gap already filled, but
+not two trailing visits in flight, a revisit request while another waits, the
+urgency count or the sweep of 2,048 cycles.
 
 Decisions
 ---------
@@ -101,10 +143,17 @@ Decisions
 The models needed these choices, which the plan leaves open:
 
 * A saturated mark keeps the count at its limit and a saturated flag, and
-  the count falls with ``E`` like any other mark. At expiry the report goes
-  through the mark as kept, and the flag then sets resynchronization. A count
-  that stood still while ``E`` moved fails as shown under Counterexamples.
-  The interface page has taken this rule (Ordering rules).
+  the count falls with ``E`` like any other mark. An advance of ``E`` that
+  takes the count to 0 clears the flag with it, because a record that
+  arrives in time must never be dropped because of a flag whose overflowed
+  numbers have all passed. A saturated flag therefore always has a count. At
+  expiry the report goes through the count, and the flag then sets
+  resynchronization. So the specification's real jump still recovers. With
+  ``E`` = 101, 102 and 103 held and 2,147 overflowed, the first expiry
+  reports 101, the second reports 104 to 1,123 and sets resynchronization,
+  and 2,148 then reports 1,124 to 2,147 and passes. A count that stood still
+  while ``E`` moved, and a flag that outlived its count, fail as shown under
+  Counterexamples.
 * A resynchronization report is not held back by a record of a lower number
   that waits on the other line. That record is then a duplicate, which the
   free order of the two lines allows.
@@ -116,6 +165,12 @@ The models needed these choices, which the plan leaves open:
   for a full queue.
 * The mark's overflowed number reaches S2 as the record's sequence number, so
   the subtract that S1 cannot afford is not needed for it.
+* A trailing visit tests the forward register rather than its own read,
+  because its read is older than the write of the operation ahead of it. The
+  revisit request is registered, so a revisit leaves on the edge after that
+  test at the earliest.
+* The room test of the release queue counts a trailing visit in flight like
+  any other operation.
 
 Results
 -------
@@ -132,20 +187,24 @@ variants.
      - Time
    * - ``abarb_messages``
      - pass
-     - 164,342
-     - 2 s
+     - 244,438
+     - 3 s
    * - ``abarb_pipeline``
      - pass
-     - 2,081,249
-     - 111 s
+     - 2,513,695
+     - 126 s
+   * - each variant
+     - caught
+     - 232 to 390,990
+     - 6 s at most
 
 Counterexamples
 ---------------
 
-Each variant below fails as shown. Each counterexample was also written down
-as a scenario in ``tests/cases`` with 32-bit numbers. The bench does not read
-these files, and the bench run in the last column covers the same case. The
-saturated-mark scenario still counts with the earlier limit of 2,046 numbers.
+Each variant below fails as shown. Most counterexamples are also written
+down as scenarios with 32-bit numbers. The bench's ``corner`` run replays the
+ones in ``tests/cases``. The two in ``tests/cases/murphi`` are written by
+``write_scenarios.py`` there and are not replayed yet.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +220,15 @@ saturated-mark scenario still counts with the earlier limit of 2,046 numbers.
        dropped as duplicates
      - ``murphi_saturated_mark.txt``
      - ``overflow``
+   * - ``messages_flag_outlives_count``: the saturated flag stays when the
+       count runs out
+     - After an expiry releases the window, the other line delivers the
+       rest of the count and the overflowed number. An expiry on the flag
+       alone sets resynchronization, the next record passes with a report
+       for the number before it, and that number, waiting on the other line,
+       is dropped
+     - ``flag_outlives_count.txt``
+     - none yet
    * - ``messages_original_plan``: overflow flag without a mark, expiry
        resynchronizes, timer restarts only while holding
      - Gap reported before a full timeout
@@ -193,6 +261,22 @@ saturated-mark scenario still counts with the earlier limit of 2,046 numbers.
        stale state
      - ``murphi_same_cycle_lines.txt``
      - ``same_unit``, ``corner``
+   * - ``pipeline_trailing_visit_expires``: a trailing visit acts on its read
+     - The visit behind the record that opened a gap writes back the state
+       before it, and the held record is lost
+     - none
+     - none yet
+   * - ``pipeline_revisit_dropped``
+     - An expiry found by a trailing visit is carried by nothing and waits
+       for the scanner's next visit of the unit, a sweep later
+     - ``revisit_busy_unit.txt``
+     - none yet
+   * - ``pipeline_trailing_test_stale``: the trailing visit tests its own
+       read
+     - The read predates the hold that opened the gap, so no revisit is
+       asked for
+     - none
+     - none yet
 
 The scenario files open with a line that gives their format. Each row is a
 cycle, a line (A or B sends a record, T checks that the outputs so far have

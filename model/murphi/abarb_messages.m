@@ -47,6 +47,16 @@ var
   accounted: seq_t;
   timer_due: boolean;
 
+  -- highest overflowed number under the saturated flag, until E passes it
+  flag_top: seq_t;
+  flag_spent: boolean;
+
+  -- numbers reported by a resynchronization on a spent saturated flag
+  spent_resync: boolean;
+  forfeit: boolean;
+  forfeit_first: seq_t;
+  forfeit_count: count_t;
+
 function distance(a: seq_t; b: seq_t): distance_t;
 var
   r: 0..SEQS-1;
@@ -118,12 +128,26 @@ begin
   report(first, count);
 end;
 
--- E moves up by one
+procedure clear_flag();
+begin
+  saturated := false;
+  flag_spent := false;
+  undefine flag_top;
+end;
+
+-- E moves up by one. The saturated flag ends with its count.
 procedure step();
 begin
+  if saturated & !flag_spent & expected = flag_top then
+    flag_spent := true;
+    undefine flag_top;
+  endif;
   expected := (expected + 1) % SEQS;
   if mark >= 1 then
     mark := mark - 1;
+    if mark = 0 then
+      clear_flag();
+    endif;
   endif;
 end;
 
@@ -190,6 +214,27 @@ begin
       queue[l].content := (queue[l].content - shift + SEQS) % SEQS;
     endif;
   endfor;
+  if saturated & !flag_spent then
+    flag_top := (flag_top - shift + SEQS) % SEQS;
+  endif;
+  if forfeit then
+    forfeit_first := (forfeit_first - shift + SEQS) % SEQS;
+  endif;
+end;
+
+-- A forfeited number stops mattering once neither line can send it again
+procedure settle_forfeit();
+begin
+  if forfeit
+     & forall l: line_t do
+         ahead(cursor[l], forfeit_first) >= forfeit_count
+         & !(waiting[l] & distance(queue[l].seq, forfeit_first) >= 0
+             & distance(queue[l].seq, forfeit_first) < forfeit_count)
+       endforall then
+    forfeit := false;
+    undefine forfeit_first;
+    undefine forfeit_count;
+  endif;
 end;
 
 procedure judge(l: line_t);
@@ -220,13 +265,23 @@ begin
 
   if d < 0 then
     -- duplicate
+    if forfeit & item.early then
+      assert distance(item.seq, forfeit_first) < 0 | distance(item.seq, forfeit_first) >= forfeit_count
+        "a record that arrived in time is dropped after a spent saturated flag";
+    endif;
   elsif d = 0 then
     deliver(item.seq, item.content);
     step();
     resync := false;
+    spent_resync := false;
     release_chain();
   elsif resync then
     assert !gap() "resynchronization pending with a gap";
+    if spent_resync then
+      forfeit := true;
+      forfeit_first := expected;
+      forfeit_count := d;
+    endif;
     report(expected, d);
     for k := 1 to d do
       step();
@@ -234,6 +289,7 @@ begin
     deliver(item.seq, item.content);
     step();
     resync := false;
+    spent_resync := false;
   elsif d <= WINDOW then
     if !held[s] then
       held[s] := true;
@@ -245,6 +301,10 @@ begin
       saturated := true;
     elsif d + 1 > mark then
       mark := d + 1;
+    endif;
+    if saturated & (flag_spent | isundefined(flag_top) | distance(item.seq, flag_top) > 0) then
+      flag_spent := false;
+      flag_top := item.seq;
     endif;
   else
     error "record outside the signed range";
@@ -265,6 +325,7 @@ ruleset l: line_t do
     queue[l].content := cursor[l];
     queue[l].early := !(gap() & aged);
     cursor[l] := (cursor[l] + 1) % SEQS;
+    settle_forfeit();
     rotate();
   endrule;
 
@@ -276,6 +337,7 @@ ruleset l: line_t do
     & ahead(cursor[l], cursor[1-l]) < SKEW
   ==>
     cursor[l] := (cursor[l] + 1) % SEQS;
+    settle_forfeit();
     rotate();
   endrule;
 
@@ -283,6 +345,7 @@ ruleset l: line_t do
     waiting[l]
   ==>
     judge(l);
+    settle_forfeit();
     rotate();
   endrule;
 endruleset;
@@ -304,6 +367,7 @@ rule "gap timer expires"
   var
     first: 0..WINDOW;
     old: seq_t;
+    flagged: boolean;
   begin
     assert timer_due "gap reported before a full timeout";
     old := expected;
@@ -321,14 +385,16 @@ rule "gap timer expires"
       endfor;
       release_chain();
     else
+      flagged := saturated;
+      spent_resync := saturated & flag_spent;
       if mark > 0 then
         report_timeout(expected, mark);
         for k := 1 to mark do
           step();
         endfor;
       endif;
-      if saturated then
-        saturated := false;
+      if flagged then
+        clear_flag();
         resync := true;
       endif;
     endif;
@@ -355,6 +421,12 @@ startstate
   endfor;
   undefine accounted;
   timer_due := false;
+  flag_spent := false;
+  undefine flag_top;
+  spent_resync := false;
+  forfeit := false;
+  undefine forfeit_first;
+  undefine forfeit_count;
 endstartstate;
 
 invariant "resynchronization only without a gap"

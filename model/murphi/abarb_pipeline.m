@@ -54,6 +54,7 @@ type
   op_t: record
     valid: boolean;
     kind: kind_t;
+    trailing: boolean;
     unit: unit_t;
     seq: seq_t;
     minus: array[1..WINDOW] of seq_t;
@@ -79,6 +80,8 @@ var
   fifo: array[line_t] of record_t;
   fifo_valid: array[line_t] of boolean;
   scan_unit: unit_t;
+  revisit_valid: boolean;
+  revisit_unit: unit_t;
   s0: op_t;
   s1: op_t;
   s2: op_t;
@@ -97,6 +100,9 @@ var
   budget: array[unit_t] of budget_t;
   accounted: array[unit_t] of seq_t;
   started: array[unit_t] of boolean;
+
+  -- a visit found the timer expired and has not applied the expiry
+  owed: array[unit_t] of boolean;
 
 function distance(a: seq_t; b: seq_t): distance_t;
 var
@@ -125,11 +131,15 @@ begin
   a.release := 0;
 end;
 
+-- The saturated flag ends with its count
 procedure step(var st: state_t);
 begin
   st.expected := (st.expected + 1) % SEQS;
   if st.mark >= 1 then
     st.mark := st.mark - 1;
+    if st.mark = 0 then
+      st.saturated := false;
+    endif;
   endif;
 end;
 
@@ -149,6 +159,7 @@ procedure apply(var st: state_t; var a: action_t; var active: boolean;
                 kind: kind_t; seq: seq_t; d: distance_t);
 var
   first: 0..WINDOW;
+  flagged: boolean;
 begin
   active := false;
   if kind = SCAN then
@@ -171,11 +182,11 @@ begin
       release_run(st, a);
     else
       a.report := st.mark;
+      flagged := st.saturated;
       for k := 1 to st.mark do
         step(st);
       endfor;
-      if st.saturated then
-        st.saturated := false;
+      if flagged then
         st.resync := true;
       endif;
     endif;
@@ -346,6 +357,24 @@ begin
   return n;
 end;
 
+function room(): boolean;
+begin
+  return queue_count + in_flight() + (s0.valid ? 1 : 0) < QUEUE_DEPTH;
+end;
+
+-- An ordinary operation may follow a trailing visit of its unit, never
+-- another operation of it.
+function spaced(u: unit_t): boolean;
+begin
+  return !(s0.valid & s0.unit = u & !s0.trailing);
+end;
+
+-- The revisit goes ahead of the lines and the scanner's own visit
+function revisit_due(): boolean;
+begin
+  return revisit_valid & spaced(revisit_unit) & room();
+end;
+
 -- line records arrive at the partition input
 ruleset l: line_t; u: unit_t; n: 0..TOP_SEQ do
   rule "line record enters its input FIFO"
@@ -361,8 +390,9 @@ endruleset;
 -- one core_clk edge: issue choice and whether the merge takes the output
 ruleset pick: 0..3; take: boolean do
   rule "clock edge"
-    (pick = 0 | (pick = 1 & fifo_valid[0]) | (pick = 2 & fifo_valid[1])
-     | (pick = 3 & gap(shadow[scan_unit])))
+    (revisit_due() ? pick = 3
+     : (pick = 0 | (pick = 1 & fifo_valid[0]) | (pick = 2 & fifo_valid[1])
+        | (pick = 3 & gap(shadow[scan_unit]))))
   ==>
   var
     issue: op_t;
@@ -373,40 +403,61 @@ ruleset pick: 0..3; take: boolean do
     write_unit: unit_t;
     write_valid: boolean;
     write_state: state_t;
-    room: boolean;
   begin
-    -- same-unit spacing and room in the release queue
+    -- issue, with same-unit spacing and room in the release queue
     idle_op(issue);
-    if pick != 0 then
-      if pick = 3 then
-        u := scan_unit;
-      else
-        u := fifo[pick - 1].unit;
-      endif;
-      room := queue_count + in_flight() + (s0.valid ? 1 : 0) < QUEUE_DEPTH;
-      if room & !(s0.valid & s0.unit = u) then
-        issue.valid := true;
-        issue.unit := u;
-        if pick = 3 then
-          issue.kind := SCAN;
-          issue.seq := 0;
-          scan_unit := 1 - scan_unit;
-        else
-          issue.kind := (pick = 1) ? LINE_A : LINE_B;
-          issue.seq := fifo[pick - 1].seq;
-          fifo_valid[pick - 1] := false;
-          undefine fifo[pick - 1];
-        endif;
-        for k := 1 to WINDOW do
-          issue.minus[k] := (issue.seq - k + SEQS) % SEQS;
-        endfor;
-        clear_action(issue.shadow_action, u);
-        apply(shadow[u], issue.shadow_action, issue.shadow_active, issue.kind, issue.seq,
-              shadow[u].seen ? distance(issue.seq, shadow[u].expected) : 0);
-        issue.shadow_state := shadow[u];
-      else
+    if revisit_due() then
+      u := revisit_unit;
+      issue.valid := true;
+      issue.kind := SCAN;
+      issue.trailing := false;
+      issue.unit := u;
+      issue.seq := 0;
+      revisit_valid := false;
+      undefine revisit_unit;
+    elsif pick = 3 then
+      u := scan_unit;
+      if !room() then
         return;
       endif;
+      issue.valid := true;
+      issue.kind := SCAN;
+      issue.trailing := s0.valid & s0.unit = u;
+      issue.unit := u;
+      issue.seq := 0;
+      scan_unit := 1 - scan_unit;
+    elsif pick != 0 then
+      u := fifo[pick - 1].unit;
+      if !room() | !spaced(u) then
+        return;
+      endif;
+      issue.valid := true;
+      issue.kind := (pick = 1) ? LINE_A : LINE_B;
+      issue.trailing := false;
+      issue.unit := u;
+      issue.seq := fifo[pick - 1].seq;
+      fifo_valid[pick - 1] := false;
+      undefine fifo[pick - 1];
+    endif;
+
+    -- the atomic rules on the shadow state. A trailing visit is a no-op
+    -- there, and the expiry it found is owed to a later ordinary visit.
+    if issue.valid then
+      for k := 1 to WINDOW do
+        issue.minus[k] := (issue.seq - k + SEQS) % SEQS;
+      endfor;
+      clear_action(issue.shadow_action, u);
+      if issue.trailing then
+        issue.shadow_active := false;
+        owed[u] := true;
+      else
+        apply(shadow[u], issue.shadow_action, issue.shadow_active, issue.kind, issue.seq,
+              shadow[u].seen ? distance(issue.seq, shadow[u].expected) : 0);
+        if issue.kind = SCAN then
+          owed[u] := false;
+        endif;
+      endif;
+      issue.shadow_state := shadow[u];
     endif;
 
     -- output register
@@ -417,9 +468,20 @@ ruleset pick: 0..3; take: boolean do
     -- drain
     drain();
 
-    -- S2 writes the bank and the forward register, and queues its action
-    write_valid := s2.valid;
-    if s2.valid then
+    -- S2 writes the bank and the forward register, and queues its action.
+    -- A trailing visit writes nothing and asks for a revisit if the state
+    -- that the operation ahead of it left has a gap.
+    write_valid := s2.valid & !s2.trailing;
+    if s2.valid & s2.trailing then
+      assert s2.active = s2.shadow_active "pipeline action differs from the atomic rules";
+      assert forward_valid & forward_unit = s2.unit "trailing visit without the state ahead of it";
+      if gap(forward) then
+        assert !revisit_valid "a second revisit request while one waits";
+        revisit_valid := true;
+        revisit_unit := s2.unit;
+      endif;
+    endif;
+    if write_valid then
       write_unit := s2.unit;
       write_state := s2.state;
       assert s2.state = s2.shadow_state "pipeline state differs from the atomic rules";
@@ -441,7 +503,11 @@ ruleset pick: 0..3; take: boolean do
         st := s1.bank;
       endif;
       clear_action(next_s2.action, s1.unit);
-      apply(st, next_s2.action, next_s2.active, s1.kind, s1.seq, classify(st, s1.seq, s1.minus));
+      if s1.trailing then
+        next_s2.active := false;
+      else
+        apply(st, next_s2.action, next_s2.active, s1.kind, s1.seq, classify(st, s1.seq, s1.minus));
+      endif;
       next_s2.state := st;
       undefine next_s2.bank;
     endif;
@@ -471,6 +537,8 @@ startstate
     undefine fifo[l];
   endfor;
   scan_unit := 0;
+  revisit_valid := false;
+  undefine revisit_unit;
   idle_op(s0);
   idle_op(s1);
   idle_op(s2);
@@ -489,6 +557,7 @@ startstate
     budget[u] := (u = 0) ? BUDGET : 1;
     undefine accounted[u];
     started[u] := false;
+    owed[u] := false;
   endfor;
   forward_valid := false;
   undefine forward_unit;
@@ -501,4 +570,14 @@ endstartstate;
 
 liveness "every operation drains to the output"
   !s0.valid & !s1.valid & !s2.valid & queue_count = 0 & !output.valid
-  & !fifo_valid[0] & !fifo_valid[1];
+  & !fifo_valid[0] & !fifo_valid[1] & !revisit_valid;
+
+invariant "an expiry that a trailing visit found is kept until applied"
+  forall u: unit_t do
+    owed[u] ->
+      ((s0.valid & s0.trailing & s0.unit = u) | (s1.valid & s1.trailing & s1.unit = u)
+       | (s2.valid & s2.trailing & s2.unit = u) | (revisit_valid & revisit_unit = u))
+  endforall;
+
+liveness "an expiry that a trailing visit found is applied"
+  !owed[0] & !owed[1];
