@@ -298,16 +298,13 @@ variants are run by ``make model`` (protocol models page).
 ECO 1 (release 2.1)
 -------------------
 
-Release 2.1 adds two counters to every partition's registers, ``ACCEPTED_A``
-at 0x0A and ``ACCEPTED_B`` at 0x0B, as a functional ECO on part-route-5's
-final database, with the top signed off again on the new partition views.
-The change and its method were read against the specification, the interface
-page, the released RTL and flow, and sign-off's documentation before the
-patch was written. The first five rows were found while the change was
-planned. The rest were found by working cases through the plan. Chain
-lengths and clock tree figures come from release 2.0's partition, rebuilt
-from the same inputs. Where a row says "not yet run", the named test or run
-does not exist yet or has not been run on the ECO.
+Release 2.1 repairs two defects of the partition as a functional ECO on
+part-route-5's final database, with the top signed off again on the new
+partition views: a saturated overflow flag that outlived its count, and the
+scanner's visit of a busy unit, which took one of its record slots. The rows
+below cover the two rules, their models and tests, and the method that puts
+them into the routed database. Where a row says "not yet run", the named
+test or run has not been run on the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -317,193 +314,89 @@ does not exist yet or has not been run on the ECO.
      - Severity
      - Fix or reason for none
      - Test or run
-   * - A reference model changed in place fails release 2.0's bench. It
-       learns 0x0A and 0x0B while the released configurations compile it
-       with the frozen RTL, which answers both addresses with the error bit,
-       so the bench, gate simulation, coverage and mutants of release 2.0
-       fail.
+   * - A saturated flag outlives its count. Line B leads by 1,100 numbers
+       after a loss, line A delivers every number, and the unit pauses for
+       more than ``TIMEOUT``. The expiry on the flag alone sets
+       resynchronization, so line B's 1,202 passes with a gap report for
+       1,201, and line A's 1,201, arriving 20 cycles later, is dropped.
      - high
-     - The model, RTL and bench changes are patches in ``eco/`` that make
-       applies to a copy in the build folder. They are made against main's
-       current bench and applied with no fuzz, and make stops on a rejected
-       hunk, because a hunk that lands in the wrong place of the test file
-       would pass unnoticed.
-     - Release 2.0's bench on the frozen RTL in the same clean run as
-       ECO 1's (not yet run)
-   * - A linear ECO left repair cells unrouted. The new flops hang on a tree
-       with +0.6 ps of hold at FF, and a hold buffer added after routing was
-       never legalized or routed, while a resized start cell overlapped its
-       neighbour or moved.
-     - high
-     - The ECO repeats a round until nothing fails. Each round times every
-       endpoint, repairs with new cells only, legalizes with the start cells
-       locked, reroutes the touched nets and extracts again. Fill and GDS
-       come last, and a resized start cell is listed under ``except``. The
-       round needs both corners (see the row on the ECO's timer).
-     - ``abarb_part_eco1`` sign-off with its frozen figures (not yet run)
-   * - The top's chain report copies the released partition's segments. The
-       new flops lengthen one core chain and can change its inversions, so
-       the top's scan shift stops on the old length.
-     - medium
-     - The top's ECO stage writes its own chain report, which scan shift and
-       the hand-off read. A repair at the top keeps placement and clock tree
-       instead of the netlist. This covers the top only (see the row on the
-       partition's chain report).
-     - ``make scan-shift`` on the top's ECO netlist, with its bad cases (not
-       yet run)
-   * - The counter invariant is false after a read and clear. After 10 line A
-       records and a read and clear of ``PASSED``, the values read 10 and 0.
-     - medium
-     - The invariant is stated on totals since the last core reset, each a
-       counter's value plus everything its reads and clears returned.
-     - The bench's totals check on every run of the patched copy (not yet
-       run)
-   * - A clean run with the top's ECO sign-off takes most of a session. The
-       top's final database exists about five hours into the run, and the
-       ECO's top sign-off (drc alone about 47 minutes) and its own checks can
-       start only then.
-     - medium
-     - The two top sign-offs run side by side, the ECO is developed against
-       a copy of the release build, and the clean run starts early in a
-       session. This holds on this machine only (see the row on the
-       schedule).
-     - Recorded duration of release 2.1's clean run (not yet run)
-   * - ``ACCEPTED_B`` aliases ``PASSED`` if the counter index stays 3 bits.
-       With nine counters, 0x0B gives index 8, cut to 0. After 10 line A
-       records a read of 0x0B returns 10, with no error bit. A read and clear
-       of 0x0B, or of ``PASSED``, clears both counters, because the clear
-       decode compares 3 bits as well.
-     - high
-     - The index has as many bits as the counter count needs (4). For the
-       ECO, 0x0A and 0x0B are decoded on their own after the released read
-       multiplexer, so only the read data, the error bit and the new flops
-       change. Addresses 0x0C to 0x0F keep the error bit.
-     - ``ring``: a read of every address from 0x00 to 0x0F with the nine
-       counters at different values, then a read and clear of each with all
-       nine read again (not yet run)
-   * - The line that issued a record is not in the pipeline. S0, S1 and S2
-       carry no line, and a new S0 flop fed from the issue choice loads the
-       net that selects the record and the register file's read address.
-     - medium
-     - S2 gets one flop whose input is the arbiter's ``b_first``, which is 1
-       in a record's S0 cycle exactly when that record came from line A. The
-       events are formed from the released passed and held events, either
-       before the event register (two new event flops, 67 new flops in all)
-       or after it with a registered line tag (66). In both shapes no S1 or
-       S2 net gains a load.
-     - ``same_unit``: both lines feed one unit in the same cycle, and the line
-       counted is checked against the arrival time of the copy that passed
-       (not yet run)
-   * - The invariant's wording misses two cases. ``PASSED`` stops at all ones
-       after losing 5 events and is read and cleared. No counter is saturated
-       any more, yet the totals differ by 5. A read and clear whose frame a
-       ring reset loses has cleared its counter without returning the value.
+     - The flag is cleared with the count, so a saturated flag always has a
+       count and a passed mark leaves no gap. The specification's real jump
+       still recovers through the expiry of a counted saturated mark.
+     - ``overflow`` (two units, counts 1 and 10), Murphi variant
+       ``messages_flag_outlives_count``
+   * - A jump that the other line covers only in part. After the count runs
+       out on line A's numbers, records beyond the old mark overflow again
+       and wait for a new mark's expiry instead of passing by
+       resynchronization.
      - low
-     - The invariant holds while no counter has stopped at all ones since the
-       last core reset. The bench stops checking it once a read and clear
-       frame is lost, as the model already does for the other counters.
-     - ``reset`` (ring reset during a read and clear), ``ring`` (not yet run)
-   * - The saturation case cannot be in the bench. The bench may not reach
-       inside the design, every run is repeated on the flat netlists where an
-       RTL path does not exist, and 2^32 events need about 4.3e9 cycles
-       against 40 s for all runs.
+     - Accepted. The unit reports the numbers that neither line sent one
+       timeout later, and no record that arrives in time is dropped.
+     - ``overflow`` (the passed saturated mark now reports at its timeout,
+       79 to 2,169 cycles after it starts)
+   * - One unit that both lines keep busy takes 992 or 993 records in 2,000
+       cycles. Its visit is ineligible in every free cycle, because each
+       follows one of its records, so the visit waits until urgent and takes
+       a record's cycle.
+     - medium
+     - The scanner's visit may trail its unit by one cycle. It writes
+       nothing, so the unit's next record follows it. The single-unit rate
+       is 1,000.
+     - ``same_unit`` (figure ``single_unit_records_per_2000_cycles``)
+   * - A trailing visit reads the entry before the write of the operation
+       ahead of it. Applying an expiry from that read would write back the
+       old state and lose a record held one cycle earlier.
      - high
-     - Saturation, the event kept by a read and clear, and the reset value
-       of ``abarb_part_counter`` are proved formally from any start value,
-       with a bad case (the counter without its saturation branch) that must
-       fail. The saturation mutants stay listed as survivors, covered by the
-       proof.
-     - Formal proof of the counter and its bad case (not written yet)
-   * - No bench run can be added. Both levels already have twelve runs, the
-       most that sign-off takes, so a new run makes the bench check fail.
+     - A trailing visit never applies an expiry. In S2 it tests the state in
+       the forward register, and an expired gap there becomes a revisit,
+       an ordinary visit that goes ahead of the lines.
+     - Murphi variants ``pipeline_trailing_visit_expires``,
+       ``pipeline_trailing_test_stale`` and ``pipeline_revisit_dropped``;
+       ``timeout`` (fails with the revisit request held at 0)
+   * - Two revisit requests could meet in the scanner's one register, and a
+       gap would then wait a sweep.
      - medium
-     - The directed cases go into existing runs: the address sweep and the
-       read and clear in the event's cycle into ``ring``, the core reset in
-       mid-traffic into ``reset``, both lines on one unit into
-       ``same_unit``, the resynchronizing record into ``overflow``, and
-       duplicates and overflows into ``corner``. The 40 s total is measured
-       again.
-     - Bench of the patched copy at both levels (not yet run)
-   * - The partition's own chain report is also out of date. Core chain 2
-       holds the register block's 297 flops, the S2 flops and the ring
-       node's core side. It grows from 1,444 to 1,510 or 1,511 flops. Every
-       scan flop inverts, so with 67 new flops its inversion count becomes
-       odd and every bit at ``scan_out[2]`` flips. Scan shift refuses a top
-       segment that differs from the partition's report, and that report is
-       written only at global placement.
-     - medium
-     - The partition's ECO stage writes its own chain report. The top's ECO
-       report is built from it, and scan shift, the top's stitching and the
-       hand-off read it. Each counter's 32 flops stay together behind their
-       gate, inside the chain rather than at its end.
-     - ``make scan-shift`` on both ECO netlists, five and nine chains, with
-       their bad cases (not yet run)
-   * - The release's ECO script cannot time the round. It reads the SS
-       libraries and the SS extraction under the M6 cover only, so a hold
-       miss at FF from a new sink or a new chain link reaches sign-off
-       unseen.
+     - Only one trailing visit is in S0 or S2 at a time, and none is issued
+       while a revisit waits. The pipeline model holds one trailing visit
+       per run, so this rule is argued in the specification only.
+     - Not modelled (protocol models page)
+   * - A reference model or bench changed in place fails release 2.0's
+       bench on the frozen RTL.
      - high
-     - The round loads the slow and fast corners, each with its own
-       extraction, and reads the partition's constraints in the flow's mode,
-       which leaves ``scan_en`` free so that the new chain links get hold
-       repair too. Setup is still timed under the M6 cover.
-     - part-eco1 round log with both corners, ``abarb_part_eco1`` sign-off,
-       ``make coupling-part`` on the ECO database (not yet run)
-   * - The new gates do not match the released gated branches. In release
-       2.0's tree every clock gate drives one buffer, which drives the gated
-       flops' leaves, and the counters' gates sit on leaves with two to five
-       sinks, two of which hold dummy loads. A gate that drives its 32 flops
-       directly clocks them a buffer and a leaf early, which every hold path
-       from them into the read data register loses.
+     - The RTL, model and bench changes are patches in ``eco/`` that make
+       applies, with no fuzz, to a copy in the build folder.
+     - ``make eco1-bench``; release 2.0's configurations keep main's bench
+   * - The cone comparison copies every register behind a changed select.
+       The record multiplexer's select changes with the new eligibility, so
+       256 payload bits and the sequence number were copied, 2,136 gates and
+       758 reconnected register pins, with a new select net of about 300
+       loads and no buffer tree.
+     - high
+     - Both cones are walked back together through gates of the same type
+       (synthesis buffers passed through), and a released net whose new
+       function is all that differs takes a new driver, keeping its loads
+       and buffer tree. A redrive that changes an untouched endpoint is
+       barred.
+     - ``eco1-cones-cases`` (a shared select must not be redriven)
+   * - A released net whose cone holds a constant-looking decode (a ring
+       frame's write, never hit by random values) shared a signature with a
+       new net that lacks it. Reused, it put a ring crossing path through
+       the new logic (-347 ps) and would differ on a frame write.
+     - high
+     - Nets whose cone holds a gate output that is constant in every lane
+       are never reused or redriven.
+     - ECO stage before routing (part-eco1-2), sign-off's equivalence check
+   * - The partition's chain report and the top's are out of date. Eleven
+       new flops join core chain 2, an odd number, so the chain's inversion
+       parity changes.
      - medium
-     - Each new gate gets the released branch shape (gate, buffer, leaves),
-       with new cells under ``except``, and takes the place of a dummy load
-       on its leaf, so that the leaf's load and the arrival at its other
-       sinks stay as they were. Port skew (42.0 of 58.8 ps) and the views'
-       mean insertion delay (288.0 ps at SS), to which the frozen top tree is
-       balanced, are read again.
-     - ``abarb_part_eco1`` sign-off (clocks, slack), ``make
-       abstract-check`` on the new views, flat timing at SS and FF (not yet
-       run)
-   * - The frozen comparison can pass without comparing anything. The final
-       stage writes the flow's own results folder. An ECO stage that shares it
-       overwrites the released database, and ``start`` then names the ECO's
-       own output, which reads 0 cells added and 0 moved. The project's own
-       checks also default to the released partition's files, so they would
-       time the release and pass.
+     - The partition's ECO stage writes its own chain report, and the top's
+       ECO stage builds its report from it.
+     - ``make scan-shift-eco1`` on both ECO netlists (not yet run)
+   * - Rerouting every wire took most of an hour and converged slowly, and
+       an incremental route can stop with DRT-1231 on a scan enable pin that
+       the ECO does not touch.
      - medium
-     - The ECO builds in a work folder of its own. ``start`` names the
-       release's copy, checked against its recorded checksum. The added
-       cells goal has a minimum (the new flops and the two new gates). Every own check
-       is given the ECO's files, and its log names them.
-     - ``abarb_part_eco1`` sign-off (frozen), release 2.1's clean run (not
-       yet run)
-   * - The cell bound "added cells of the patched synthesis" bounds nothing.
-       A flat resynthesis differs from the released 20,608 cells everywhere.
-       The imported cones replace the released read multiplexer and its
-       repair buffers, so cells are removed as well as added, and those
-       endpoints lose their hold repair.
-     - low
-     - The bound is the count of cells in the imported cones, listed by the
-       ECO script, plus a stated repair allowance. Removed cells are listed
-       under ``except``. The appended decode of the aliasing row keeps the
-       read multiplexer.
-     - ECO 1's run record (frozen figures) (not yet run)
-   * - New cells have no place. Cells made from the patched netlist are
-       legalized from the die's origin, about 80 um from the register block
-       (x 78 to 97 um), and the read path then needs repeaters.
-     - low
-     - Each new cell starts at the mean of its placed neighbours' pins, then
-       legalization runs with every start cell locked. The distance moved is
-       recorded.
-     - ECO 1's run record (not yet run)
-   * - The schedule holds on this machine only. Release 2.0 took 5 h 48 min
-       here to the end of the top's sign-off. On another machine of this kind
-       the same clean run was still in the top's rerouting detailed routing
-       after 6 h 45 min. Two top sign-offs at 8 jobs each also exceed the 15
-       cores.
-     - medium
-     - The budget is taken from the slower machine's figures, each top
-       sign-off gets a job count within the free cores, and both durations
-       are recorded.
-     - Recorded duration of release 2.1's clean run (not yet run)
+     - Only nets whose pins changed lose their wires, with the nets of the
+       pins in ``ECO_REROUTE_PINS``.
+     - part-eco1-2

@@ -45,3 +45,28 @@ eco1-bench: eco1-src
 	@for dir in mk tests; do ln -sfn $(ECO1_ROOT)/$$dir $(ECO1_BENCH_ROOT)/$$dir; done
 	$(MAKE) --no-print-directory -f $(ECO1_ROOT)/mk/bench.mk BENCH_ROOT=$(ECO1_BENCH_ROOT) \
 	  BENCH_DIR=$(ECO1_BENCH_DIR) BENCH_RTL_DIR=$(ECO1_BENCH_ROOT)/rtl bench
+
+# The repairs' tests on release 2.0's RTL: the patched bench and model with
+# the released RTL, where each run named here must fail with its message
+ECO1_BEFORE_DIR := $(ECO1_DIR)/before
+ECO1_BEFORE_ROOT := $(ECO1_BEFORE_DIR)/root
+ECO1_BEFORE_CASES := overflow:after.E.passed.its.saturated.mark.and.a.pause same_unit:not.one.every.second.cycle
+
+.PHONY: eco1-bench-before
+eco1-bench-before: eco1-src
+	@mkdir -p $(ECO1_BEFORE_ROOT)
+	@ln -sfn $(ECO1_ROOT)/rtl $(ECO1_BEFORE_ROOT)/rtl
+	@for dir in model tb; do ln -sfn $(ECO1_SRC)/$$dir $(ECO1_BEFORE_ROOT)/$$dir; done
+	@for dir in mk tests; do ln -sfn $(ECO1_ROOT)/$$dir $(ECO1_BEFORE_ROOT)/$$dir; done
+	@for pair in $(ECO1_BEFORE_CASES); do \
+	  run=$${pair%%:*}; \
+	  message=$${pair#*:}; \
+	  if $(MAKE) --no-print-directory -f $(ECO1_ROOT)/mk/bench.mk BENCH_ROOT=$(ECO1_BEFORE_ROOT) \
+	      BENCH_DIR=$(ECO1_BEFORE_DIR) BENCH_RTL_DIR=$(ECO1_BEFORE_ROOT)/rtl bench-$$run; then \
+	    echo "eco1-bench-before: run $$run passed on release 2.0's RTL"; exit 1; \
+	  fi; \
+	  grep -q -e "$$message" $(ECO1_BEFORE_DIR)/$$run.log \
+	    || { echo "eco1-bench-before: no '$$message' in $(ECO1_BEFORE_DIR)/$$run.log"; exit 1; }; \
+	  grep -m 3 '^ERROR' $(ECO1_BEFORE_DIR)/$$run.log; \
+	  echo "eco1-bench-before: run $$run fails on release 2.0's RTL as expected"; \
+	done

@@ -32,6 +32,10 @@ MAX_REUSE_LOADS = 4
 # Gates walked back from an endpoint in search of a net to redrive
 MAX_REDRIVE_DEPTH = 12
 MASK = (1 << LANES) - 1
+# A gate output that is 1 in fewer lanes than this, or 0 in fewer, is rare:
+# a decode of a ring frame, say, which random values never hit. A compare of
+# a unit with the one in S0 is 1 in about 16 lanes and is not rare.
+RARE_LANES = 1
 FUNCTIONS = {}
 
 
@@ -175,6 +179,36 @@ class Netlist:
             self.memo[current_key] = function(values) & MASK
             stack.pop()
         return self.memo[key]
+
+    def suspect(self, bit):
+        """Whether a cone holds a rare gate output. Its signature then
+        hides what the rare input does, so two such cones can share a
+        signature and differ, and a net is never reused on that ground."""
+        if not hasattr(self, "suspects"):
+            self.suspects = {}
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if not isinstance(current, int) or current in self.suspects:
+                stack.pop()
+                continue
+            if self.leaf(current) is not None:
+                self.suspects[current] = False
+                stack.pop()
+                continue
+            _, name, _, _ = self.driver[current]
+            cell = self.cells[name]
+            inputs = [b for pin, bits in cell["connections"].items()
+                      if cell["port_directions"][pin] == "input" for b in bits if isinstance(b, int)]
+            missing = [b for b in inputs if b not in self.suspects]
+            if missing:
+                stack.extend(missing)
+                continue
+            ones = bin(self.signature(current)).count("1")
+            rare = ones < RARE_LANES or ones > LANES - RARE_LANES
+            self.suspects[current] = rare or any(self.suspects[b] for b in inputs)
+            stack.pop()
+        return bool(self.suspects.get(bit)) if isinstance(bit, int) else False
 
     def endpoints(self):
         """{key: bit} for every sequential input pin and output port bit"""
@@ -360,6 +394,8 @@ def main():
             if new_cell["port_directions"][pin] != "input":
                 continue
             pair = (root(old, old_cell["connections"][pin][0]), root(new, bits[0]))
+            if old.suspect(pair[0]) or new.suspect(pair[1]):
+                return None
             if old.signature(pair[0]) != new.signature(pair[1]):
                 differing.append(pair)
         if not differing:
@@ -406,6 +442,17 @@ def main():
             points = walk(old_ends[key], new_ends[key], 0, redrive)
             if points is not None:
                 redrive = points
+        # Every released copy of a redriven signal (synthesis duplicates a
+        # select for its loads) takes the same new driver
+        copies = {}
+        for bit, source in old.driver.items():
+            if source[0] == "cell" and not old.is_sequential(source[1]):
+                copies.setdefault(old.signature(bit), []).append(bit)
+        for bit, source in list(redrive.items()):
+            for other in copies.get(old.signature(bit), []):
+                if other not in redrive and other not in forbidden and can_redrive(other, source) \
+                        and not old.suspect(other):
+                    redrive[other] = source
         old.memo = {bit: new.signature(source) for bit, source in redrive.items()}
         broken = [key for key, bit in old_ends.items()
                   if key not in changed and key in new_ends and old.signature(bit) != plain_signatures[key]]
@@ -436,7 +483,7 @@ def main():
     released = {}
     for bit, source in old.driver.items():
         if source[0] == "cell" and not old.is_sequential(source[1]) and bit in old.names \
-                and bit not in redrive:
+                and bit not in redrive and not old.suspect(bit):
             if available is None or old.names[bit] in available:
                 released.setdefault(old.signature(bit), old.names[bit])
 
@@ -447,7 +494,7 @@ def main():
 
     def net_of(bit):
         if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released \
-                and bit not in redrive_sources:
+                and bit not in redrive_sources and not new.suspect(bit):
             return {"released_net": released[new.signature(bit)]}
         leaf = new.leaf(bit)
         if leaf is not None:
@@ -484,7 +531,7 @@ def main():
             bit = stack.pop()
             if not isinstance(bit, int) or bit in seen or new.leaf(bit) is not None:
                 continue
-            if new.signature(bit) in released and bit not in redrive_sources:
+            if new.signature(bit) in released and bit not in redrive_sources and not new.suspect(bit):
                 continue
             seen.add(bit)
             _, name, _, _ = new.driver[bit]
@@ -503,7 +550,8 @@ def main():
             inputs += [b for pin, bits in cell["connections"].items()
                        if cell["port_directions"][pin] == "input" for b in bits]
         for bit in inputs:
-            if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released:
+            if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released \
+                    and not new.suspect(bit):
                 reuse[new.signature(bit)] = reuse.get(new.signature(bit), 0) + 1
         crowded = [signature for signature, loads in reuse.items() if loads > MAX_REUSE_LOADS]
         if not crowded:

@@ -703,12 +703,23 @@ legalize_new
 proc reroute {} {
   global_route -end_incremental
   set reroute_nets [dict create]
+  # Instances are named as in the RTL, before synthesis' cell suffix
+  set wanted [dict create]
   foreach name $::env(ECO_REROUTE_PINS) {
-    set iterm [$::block findITerm [db_name $name]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 726 "eco1: no net on the pin $name of ECO_REROUTE_PINS"
+    set slash [string last / $name]
+    dict set wanted [string range $name 0 [expr {$slash - 1}]] [string range $name [expr {$slash + 1}] end]
+  }
+  foreach inst [$::block getInsts] {
+    set base [lindex [split [string map {\\ {}} [$inst getName]] \$] 0]
+    if {![dict exists $wanted $base]} continue
+    set iterm [$inst findITerm [dict get $wanted $base]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set reroute_nets [[$iterm getNet] getName] 1
+      dict unset wanted $base
     }
-    dict set reroute_nets [[$iterm getNet] getName] 1
+  }
+  if {[dict size $wanted]} {
+    utl::error FLW 726 "eco1: no net on the pins of ECO_REROUTE_PINS [dict keys $wanted]"
   }
   set destroyed 0
   foreach net [$::block getNets] {
@@ -846,6 +857,10 @@ proc repair {hold_margin} {
     dict set before [$inst getName] 1
   }
   size_new_drivers
+  # Setup: new cells may be sized and buffered, released ones only swapped
+  # for a twin of the same footprint, so that no released cell moves
+  repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   pad_hold
   set added {}
@@ -876,6 +891,12 @@ set added [repair $::env(ECO_PREROUTE_HOLD_MARGIN_PS)]
 utl::info FLW 716 "eco1: [llength $added] cells added before routing"
 legalize_new
 figures "before routing, repaired"
+report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} -digits 1 \
+  > $::env(ECO_REPORT_DIR)/eco1_setup_before_routing.rpt
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTING)]} {
+  write_db $::env(ECO_REPORT_DIR)/eco1_before_routing.odb
+  exit
+}
 reroute
 
 # Rounds on the extraction until nothing fails
