@@ -27,10 +27,12 @@ ci-function-part:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF_RUN) signoff/abarb_part.toml --only lock,design,bench --out $(CI_DIR)/part_function
 
-# ECO 1's design and bench on the patched copy, at both levels' configurations
+# ECO 1's design and bench on the patched copy, at both levels'
+# configurations, and the repairs' tests failing on release 2.0's RTL
 ci-function-eco1: eco1-src
 	@mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory eco1-cones-cases
+	$(MAKE) --no-print-directory eco1-bench-before
 	$(SIGNOFF_RUN) signoff/abarb_top_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/top_eco1_function
 	$(SIGNOFF_RUN) signoff/abarb_part_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/part_eco1_function
 
