@@ -818,13 +818,18 @@ layout came out different (``runs/rebuild_intel_1.rst``).
 Release 2.1 (ECO 1)
 -------------------
 
-Release 2.1 adds two counters to every partition's registers (node
-``p+1``): ``ACCEPTED_A`` at 0x0A and ``ACCEPTED_B`` at 0x0B. They count the
-records of each line that passed on arrival or were held, and they read and
-clear like the other counters (interface page, Partition registers). In
-release 2.0 both addresses answer with the error bit set, so software that
-reads them must first check the partition's release. Addresses 0x0C to 0x0F
-still answer with the error bit.
+Release 2.1 repairs two defects of the partition and changes nothing that
+software sees in the register map:
+
+* A saturated overflow mark no longer outlives its count. Once the other line
+  has delivered every overflowed number, a later loss on one line is held and
+  filled as usual, where release 2.0 could pass the next record with a gap
+  report and drop the other line's copy that arrived in time (interface
+  page, Ordering rules).
+* A single unit that both lines keep busy takes one record every second
+  cycle, 1,000 in 2,000 cycles, where release 2.0 took 992 to 993, because the
+  timeout scanner's visit of that unit took one of its record slots
+  (specification, Timeout scanner and gap time).
 
 The change is made as an ECO on release 2.0's routed partition database
 (``make part-eco1``, ``flow/abarb_part/eco1.tcl``). The partition's ports,
@@ -844,10 +849,10 @@ An integrator swaps these partition views for release 2.1:
    * - LEF
      - unchanged, compared with release 2.0's by ``make part-eco1-views``
    * - Chain report
-     - core chain 2 is 66 flops longer (1,444 to 1,510), with the same
-       inversion parity
+     - core chain 2 is 11 flops longer (1,444 to 1,455), and its inversion
+       parity changes with the odd count
    * - The top's GDS and chain report
      - written again by ``make top-eco1`` with the new partition GDS and the
        longer segments; the top's netlist is unchanged
 
-What has been run on release 2.1 so far is in ``runs/part_eco1_1.rst``.
+What has been run on release 2.1 is in ``runs/part_eco1_2.rst``.

@@ -61,7 +61,8 @@ ECO1_PART_ENV := ECO_DATABASE=$(PART_WORK)/6_final.odb ECO_PATCH=$(ECO1_PART_WOR
   ECO_SDC_FILE=$(PART_ROOT)/flow/abarb_part/func.sdc DONT_USE_CELLS="$(PART_DONT_USE)" \
   LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_RCX_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
   ECO_SCAN_CHAINS=$(PART_WORK)/scan_chains.json ECO_SCAN_CHAINS_OUT=$(ECO1_PART_WORK)/scan_chains.json \
-  ECO_SPEF=$(PART_WORK)/6_final.spef ECO_REROUTE_PINS="u_release_queue.g_entry[2].stored[263]/SE" ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
+  ECO_SPEF=$(PART_WORK)/6_final.spef ECO_FASTROUTE_TCL=$(PART_ROOT)/flow/abarb_part/fastroute.tcl \
+  $(foreach layer,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(layer)=$(shell sed -n 's/^export $(layer) = //p' $(PART_CONFIG))) ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
 
 $(ECO1_PART_WORK)/6_final.odb: $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(PART_ROOT)/flow/abarb_part/eco1.tcl
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)

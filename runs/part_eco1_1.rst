@@ -8,6 +8,10 @@ whose sign-off read the same figures as part-route-5 (SIGNOFF PASS, setup
 +28.551 ps, hold +0.609 ps). The ECO adds the per-line accepted counters of
 release 2.1 (``eco/rtl_accepted_counters.patch``) to the routed database.
 
+The counters were set aside before this run finished. Their patches are now
+in ``eco/unbuilt`` and run at commit 5285a7d, and ECO 1 is the partition's
+two repairs, recorded in part-eco1-2 (``runs/part_eco1_2.rst``).
+
 How the stage works
 -------------------
 

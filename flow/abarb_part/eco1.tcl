@@ -55,27 +55,7 @@ foreach inst [$block getInsts] {
     dict set fill_masters [[$inst getMaster] getName] 1
   }
 }
-# Pins of every routed net, so that only the wires of nets whose pins
-# changed, moved or took another master are routed again
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_start [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  dict set net_start [$net getName] [net_signature $net]
-}
-
 remove_fillers
-global_route -start_incremental
 
 set file [open $::env(ECO_PATCH)]
 set patch [json::json2dict [read $file]]
@@ -180,6 +160,46 @@ proc new_net {name} {
   return [dict get $::new_nets $name]
 }
 
+# Released nets whose driver changes: the released driver lets go, and the
+# new driver's output joins the net with its buffer tree and loads, so no
+# net is destroyed while the global router tracks the changes. The sweep
+# then takes the released driver.
+set copies {}
+foreach entry [dict get $patch redrive] {
+  set net [$block findNet [db_name [dict get $entry net]]]
+  if {$net eq "NULL"} {
+    set net [$block findNet [dict get $entry net]]
+  }
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    utl::error FLW 710 "eco1: no driven net [dict get $entry net] in the released database"
+  }
+  set old_driver [$net getFirstOutput]
+  set released_driver [find_inst [dict get $entry driver]]
+  if {[$old_driver getInst] ne $released_driver} {
+    utl::error FLW 727 "eco1: [dict get $entry net] is driven by [[$old_driver getInst] getName], not by [dict get $entry driver]"
+  }
+  # A net that nothing reads in the released database needs no new driver
+  set read [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr read
+    }
+  }
+  if {!$read} {
+    utl::info FLW 728 "eco1: [dict get $entry net] is read by nothing, not redriven"
+    continue
+  }
+  $old_driver disconnect
+  # Two released copies of one signal: the second takes a buffer from the
+  # first, so that no net is left empty while the global router tracks them
+  set source [dict get $entry from net]
+  if {[dict exists $new_nets $source]} {
+    lappend copies [list $net $source $released_driver]
+  } else {
+    dict set new_nets $source $net
+  }
+}
+
 # Instances
 set created {}
 set masters [dict create]
@@ -195,6 +215,15 @@ foreach entry [concat [dict get $patch gates] [dict get $patch registers]] {
   }
   lappend created $inst
   dict set masters $name $inst
+}
+set copy_count 0
+foreach copy $copies {
+  lassign $copy net source released_driver
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "${prefix}copy_$copy_count"]
+  incr copy_count
+  [$buffer findITerm A] connect [new_net $source]
+  [$buffer findITerm Y] connect $net
+  lappend created $buffer
 }
 foreach entry [dict get $patch registers] {
   set inst [dict get $masters [dict get $entry name]]
@@ -246,11 +275,20 @@ proc reference_anchor {reference} {
   }
   return ""
 }
+# New drivers by the patch's net names, which a redriven net does not keep
+set patch_names [dict create]
+dict for {name net} $new_nets {
+  dict set patch_names [$net getName] $name
+}
 set drivers [dict create]
 foreach inst $created {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set drivers [[$iterm getNet] getName] $inst
+      set name [[$iterm getNet] getName]
+      if {[dict exists $patch_names $name]} {
+        set name [dict get $patch_names $name]
+      }
+      dict set drivers $name $inst
     }
   }
 }
@@ -273,6 +311,12 @@ foreach entry [dict get $patch reconnect] {
   if {[dict exists $reference net] && [dict exists $drivers [dict get $reference net]]} {
     add_link [dict get $drivers [dict get $reference net]] $inst
   }
+}
+foreach copy $copies {
+  lassign $copy net source released_driver
+  set buffer [[$net getFirstOutput] getInst]
+  add_link $buffer $released_driver
+  add_link $buffer $released_driver
 }
 # A new driver of a released net goes where the released driver stands
 foreach entry [dict get $patch redrive] {
@@ -377,24 +421,6 @@ foreach entry [dict get $patch reconnect] {
   lappend reconnected "[$inst getName]/[dict get $entry pin]"
 }
 
-# Released nets whose driver changes: the new driver takes the net with its
-# buffer tree and loads, and the released driver is left to the sweep
-foreach entry [dict get $patch redrive] {
-  set net [released_net [dict get $entry net]]
-  set old_driver [$net getFirstOutput]
-  set released_driver [find_inst [dict get $entry driver]]
-  if {[$old_driver getInst] ne $released_driver} {
-    utl::error FLW 727 "eco1: [dict get $entry net] is driven by [[$old_driver getInst] getName], not by [dict get $entry driver]"
-  }
-  set new [new_net [dict get $entry from net]]
-  $old_driver disconnect
-  foreach iterm [$new getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  odb::dbNet_destroy $new
-  dict set ::new_nets [dict get $entry from net] $net
-}
 utl::info FLW 711 "eco1: [llength [dict get $patch gates]] gates and [llength [dict get $patch registers]] registers added, [llength $reconnected] released pins reconnected, [llength [dict get $patch redrive]] released nets redriven"
 
 # A new clock gate drives its registers through two levels of buffers, as
@@ -500,10 +526,16 @@ while {$sweeping} {
       }
     }
     if {!$outputs || $read || [dict exists $unread_at_start [$inst getName]]} continue
-    if {[lsearch -exact $created $inst] >= 0} {
-      utl::error FLW 709 "eco1: new cell [$inst getName] drives nothing"
+    # A copy buffer whose released loads were swept goes too
+    set index [lsearch -exact $created $inst]
+    if {$index >= 0} {
+      if {![string match "${prefix}copy_*" [$inst getName]]} {
+        utl::error FLW 709 "eco1: new cell [$inst getName] drives nothing"
+      }
+      set created [lreplace $created $index $index]
+    } else {
+      lappend removed [$inst getName]
     }
-    lappend removed [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -694,45 +726,24 @@ global_connect
 legalize_new
 
 # Routing
-# Only nets whose pins changed lose their wires. The router can still stop
-# with DRT-1231 (a pin without an access point) on a pin that the ECO does
-# not touch, when the wires around it leave no access: part-route-2's ECO
-# and ECO 1's first tries met it on u_release_queue.g_entry[2].stored[263]/SE.
-# The nets of the pins in ECO_REROUTE_PINS lose their wires too; a pin that
-# the router names in a new DRT-1231 belongs on that list.
+# Every signal and clock wire goes, and the partition is routed again from a
+# global route with the flow's layers and adjustments. The incremental global
+# route stopped with a segmentation fault in updateDirtyRoutes after this
+# ECO's edits, and a global route over the released wires reported
+# congestion at once (GRT-0116).
 proc reroute {} {
-  global_route -end_incremental
-  set reroute_nets [dict create]
-  # Instances are named as in the RTL, before synthesis' cell suffix
-  set wanted [dict create]
-  foreach name $::env(ECO_REROUTE_PINS) {
-    set slash [string last / $name]
-    dict set wanted [string range $name 0 [expr {$slash - 1}]] [string range $name [expr {$slash + 1}] end]
-  }
-  foreach inst [$::block getInsts] {
-    set base [lindex [split [string map {\\ {}} [$inst getName]] \$] 0]
-    if {![dict exists $wanted $base]} continue
-    set iterm [$inst findITerm [dict get $wanted $base]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set reroute_nets [[$iterm getNet] getName] 1
-      dict unset wanted $base
-    }
-  }
-  if {[dict size $wanted]} {
-    utl::error FLW 726 "eco1: no net on the pins of ECO_REROUTE_PINS [dict keys $wanted]"
-  }
   set destroyed 0
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set name [$net getName]
-    if {![dict exists $reroute_nets $name] && [dict exists $::net_start $name] \
-          && [dict get $::net_start $name] eq [net_signature $net]} continue
-    odb::dbWire_destroy $wire
-    incr destroyed
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  utl::info FLW 721 "eco1: wires of $destroyed nets removed, routing them again"
+  utl::info FLW 721 "eco1: wires of $destroyed nets removed, routing the partition again"
+  source $::env(ECO_FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5
   detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco1_route_drc.rpt -verbose 1 -droute_end_iter 64
 }
 
@@ -915,7 +926,6 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::warn FLW 715 "eco1: violations remain after the last round"
     break
   }
-  global_route -start_incremental
   set added [repair $hold_margin]
   utl::info FLW 716 "eco1: round $round added [llength $added] cells"
   if {![llength $added]} {

@@ -22,8 +22,13 @@ and their correlation in `doc/parasitics.rst`.
 | Release | What | Commit | State |
 |---|---|---|---|
 | 2.0 | partition part-route-5, top top-route-13 | 3bb59fe | signed off at both levels (`runs/release_2_0.rst`); its history is in `runs/history.rst` |
-| 2.0.1 | release 2.0 with the top's final stages closing to working margins on slew and FF hold (`doc/parasitics.rst`, Working margins) | 2cd87c5 (candidate) | the hold round's change, tried on this machine's first extraction of the top and on the partition; not yet through a full final stage, so not released |
-| 2.1 | ECO 1: per-line accepted counters `ACCEPTED_A` and `ACCEPTED_B` at partition registers 0x0A and 0x0B, as a functional ECO on release 2.0's databases (`runs/part_eco1_1.rst`) | not released | RTL patch, flow stages and both ECO configurations written, the model and bench patches not yet; the partition's ECO stage had not finished detailed routing (`runs/part_eco1_1.rst`), and nothing of ECO 1 is signed off |
+| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | not released | RTL, model and bench patches in `eco/`, the bench passing on the patched copy; the partition's ECO stage and sign-off in `runs/part_eco1_2.rst`; the top's ECO stage and sign-off not yet run |
+
+Scripts and patches that no build runs stay in `eco/unbuilt`. The release
+2.0.1 candidate's hold round (`release_2_0_1_hold_round.patch`) runs at
+commit 2cd87c5. The per-line accepted counters (`rtl_accepted_counters.patch`
+and its reset check patch) run at commit 5285a7d, with their record in
+`runs/part_eco1_1.rst`.
 
 Release 2.0's databases came out byte for byte the same in a clean rebuild
 on the machine that built them. A rebuild on another machine of the same
@@ -61,10 +66,10 @@ The table gives release 2.0's figures; ECO 1's are in its run record.
 
 - ECO 1 at the top (`abarb_top_eco1`): the top's ECO stage (`make top-eco1`)
   reads release 2.0's top final database, which a clean run builds about
-  five hours in; it has not been run and signed off yet.
-- Release 2.0.1: the working margins of the top's final stages have not yet
-  been through a full rebuild, so it is not yet known whether they hold on
-  another machine.
+  four to five hours in; it has not been run and signed off yet.
+- The two Murphi scenarios of ECO 1 in `tests/cases/murphi` are not replayed
+  by the bench, and the pipeline model holds one trailing visit a run
+  (protocol models page).
 - The capacitance correlation at both levels, in `signoff/pending` with its
   figures and cause (`doc/parasitics.rst`); three estimates measured at each
   level.
@@ -118,6 +123,7 @@ The protocol models run outside CI with `make model`.
 | `make bench-cases` | the bench's gap-timer runs on RTL with the time_stop fix taken out, which must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
 | `make eco1-src`, `make eco1-bench` | the RTL, model and bench with the patches of `eco/` applied, in `build/eco1/src`, and the bench on that copy |
+| `make eco1-bench-before` | the patched bench and model on release 2.0's RTL, where the repairs' checks in `overflow` and `same_unit` must fail |
 | `make part-eco1` | ECO 1 on the released partition database: the patched synthesis, the cone comparison (`scripts/eco_cones.py`) and the ECO stage (`flow/abarb_part/eco1.tcl`), then the final report and GDS, in `build/eco1/part` |
 | `make part-eco1-views`, `make top-eco1` | the ECO partition's views, with its LEF compared with the release's, and the top's ECO stage on the released top database |
 | `make stage-table` | each stage's database checksum and figures for both levels, into `build/stage_table.csv` (`scripts/stage_table.py`) |
