@@ -48,8 +48,10 @@ $(ECO1_PART_WORK)/patch.json: $(ECO1_PART_WORK)/1_synth.v $(PART_WORK)/1_synth.v
 	  openroad -no_init -no_splash -exit $(PART_ROOT)/scripts/driven_nets.tcl > $(ECO1_PART_WORK)/released_nets.log 2>&1
 	yosys -q -p "$(ECO1_YOSYS_LIBS) read_verilog $(PART_WORK)/1_synth.v; hierarchy -top abarb_part; write_json $(ECO1_PART_WORK)/released.json"
 	yosys -q -p "$(ECO1_YOSYS_LIBS) read_verilog $(ECO1_PART_WORK)/1_synth.v; hierarchy -top abarb_part; write_json $(ECO1_PART_WORK)/patched.json"
-	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_PART_WORK)/released.json $(ECO1_PART_WORK)/patched.json $@ \
+	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_PART_WORK)/released.json $(ECO1_PART_WORK)/patched.json $@.new \
 	  --available $(ECO1_PART_WORK)/released_nets.txt $(addprefix --liberty ,$(ECO1_LIBERTY))
+	@# A patch of the same content keeps its date, so the ECO stage does not run again
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco1-part-patch: $(ECO1_PART_WORK)/patch.json
 

@@ -443,10 +443,12 @@ def main():
             if points is not None:
                 redrive = points
         # Every released copy of a redriven signal (synthesis duplicates a
-        # select for its loads) takes the same new driver
+        # select for its loads) takes the same new driver. Buffers are passed
+        # through at the copy's root instead.
         copies = {}
         for bit, source in old.driver.items():
-            if source[0] == "cell" and not old.is_sequential(source[1]):
+            if source[0] == "cell" and not old.is_sequential(source[1]) \
+                    and not BUFFER.match(old.cells[source[1]]["type"]):
                 copies.setdefault(old.signature(bit), []).append(bit)
         for bit, source in list(redrive.items()):
             for other in copies.get(old.signature(bit), []):
