@@ -235,6 +235,11 @@ reading is the flow's last. In release 2.0 the last two rounds stopped at the
 limits themselves, and sign-off passed with a worst slew of 0.3195 ns against
 0.32 ns and hold at FF of +3.0 ps.
 
+The working margins below are those of the release 2.0.1 candidate. Its
+hold round is kept outside the build (``eco/unbuilt``), so the build's hold
+round stops at the limits, as in release 2.0, and release 2.0 is rebuilt
+byte for byte.
+
 Two spreads set how far from the limits the last round must stop: the spread
 between the flow's last reading and sign-off's on one database, and the spread
 between rebuilds. The second matters because the same commit built on another

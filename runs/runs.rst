@@ -320,7 +320,7 @@ router's total, from a route of the placed database without a clock tree.
      - as release 2.0
      - `rebuild-intel-1 <rebuild_intel_1.rst>`_
    * - part-eco1-1
-     - ``abarb_part`` with ECO 1 on the released database (make part-eco1)
+     - ``abarb_part`` with the accepted counters (set aside) on the released database (make part-eco1 at 5285a7d)
      - detailed routing of the full reroute not finished (9 violations in its 5th pass)
      - +16.2 before routing (estimate)
      - n/a
@@ -329,3 +329,13 @@ router's total, from a route of the placed database without a clock tree.
      - not finished
      - 653 gates and 68 registers added, 229 released cells swept, 78 repair cells
      - `part-eco1-1 <part_eco1_1.rst>`_
+   * - part-eco1-2
+     - ``abarb_part`` with ECO 1 (the repairs) on the released database (make part-eco1)
+     - detailed routing of the full reroute not finished when the session ended
+     - +31.8 before routing (estimate)
+     - n/a
+     - +9.3 at SS and +3.2 at FF before routing (estimate)
+     - no overflow after the full global route
+     - not finished
+     - 1,477 gates and 11 registers added, 30 released nets redriven, 901 released cells swept, 72 repair cells
+     - `part-eco1-2 <part_eco1_2.rst>`_
