@@ -4,8 +4,8 @@
 # that differ from the released one. They come in as new cells, the released
 # gates that they replace are swept, the new flops join a core scan chain and
 # hang on the existing clock tree, and only new cells are placed. Then rounds
-# of extraction, timing at SS and FF, repair with new cells and incremental
-# routing run until nothing fails. Fill comes last.
+# of extraction, timing at SS and FF, repair and routing run until nothing
+# fails. Fill comes last.
 package require json
 
 read_db $::env(ECO_DATABASE)
@@ -885,8 +885,8 @@ proc repair {hold_margin} {
 }
 
 # Before routing: the released nets on their extraction, the new ones on
-# the placement estimate. Rerouted nets can change their wires, so hold is
-# repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to spare.
+# the placement estimate. The reroute moves the released wires too, so hold
+# is repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to spare.
 set spef $::env(ECO_SPEF)
 estimate_parasitics -placement
 read_spef -corner slow $spef
