@@ -393,10 +393,14 @@ test or run has not been run on the ECO.
      - The partition's ECO stage writes its own chain report, and the top's
        ECO stage builds its report from it.
      - ``make scan-shift-eco1`` on both ECO netlists (not yet run)
-   * - Rerouting every wire took most of an hour and converged slowly, and
-       an incremental route can stop with DRT-1231 on a scan enable pin that
-       the ECO does not touch.
+   * - The routes cannot be updated in place. The incremental global route
+       crashes in ``updateDirtyRoutes`` after the edits, a global route over
+       the released wires stops with GRT-0116, and an incremental detailed
+       route stopped with DRT-1231 on a scan enable pin that the ECO does not
+       touch in part-route-2's ECO.
      - medium
-     - Only nets whose pins changed lose their wires, with the nets of the
-       pins in ``ECO_REROUTE_PINS``.
-     - part-eco1-2
+     - Every wire is removed and the partition is routed again from a full
+       global route with the flow's layers. It converges far more slowly
+       than the flow's own route, and the hold margin before routing covers
+       the released wires that move.
+     - part-eco1-2 (not finished)
