@@ -90,18 +90,39 @@ slowly than the flow's own route of part-route-5:
      - Violations, part-route-5 (flow)
    * - 0
      - 10,849
-     - 4,975
+     - 8,160
    * - 1
-     - 7,527
-     - 901
+     - 2,914
+     - 1,104
    * - 3
-     - 1,051
-     - 55
+     - 1,053
+     - 58
    * - 5
-     - 524
+     - 633
      - 26
+   * - 10
+     - 390
+     - 4
+   * - 12
+     - 153
+     - 3
+   * - 16
+     - 153
+     - 7
+   * - 17
+     - 758
+     - 2
+   * - 18
+     - 176
+     - 2
+   * - 20
+     - not reached when the session ended
+     - 0
 
-The machine also ran the release top's rerouting ECO (8 threads) and a CI
+The ECO's route stood at 153 violations for five passes and had not
+converged by pass 18, so the stage did not reach its extraction rounds. Where
+the violations lie (around the new cells or spread over the block) was not
+read, since the router writes its report only when it ends. The machine also ran the release top's rerouting ECO (8 threads) and a CI
 run beside it, so its passes took about eight minutes each against one to
 two in the flow.
 

@@ -331,7 +331,7 @@ router's total, from a route of the placed database without a clock tree.
      - `part-eco1-1 <part_eco1_1.rst>`_
    * - part-eco1-2
      - ``abarb_part`` with ECO 1 (the repairs) on the released database (make part-eco1)
-     - detailed routing of the full reroute not finished when the session ended
+     - detailed routing of the full reroute not converged when the session ended (153 violations from pass 12 to 16, 176 at pass 18)
      - +31.8 before routing (estimate)
      - n/a
      - +9.3 at SS and +3.2 at FF before routing (estimate)
