@@ -319,6 +319,16 @@ router's total, from a route of the placed database without a clock tree.
      - partition 0
      - as release 2.0
      - `rebuild-intel-1 <rebuild_intel_1.rst>`_
+   * - rebuild-amd-1
+     - both levels, make top-final on commit 8838858 (release 2.0's flow) in a fresh clone on the AMD EPYC machine (15 cores, 47 GB)
+     - GDS at both levels; no sign-off run
+     - top +22.5 (flow's final report)
+     - 0
+     - top +12.6 at SS, +3.2 at FF (final hold round)
+     - 0
+     - router 0 at both levels
+     - as release 2.0 (41,485 top cells); every stage with a checksum in rebuild-intel-1 the same but the top's 5_1_grt database
+     - `rebuild-amd-1 <rebuild_amd_1.rst>`_
    * - part-eco1-1
      - ``abarb_part`` with the accepted counters (set aside) on the released database (make part-eco1 at 5285a7d)
      - detailed routing of the full reroute not finished (9 violations in its 5th pass)
