@@ -373,6 +373,12 @@ rerouting ECO's detailed route.
      - not reached
      - not reached
 
+rebuild-amd-1, a later clean build of release 2.0's flow on an AMD EPYC
+machine, read the release machine's first reading (-18.6, -7.9 and
+-11.8 ps, 138 pins), routed the rerouting ECO with 0 violations after 41
+passes, and ended with release 2.0's final figures. So the AMD column above
+belongs to that one run, not to the kind of machine.
+
 The partition came out the same on all three machines, and the Intel
 machine's top read the release machine's figures to the last digit up to the
 rerouting ECO, whose detailed route was still running when these margins were

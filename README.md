@@ -31,11 +31,14 @@ and its reset check patch) run at commit 5285a7d, with their record in
 `runs/part_eco1_1.rst`.
 
 Release 2.0's databases came out byte for byte the same in a clean rebuild
-on the machine that built them. A rebuild on another machine of the same
-kind (AMD EPYC) gave the same partition and top synthesis but a different
-top layout. A rebuild on an Intel Xeon machine of the same kind matched the
-release at every stage it reached (the top's rerouting ECO), stage by stage
-in `runs/rebuild_intel_1.rst`.
+on the machine that built them. A rebuild on an Intel Xeon machine matched
+the release's figures at every stage it reached (the top's rerouting ECO,
+`runs/rebuild_intel_1.rst`). A later rebuild on an AMD EPYC machine
+(`runs/rebuild_amd_1.rst`) ran to the top's final database with release
+2.0's figures, and every stage that both rebuilds checksummed is the same
+but the top's 5_1_grt database, whose netlist and next stage agree. An
+earlier clean run on an AMD EPYC machine had read a different top layout
+from the rerouting ECO on (`runs/release_2_0.rst`).
 
 The table gives release 2.0's figures; ECO 1's are in its run record.
 
