@@ -382,7 +382,7 @@ belongs to that one run, not to the kind of machine.
 The partition came out the same on all three machines, and the Intel
 machine's top read the release machine's figures to the last digit up to the
 rerouting ECO, whose detailed route was still running when these margins were
-derived. So two machines agree and the AMD machine is the outlier. The first
+derived. So two machines agree and the first AMD run is the outlier. The first
 reading is the last place where all three have been compared. After it the rerouting ECO repairs both layouts to its own margin,
 so their estimates agree within 0.4 ps, but the reroute that follows is not
 measured on the AMD machine.
