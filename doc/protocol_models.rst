@@ -204,7 +204,8 @@ Counterexamples
 Each variant below fails as shown. Most counterexamples are also written
 down as scenarios with 32-bit numbers. The bench's ``corner`` run replays the
 ones in ``tests/cases``. The two in ``tests/cases/murphi`` are written by
-``write_scenarios.py`` there and are not replayed yet.
+``write_scenarios.py`` there and replayed by the ``scenarios`` run of ECO 1's
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +229,7 @@ ones in ``tests/cases``. The two in ``tests/cases/murphi`` are written by
        for the number before it, and that number, waiting on the other line,
        is dropped
      - ``flag_outlives_count.txt``
-     - none yet
+     - ``scenarios``
    * - ``messages_original_plan``: overflow flag without a mark, expiry
        resynchronizes, timer restarts only while holding
      - Gap reported before a full timeout
@@ -270,7 +271,7 @@ ones in ``tests/cases``. The two in ``tests/cases/murphi`` are written by
      - An expiry found by a trailing visit is carried by nothing and waits
        for the scanner's next visit of the unit, a sweep later
      - ``revisit_busy_unit.txt``
-     - none yet
+     - ``scenarios``
    * - ``pipeline_trailing_test_stale``: the trailing visit tests its own
        read
      - The read predates the hold that opened the gap, so no revisit is

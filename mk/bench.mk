@@ -10,6 +10,10 @@ BENCH_RUNS := workload latency capture loss timeout overflow wrap same_unit back
 # Cases that also run alone. Sign-off takes twelve runs at most, so it reaches these through backpressure.
 BENCH_CASE_RUNS := held_behind stall_timeout
 
+# Runs that only a patched bench has, named by the makefile that runs it, each with its own
+# plusargs in BENCH_ARGS_<run>
+BENCH_EXTRA_RUNS ?=
+
 # Sign-off brings its own macro and cell models; these stand in for them here
 BENCH_MODELS := $(addprefix $(BENCH_ROOT)/tb/models/,fakeregfile_64x64.sv fakeram_256x128.sv ICGx1_ASAP7_75t_L.sv)
 
@@ -42,9 +46,10 @@ $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_ROOT)/tb
 	  || { grep -m 5 -e 'error' $(BENCH_DIR)/build.log; exit 1; }
 
 # One run with sign-off's seed: its log, and a verdict from its last line as sign-off reads it
-.PHONY: bench $(addprefix bench-,$(BENCH_RUNS) $(BENCH_CASE_RUNS))
-$(addprefix bench-,$(BENCH_RUNS) $(BENCH_CASE_RUNS)): bench-%: $(BENCH_PROGRAM)
-	@cd $(BENCH_ROOT) && $(BENCH_PROGRAM) +verilator+seed+1 +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS) $(BENCH_CASE_RUNS) $(BENCH_EXTRA_RUNS))
+$(addprefix bench-,$(BENCH_RUNS) $(BENCH_CASE_RUNS) $(BENCH_EXTRA_RUNS)): bench-%: $(BENCH_PROGRAM)
+	@cd $(BENCH_ROOT) && $(BENCH_PROGRAM) +verilator+seed+1 +test=$* +period_ns=$(BENCH_PERIOD_NS) $(BENCH_ARGS_$*) \
+	  > $(BENCH_DIR)/$*.log 2>&1; \
 	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(BENCH_DIR)/$*.log | tail -n 1); \
 	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_DIR)/$*.log); \
 	  grep '^FIGURE ' $(BENCH_DIR)/$*.log | sed 's/^/  /'; \
@@ -55,12 +60,12 @@ $(addprefix bench-,$(BENCH_RUNS) $(BENCH_CASE_RUNS)): bench-%: $(BENCH_PROGRAM)
 # Every run, then the total time
 bench: $(BENCH_PROGRAM)
 	@failed=""; \
-	for run in $(BENCH_RUNS) $(BENCH_CASE_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_CASE_RUNS) $(BENCH_EXTRA_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(BENCH_ROOT)/mk/bench.mk bench-$$run || failed="$$failed $$run"; \
 	done; \
-	total=$$(cat $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS) $(BENCH_CASE_RUNS))) | \
+	total=$$(cat $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS) $(BENCH_CASE_RUNS) $(BENCH_EXTRA_RUNS))) | \
 	  sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' | awk '{ s += $$1 } END { printf "%.1f", s }'); \
-	echo "bench: $(words $(BENCH_RUNS) $(BENCH_CASE_RUNS)) runs, $$total s of simulation"; \
+	echo "bench: $(words $(BENCH_RUNS) $(BENCH_CASE_RUNS) $(BENCH_EXTRA_RUNS)) runs, $$total s of simulation"; \
 	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi
 
 # Bad cases: a copy of the RTL with one patch from tests/cases, built on its own. Each run named

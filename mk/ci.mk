@@ -28,11 +28,14 @@ ci-function-part:
 	$(SIGNOFF_RUN) signoff/abarb_part.toml --only lock,design,bench --out $(CI_DIR)/part_function
 
 # ECO 1's design and bench on the patched copy, at both levels'
-# configurations, and the repairs' tests failing on release 2.0's RTL
+# configurations, the patched bench with its scenario run, the repairs'
+# tests failing on release 2.0's RTL, and the scenario run's bad case
 ci-function-eco1: eco1-src
 	@mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory eco1-cones-cases
+	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory eco1-bench-before
+	$(MAKE) --no-print-directory eco1-bench-case
 	$(SIGNOFF_RUN) signoff/abarb_top_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/top_eco1_function
 	$(SIGNOFF_RUN) signoff/abarb_part_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/part_eco1_function
 

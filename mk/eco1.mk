@@ -38,19 +38,25 @@ eco1-src: $(ECO1_DIR)/src.done
 # and the project's tests and mk for the trace files and the runs' recursion.
 ECO1_BENCH_DIR := $(ECO1_DIR)/bench
 ECO1_BENCH_ROOT := $(ECO1_BENCH_DIR)/root
+ECO1_BENCH_LINKS := mkdir -p $(ECO1_BENCH_ROOT); \
+  for dir in rtl model tb; do ln -sfn $(ECO1_SRC)/$$dir $(ECO1_BENCH_ROOT)/$$dir; done; \
+  for dir in mk tests; do ln -sfn $(ECO1_ROOT)/$$dir $(ECO1_BENCH_ROOT)/$$dir; done
+
+# Runs of the patched bench alone: the protocol models' long scenarios
+ECO1_SCENARIOS := tests/cases/murphi/flag_outlives_count.txt,tests/cases/murphi/revisit_busy_unit.txt
+ECO1_BENCH_RUNS := BENCH_EXTRA_RUNS=scenarios BENCH_ARGS_scenarios=+scenarios=$(ECO1_SCENARIOS)
 
 eco1-bench: eco1-src
-	@mkdir -p $(ECO1_BENCH_ROOT)
-	@for dir in rtl model tb; do ln -sfn $(ECO1_SRC)/$$dir $(ECO1_BENCH_ROOT)/$$dir; done
-	@for dir in mk tests; do ln -sfn $(ECO1_ROOT)/$$dir $(ECO1_BENCH_ROOT)/$$dir; done
+	@$(ECO1_BENCH_LINKS)
 	$(MAKE) --no-print-directory -f $(ECO1_ROOT)/mk/bench.mk BENCH_ROOT=$(ECO1_BENCH_ROOT) \
-	  BENCH_DIR=$(ECO1_BENCH_DIR) BENCH_RTL_DIR=$(ECO1_BENCH_ROOT)/rtl bench
+	  BENCH_DIR=$(ECO1_BENCH_DIR) BENCH_RTL_DIR=$(ECO1_BENCH_ROOT)/rtl $(ECO1_BENCH_RUNS) bench
 
 # The repairs' tests on release 2.0's RTL: the patched bench and model with
 # the released RTL, where each run named here must fail with its message
 ECO1_BEFORE_DIR := $(ECO1_DIR)/before
 ECO1_BEFORE_ROOT := $(ECO1_BEFORE_DIR)/root
-ECO1_BEFORE_CASES := overflow:after.E.passed.its.saturated.mark.and.a.pause same_unit:not.one.every.second.cycle
+ECO1_BEFORE_CASES := overflow:after.E.passed.its.saturated.mark.and.a.pause same_unit:not.one.every.second.cycle \
+  scenarios:flag_outlives_count.txt.at.the.end:.output.1026.is..G.1125.1.,.expected..P.1125.
 
 .PHONY: eco1-bench-before
 eco1-bench-before: eco1-src
@@ -62,7 +68,7 @@ eco1-bench-before: eco1-src
 	  run=$${pair%%:*}; \
 	  message=$${pair#*:}; \
 	  if $(MAKE) --no-print-directory -f $(ECO1_ROOT)/mk/bench.mk BENCH_ROOT=$(ECO1_BEFORE_ROOT) \
-	      BENCH_DIR=$(ECO1_BEFORE_DIR) BENCH_RTL_DIR=$(ECO1_BEFORE_ROOT)/rtl bench-$$run; then \
+	      BENCH_DIR=$(ECO1_BEFORE_DIR) BENCH_RTL_DIR=$(ECO1_BEFORE_ROOT)/rtl $(ECO1_BENCH_RUNS) bench-$$run; then \
 	    echo "eco1-bench-before: run $$run passed on release 2.0's RTL"; exit 1; \
 	  fi; \
 	  grep -q -e "$$message" $(ECO1_BEFORE_DIR)/$$run.log \
@@ -70,3 +76,26 @@ eco1-bench-before: eco1-src
 	  grep -m 3 '^ERROR' $(ECO1_BEFORE_DIR)/$$run.log; \
 	  echo "eco1-bench-before: run $$run fails on release 2.0's RTL as expected"; \
 	done
+
+# Bad case of the scenario run: a scenario with one expected number wrong,
+# which the run must reject on the patched copy. It runs the program of
+# eco1-bench with a log folder of its own.
+ECO1_CASE_DIR := $(ECO1_DIR)/case
+ECO1_CASE_SCENARIO := tests/cases/scenario_wrong_number.txt
+ECO1_CASE_MESSAGE := scenario_wrong_number.txt.by.cycle.3200:.output.3.is..P.202.,.expected..P.203.
+
+.PHONY: eco1-bench-case
+eco1-bench-case: eco1-src
+	@$(ECO1_BENCH_LINKS)
+	@mkdir -p $(ECO1_CASE_DIR)
+	$(MAKE) --no-print-directory -f $(ECO1_ROOT)/mk/bench.mk BENCH_ROOT=$(ECO1_BENCH_ROOT) \
+	  BENCH_DIR=$(ECO1_BENCH_DIR) BENCH_RTL_DIR=$(ECO1_BENCH_ROOT)/rtl $(ECO1_BENCH_DIR)/obj/Vabarb_tb
+	@if $(MAKE) --no-print-directory -f $(ECO1_ROOT)/mk/bench.mk BENCH_ROOT=$(ECO1_BENCH_ROOT) \
+	    BENCH_DIR=$(ECO1_CASE_DIR) BENCH_PROGRAM=$(ECO1_BENCH_DIR)/obj/Vabarb_tb BENCH_RTL_DIR=$(ECO1_BENCH_ROOT)/rtl \
+	    BENCH_EXTRA_RUNS=scenarios BENCH_ARGS_scenarios=+scenarios=$(ECO1_CASE_SCENARIO) bench-scenarios; then \
+	  echo "eco1-bench-case: run scenarios passed its bad case"; exit 1; \
+	fi
+	@grep -q -e "$(ECO1_CASE_MESSAGE)" $(ECO1_CASE_DIR)/scenarios.log \
+	  || { echo "eco1-bench-case: no '$(ECO1_CASE_MESSAGE)' in $(ECO1_CASE_DIR)/scenarios.log"; exit 1; }
+	@grep -m 3 '^ERROR' $(ECO1_CASE_DIR)/scenarios.log
+	@echo "eco1-bench-case: run scenarios rejected $(ECO1_CASE_SCENARIO) as expected"

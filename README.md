@@ -70,9 +70,7 @@ The table gives release 2.0's figures; ECO 1's are in its run record.
 - ECO 1 at the top (`abarb_top_eco1`): the top's ECO stage (`make top-eco1`)
   reads release 2.0's top final database, which a clean run builds about
   four to five hours in; it has not been run and signed off yet.
-- The two Murphi scenarios of ECO 1 in `tests/cases/murphi` are not replayed
-  by the bench, and the pipeline model holds one trailing visit a run
-  (protocol models page).
+- The pipeline model holds one trailing visit a run (protocol models page).
 - The capacitance correlation at both levels, in `signoff/pending` with its
   figures and cause (`doc/parasitics.rst`); three estimates measured at each
   level.
@@ -125,8 +123,8 @@ The protocol models run outside CI with `make model`.
 | `make abstract-check`, `make abstract-check-case` | the partition's hand-off Liberty (late views for setup, early views for hold) against flat timing of its port paths at SS and FF, and its bad cases |
 | `make bench-cases` | the bench's gap-timer runs on RTL with the time_stop fix taken out, which must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
-| `make eco1-src`, `make eco1-bench` | the RTL, model and bench with the patches of `eco/` applied, in `build/eco1/src`, and the bench on that copy |
-| `make eco1-bench-before` | the patched bench and model on release 2.0's RTL, where the repairs' checks in `overflow` and `same_unit` must fail |
+| `make eco1-src`, `make eco1-bench` | the RTL, model and bench with the patches of `eco/` applied, in `build/eco1/src`, and the bench on that copy, including the `scenarios` run that replays the protocol models' scenarios in `tests/cases/murphi` |
+| `make eco1-bench-before`, `make eco1-bench-case` | the patched bench and model on release 2.0's RTL, where the repairs' checks in `overflow`, `same_unit` and `scenarios` must fail, and the `scenarios` run on the patched copy with one expected number wrong, which it must reject |
 | `make part-eco1` | ECO 1 on the released partition database: the patched synthesis, the cone comparison (`scripts/eco_cones.py`) and the ECO stage (`flow/abarb_part/eco1.tcl`), then the final report and GDS, in `build/eco1/part` |
 | `make part-eco1-views`, `make top-eco1` | the ECO partition's views, with its LEF compared with the release's, and the top's ECO stage on the released top database |
 | `make stage-table` | each stage's database checksum and figures for both levels, into `build/stage_table.csv` (`scripts/stage_table.py`) |
