@@ -7,7 +7,7 @@
 # stages then run on the result in a work folder of their own.
 ECO1_PART_WORK := $(abspath $(BUILD))/eco1/part
 # Threads of the ECO stage, pinned so that it repeats exactly
-ECO1_PART_THREADS := 6
+ECO1_PART_THREADS := 8
 ECO1_PART_RESULTS := $(ECO1_PART_WORK)/results/asap7/abarb_part/base
 ECO1_PART_LOGS := $(ECO1_PART_WORK)/logs/asap7/abarb_part/base
 ECO1_PART_REPORTS := $(ECO1_PART_WORK)/reports/asap7/abarb_part/base
@@ -64,7 +64,7 @@ ECO1_PART_ENV := ECO_DATABASE=$(PART_WORK)/6_final.odb ECO_PATCH=$(ECO1_PART_WOR
   LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_RCX_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
   ECO_SCAN_CHAINS=$(PART_WORK)/scan_chains.json ECO_SCAN_CHAINS_OUT=$(ECO1_PART_WORK)/scan_chains.json \
   ECO_SPEF=$(PART_WORK)/6_final.spef ECO_FASTROUTE_TCL=$(PART_ROOT)/flow/abarb_part/fastroute.tcl \
-  $(foreach layer,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(layer)=$(shell sed -n 's/^export $(layer) = //p' $(PART_CONFIG))) ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
+  $(foreach layer,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(layer)=$(shell sed -n 's/^export $(layer) = //p' $(PART_CONFIG))) ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_NEW_CELL_PADDING=1 ECO_PLACE_DENSITY=0.70 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
 
 $(ECO1_PART_WORK)/6_final.odb: $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(PART_ROOT)/flow/abarb_part/eco1.tcl
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)
@@ -78,6 +78,19 @@ $(ECO1_PART_WORK)/6_final.odb: $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final
 	cp $(ECO1_PART_RESULTS)/6_final.odb $@
 
 part-eco1: $(ECO1_PART_WORK)/6_final.odb
+	@$(MAKE) --no-print-directory part-eco1-frozen
+
+# The [frozen] exceptions of the partition's ECO configuration: the released
+# cells that the stage swept and the new registers, the clock tree's new
+# sinks. The committed table must be the one that the stage's lists give.
+ECO1_FROZEN := $(PART_ROOT)/signoff/abarb_part_eco1.frozen.toml
+.PHONY: part-eco1-frozen
+part-eco1-frozen:
+	python3 $(PART_ROOT)/scripts/frozen_except.py $(ECO1_PART_REPORTS)/eco1_removed.txt $(ECO1_PART_WORK)/patch.json \
+	  $(ECO1_PART_WORK)/frozen.toml
+	@if cmp -s $(ECO1_PART_WORK)/frozen.toml $(ECO1_FROZEN); then echo "part-eco1-frozen: $(ECO1_FROZEN) is current"; \
+	else echo "FAIL part-eco1-frozen: $(ECO1_FROZEN) differs from the stage's lists; copy $(ECO1_PART_WORK)/frozen.toml over it"; \
+	  diff $(ECO1_PART_WORK)/frozen.toml $(ECO1_FROZEN) | head -n 10; exit 1; fi
 
 # The cone comparison on small cases: a restructured cone compares equal and
 # a new register is found, and a new port must stop it

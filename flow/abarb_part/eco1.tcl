@@ -57,6 +57,33 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Routing state: each net's pins and each cell's master and place, as the
+# last routing left them (proc reroute)
+source $::env(ECO_FASTROUTE_TCL)
+proc snapshot {} {
+  set ::net_pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::net_pins [$net getName] [net_pins $net]
+  }
+  set ::cell_state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::cell_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set empty_nets {}
+set routed_once 0
+
 set file [open $::env(ECO_PATCH)]
 set patch [json::json2dict [read $file]]
 close $file
@@ -543,9 +570,10 @@ while {$sweeping} {
       }
     }
     odb::dbInst_destroy $inst
+    # Nets left empty go once the global router has finished its round
     foreach net $nets {
       if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
+        lappend empty_nets [$net getName]
       }
     }
     set sweeping 1
@@ -700,7 +728,14 @@ puts $file "\}"
 close $file
 
 # Placement of the new cells alone
-proc legalize_new {} {
+# Packed into the gaps around their released neighbours, the patch's cells
+# took one 10 um tile from 68% to 85% of its area, and detailed routing
+# stalled there with 500 violations. So the global placer first spreads the
+# new cells to ECO_PLACE_DENSITY among the released ones, which stay fixed
+# (75% and 77% in the two fullest tiles, against 79% in the released
+# partition), and each new cell keeps ECO_NEW_CELL_PADDING sites free on
+# either side.
+proc lock_released {} {
   set new_ids [dict create]
   foreach inst $::created {
     dict set new_ids [$inst getId] 1
@@ -712,6 +747,23 @@ proc legalize_new {} {
       lappend locked $inst
     }
   }
+  return $locked
+}
+proc spread_new {} {
+  set locked [lock_released]
+  global_placement -skip_initial_place -skip_io -density $::env(ECO_PLACE_DENSITY)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc legalize_new {} {
+  set new_cells {}
+  foreach inst $::created {
+    lappend new_cells [$inst getName]
+  }
+  set padding $::env(ECO_NEW_CELL_PADDING)
+  set_placement_padding -instances [get_cells $new_cells] -left $padding -right $padding
+  set locked [lock_released]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -723,28 +775,84 @@ foreach inst $created {
   $inst setPlacementStatus PLACED
 }
 global_connect
+spread_new
 legalize_new
 
 # Routing
-# Every signal and clock wire goes, and the partition is routed again from a
-# global route with the flow's layers and adjustments. The incremental global
-# route stopped with a segmentation fault in updateDirtyRoutes after this
-# ECO's edits, and a global route over the released wires reported
-# congestion at once (GRT-0116).
+# The first routing removes every signal and clock wire and routes the
+# partition again from a full global route with the flow's layers and
+# adjustments. Two other ways failed on this patch: the global router's
+# incremental round over the released wires, started with the patch's edits
+# (3,177 changed nets), was still in its maze routing after 15 minutes, and
+# without a first global route in the session it crashed in
+# updateDirtyRoutes. Later rounds start from that global route: a net whose
+# pins changed, that is new, or that reaches a cell whose master or place
+# changed loses its wires, the global router's incremental round routes it,
+# and the detailed router routes it and mends what it breaks, keeping the
+# other wires.
 proc reroute {} {
+  if {!$::routed_once} {
+    set destroyed 0
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    utl::info FLW 721 "eco1: wires of $destroyed nets removed, routing the partition again"
+    drop_empty_nets
+    global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_REPORT_DIR)/eco1_congestion.rpt
+    set ::routed_once 1
+  } else {
+    reroute_changed
+  }
+  detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco1_route_drc.rpt -verbose 1 -droute_end_iter 64 \
+    -drc_report_iter_step 5
+  snapshot
+}
+proc drop_empty_nets {} {
+  set emptied 0
+  foreach name $::empty_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+      incr emptied
+    }
+  }
+  set ::empty_nets {}
+  utl::info FLW 726 "eco1: $emptied empty nets removed"
+}
+proc reroute_changed {} {
   set destroyed 0
+  set touched 0
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $::net_pins $name] || [dict get $::net_pins $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [$inst getName]
+        if {![dict exists $::cell_state $cell] ||
+            [dict get $::cell_state $cell] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {!$changed} continue
+    incr touched
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  utl::info FLW 721 "eco1: wires of $destroyed nets removed, routing the partition again"
-  source $::env(ECO_FASTROUTE_TCL)
-  global_route -congestion_iterations 30 -congestion_report_iter_step 5
-  detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco1_route_drc.rpt -verbose 1 -droute_end_iter 64
+  utl::info FLW 721 "eco1: $touched nets changed, wires of $destroyed removed"
+  global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/eco1_congestion.rpt
+  drop_empty_nets
 }
 
 proc figures {stage} {
@@ -869,10 +977,29 @@ proc repair {hold_margin} {
   }
   size_new_drivers
   # Setup: new cells may be sized and buffered, released ones only swapped
-  # for a twin of the same footprint, so that no released cell moves
-  repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_gate_cloning -skip_buffer_removal \
-    -skip_pin_swap -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  # for a twin of the same width, so that no released cell moves. The
+  # resizer's footprint match still let one released buffer grow (BUFx2 to
+  # BUFx3), which the placement of new cells alone cannot make room for: a
+  # released cell that changes width takes its released master back and is
+  # kept from the next try.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_gate_cloning -skip_buffer_removal \
+      -skip_pin_swap -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    set reverted 0
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $::start $name]} continue
+      set released [lindex [dict get $::start $name] 0]
+      if {[[$inst getMaster] getName] eq $released} continue
+      if {[[$inst getMaster] getWidth] == [[$::db findMaster $released] getWidth]} continue
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$released] 0]
+      set_dont_touch [get_cells [$inst getName]]
+      incr reverted
+    }
+    utl::info FLW 729 "eco1: repair pass [expr {$pass + 1}], $reverted released cells back to their released width"
+    if {!$reverted} break
+  }
   pad_hold
   set added {}
   foreach inst [$::block getInsts] {
@@ -885,8 +1012,9 @@ proc repair {hold_margin} {
 }
 
 # Before routing: the released nets on their extraction, the new ones on
-# the placement estimate. The reroute moves the released wires too, so hold
-# is repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to spare.
+# the placement estimate. Routing the changed nets moves some released
+# wires too, so hold is repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to
+# spare.
 set spef $::env(ECO_SPEF)
 estimate_parasitics -placement
 read_spef -corner slow $spef
@@ -926,10 +1054,19 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::warn FLW 715 "eco1: violations remain after the last round"
     break
   }
+  global_route -start_incremental
   set added [repair $hold_margin]
   utl::info FLW 716 "eco1: round $round added [llength $added] cells"
-  if {![llength $added]} {
-    utl::warn FLW 717 "eco1: the repair added nothing, violations remain"
+  set resized_now 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cell_state $name] && [lindex [dict get $cell_state $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized_now
+    }
+  }
+  if {![llength $added] && !$resized_now} {
+    global_route -end_incremental
+    utl::warn FLW 717 "eco1: the repair changed nothing, violations remain"
     break
   }
   legalize_new
