@@ -1,4 +1,4 @@
-include = "signoff/abarb_part_eco1.limits.toml"
+include = ["signoff/abarb_part_eco1.limits.toml", "signoff/abarb_part_eco1.frozen.toml"]
 design = "designs/abarb_part_eco1.json"
 patience = 2
 
@@ -9,10 +9,15 @@ gds = "build/eco1/part/6_final.gds"
 
 # The ECO starts from the released partition (part-route-5, rebuilt by make
 # part-final). Only new cells are placed: every released cell keeps its
-# place, and the ports, pins and outline stay, so the top is unchanged.
+# place, and the ports, pins and outline stay, so the top is unchanged. The
+# exceptions and their reason are written by make part-eco1-frozen.
 [frozen]
 start = "build/part/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[timing.port]]
 name = "*"

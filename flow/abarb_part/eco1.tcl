@@ -8,7 +8,10 @@
 # fails. Fill comes last.
 package require json
 
-read_db $::env(ECO_DATABASE)
+# ECO_RESUME names the database that the first routing wrote: the stage then
+# takes up its rounds from there, with the start state from ECO_DATABASE
+set resume [info exists ::env(ECO_RESUME)]
+read_db [expr {$resume ? $::env(ECO_RESUME) : $::env(ECO_DATABASE)}]
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -29,12 +32,18 @@ set block [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
 
 # Start state
+set start_block $block
+if {$resume} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(ECO_DATABASE)
+  set start_block [[$start_db getChip] getBlock]
+}
 set start [dict create]
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set unread_at_start [dict create]
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   set read 0
   set outputs 0
   foreach iterm [$inst getITerms] {
@@ -50,7 +59,7 @@ foreach inst [$block getInsts] {
   }
 }
 set fill_masters [dict create]
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     dict set fill_masters [[$inst getMaster] getName] 1
   }
@@ -109,6 +118,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+if {!$resume} {
 # Nets reached from a net through buffers alone: a repaired data net or a
 # clock tree below its root
 proc buffer_tree {net} {
@@ -727,6 +737,8 @@ puts $file "  \]"
 puts $file "\}"
 close $file
 
+}
+
 # Placement of the new cells alone
 # Packed into the gaps around their released neighbours, the patch's cells
 # took one 10 um tile from 68% to 85% of its area, and detailed routing
@@ -769,6 +781,7 @@ proc legalize_new {} {
     $inst setPlacementStatus PLACED
   }
 }
+if {!$resume} {
 foreach inst $created {
   lassign [dict get $position [$inst getId]] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -777,6 +790,7 @@ foreach inst $created {
 global_connect
 spread_new
 legalize_new
+}
 
 # Routing
 # The first routing removes every signal and clock wire and routes the
@@ -900,22 +914,53 @@ proc size_new_drivers {} {
       }
     }
     set sized 0
+    set buffered 0
     foreach inst [dict values $drivers] {
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(L|SL)$} $master -> family size suffix vt]} continue
-      foreach bigger [list [expr {$size + 1}] [expr {$size + 2}] [expr {$size * 2}]] {
-        set lib_cell [get_lib_cells -quiet */${family}x${bigger}${suffix}_ASAP7_75t_$vt]
-        if {[llength $lib_cell]} {
-          set cell [get_cells -quiet [$inst getName]]
-          if {[llength $cell]} {
-            replace_cell $cell [lindex $lib_cell 0]
-            incr sized
+      set done 0
+      if {[regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(L|SL)$} $master -> family size suffix vt]} {
+        foreach bigger [list [expr {$size + 1}] [expr {$size + 2}] [expr {$size * 2}]] {
+          set lib_cell [get_lib_cells -quiet */${family}x${bigger}${suffix}_ASAP7_75t_$vt]
+          if {[llength $lib_cell]} {
+            set cell [get_cells -quiet [$inst getName]]
+            if {[llength $cell]} {
+              replace_cell $cell [lindex $lib_cell 0]
+              incr sized
+              set done 1
+            }
+            break
           }
-          break
+        }
+      }
+      if {$done || [string match "${::prefix}slew_*" [$inst getName]]} continue
+      # A gate of the largest size drives its loads through a buffer beside it
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [$iterm getNet]
+        set buffer [odb::dbInst_create $::block [$::db findMaster BUFx4f_ASAP7_75t_L] "${::prefix}slew_$::slew_buffers"]
+        set driven [odb::dbNet_create $::block "${::prefix}slew_net_$::slew_buffers"]
+        incr ::slew_buffers
+        $iterm disconnect
+        $iterm connect $driven
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $loads
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend ::created $buffer
+        incr buffered
+      }
+    }
+    if {$buffered} {
+      legalize_new
+      estimate_parasitics -placement
+      if {$::spef ne ""} {
+        foreach corner {slow fast} {
+          read_spef -corner $corner $::spef
         }
       }
     }
-    utl::info FLW 722 "eco1: slew pass [expr {$pass + 1}], [llength [dict values $drivers]] new drivers over the limit, $sized sized"
+    set sized [expr {$sized + $buffered}]
+    utl::info FLW 722 "eco1: slew pass [expr {$pass + 1}], [llength [dict values $drivers]] new drivers over the limit, [expr {$sized - $buffered}] sized, $buffered buffered"
     if {!$sized} break
   }
 }
@@ -926,6 +971,7 @@ proc size_new_drivers {} {
 # Endpoints within the margin but not failing are left alone, since a delay
 # cell costs them about 30 ps of setup.
 set hold_cells 0
+set slew_buffers 0
 proc pad_hold {} {
   set master [$::db findMaster HB4xp67_ASAP7_75t_L]
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -962,15 +1008,17 @@ proc pad_hold {} {
     }
     utl::info FLW 725 "eco1: hold pass [expr {$pass + 1}], delay cells before [dict size $pins] endpoints"
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::spef
+    if {$::spef ne ""} {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $::spef
+      }
     }
   }
 }
 
 # Repair with new cells alone: the new drivers are sized for slew, and hold
 # is repaired by buffers, which the resizer inserts on the endpoints' nets
-proc repair {hold_margin} {
+proc repair {setup_margin hold_margin} {
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] 1
@@ -983,7 +1031,7 @@ proc repair {hold_margin} {
   # released cell that changes width takes its released master back and is
   # kept from the next try.
   for {set pass 0} {$pass < 3} {incr pass} {
-    repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_gate_cloning -skip_buffer_removal \
+    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_gate_cloning -skip_buffer_removal \
       -skip_pin_swap -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
     set reverted 0
@@ -1011,14 +1059,15 @@ proc repair {hold_margin} {
   return $added
 }
 
-# Before routing: the released nets on their extraction, the new ones on
-# the placement estimate. Routing the changed nets moves some released
-# wires too, so hold is repaired here with ECO_PREROUTE_HOLD_MARGIN_PS to
-# spare.
-set spef $::env(ECO_SPEF)
+if {!$resume} {
+# Before routing: every net on the placement estimate. The released
+# extraction keeps the old pins of each changed net, and read with it the
+# patch met setup by 23.6 ps before routing and missed by 273 ps after. The
+# estimate reads the released partition 40 ps better than sign-off, so
+# setup is repaired with ECO_PREROUTE_SETUP_MARGIN_PS and hold with
+# ECO_PREROUTE_HOLD_MARGIN_PS to spare.
+set spef ""
 estimate_parasitics -placement
-read_spef -corner slow $spef
-read_spef -corner fast $spef
 figures "before routing"
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -1026,7 +1075,7 @@ set slew_text [sta::redirect_string_end]
 set file [open $::env(ECO_REPORT_DIR)/eco1_slew_before_routing.rpt w]
 puts $file $slew_text
 close $file
-set added [repair $::env(ECO_PREROUTE_HOLD_MARGIN_PS)]
+set added [repair $::env(ECO_PREROUTE_SETUP_MARGIN_PS) $::env(ECO_PREROUTE_HOLD_MARGIN_PS)]
 utl::info FLW 716 "eco1: [llength $added] cells added before routing"
 legalize_new
 figures "before routing, repaired"
@@ -1038,6 +1087,33 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTING)]} {
 }
 reroute
 
+# The routed database and the stage's lists, from which ECO_RESUME starts
+write_db $::env(ECO_REPORT_DIR)/eco1_routed.odb
+set file [open $::env(ECO_REPORT_DIR)/eco1_routed_state.tcl w]
+set names {}
+foreach inst $created {
+  lappend names [$inst getName]
+}
+puts $file [list set created_names $names]
+puts $file [list set removed $removed]
+puts $file [list set hold_cells $hold_cells]
+puts $file [list set slew_buffers $slew_buffers]
+close $file
+} else {
+  source [file rootname $::env(ECO_RESUME)]_state.tcl
+  set created {}
+  foreach name $created_names {
+    lappend created [$block findInst $name]
+  }
+  set routed_once 1
+  set empty_nets {}
+  snapshot
+  # The incremental global route needs a global route of the session first;
+  # over the routed wires it routes no net
+  global_route -congestion_iterations 30
+  utl::info FLW 730 "eco1: resumed from $::env(ECO_RESUME), [llength $created] new cells"
+}
+
 # Rounds on the extraction until nothing fails
 define_process_corner -ext_model_index 0 X
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -1045,17 +1121,30 @@ for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $::env(ECO_REPORT_DIR)/eco1_round.spef
   set spef $::env(ECO_REPORT_DIR)/eco1_round.spef
-  estimate_parasitics -placement
   read_spef -corner slow $::env(ECO_REPORT_DIR)/eco1_round.spef
   read_spef -corner fast $::env(ECO_REPORT_DIR)/eco1_round.spef
   lassign [figures "round $round, extracted"] setup hold electrical
+  report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} -digits 1 \
+    > $::env(ECO_REPORT_DIR)/eco1_setup_round_$round.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -format full -fields {fanout cap slew} -digits 1 \
+    > $::env(ECO_REPORT_DIR)/eco1_hold_round_$round.rpt
   if {$setup >= 0 && $hold >= $hold_margin && !$electrical} break
   if {$round == 3} {
     utl::warn FLW 715 "eco1: violations remain after the last round"
     break
   }
   global_route -start_incremental
-  set added [repair $hold_margin]
+  set stopped [catch {repair 10 $hold_margin} added]
+  if {$stopped} {
+    utl::warn FLW 731 "eco1: round $round's repair stopped: $added"
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $cell_state [$inst getName]]} {
+        lappend added $inst
+        lappend created $inst
+      }
+    }
+  }
   utl::info FLW 716 "eco1: round $round added [llength $added] cells"
   set resized_now 0
   foreach inst [$block getInsts] {
@@ -1071,6 +1160,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   legalize_new
   reroute
+  if {$stopped} break
 }
 
 # Released cells that the ECO resized or moved, which [frozen] must list
