@@ -394,13 +394,46 @@ test or run has not been run on the ECO.
        ECO stage builds its report from it.
      - ``make scan-shift-eco1`` on both ECO netlists (not yet run)
    * - The routes cannot be updated in place. The incremental global route
-       crashes in ``updateDirtyRoutes`` after the edits, a global route over
-       the released wires stops with GRT-0116, and an incremental detailed
-       route stopped with DRT-1231 on a scan enable pin that the ECO does not
-       touch in part-route-2's ECO.
+       crashes in ``updateDirtyRoutes`` when the session has no global route
+       of its own, and started after a global route over the released wires
+       it was still in its maze routing after seven minutes for the patch's
+       3,177 changed nets.
      - medium
      - Every wire is removed and the partition is routed again from a full
-       global route with the flow's layers. It converges far more slowly
-       than the flow's own route, and the hold margin before routing covers
-       the released wires that move.
-     - part-eco1-2 (not finished)
+       global route with the flow's layers. Later rounds remove only the
+       wires of changed nets and route them incrementally.
+     - part-eco1-3
+   * - New cells packed into the gaps of one 10 um tile took it from 68% to
+       85% of its area, and detailed routing stalled there (500 of 830
+       violations at pass 5, 153 left for five passes in part-eco1-2).
+     - high
+     - The global placer spreads the new cells among the fixed released
+       ones to a density of 0.70 (75% and 77% in the two fullest tiles,
+       against 79% in the release), each new cell keeps one site free on
+       either side, and a released cell that repair widens takes its
+       released master back.
+     - part-eco1-3 (8,413 violations at pass 0 to none in 24 passes, as
+       the flow's own route)
+   * - Timing before routing on the released extraction reads a changed net
+       with its old pins. A redriven select read its old driver's wire, so
+       the patch met setup by 23.6 ps before routing and missed by 273 ps
+       after the reroute.
+     - high
+     - Before routing every net takes the placement estimate, which reads
+       the released partition 40 ps better than sign-off, and setup is
+       repaired there with 50 ps to spare (-190.8 to +56.6 ps). On the
+       patch the estimate still read 379 ps better than sign-off after
+       routing, so this is not a fix yet.
+     - part-eco1-3 (open)
+   * - The repair's eligibility terms lengthen the issue arbiter's select
+       path, the partition's worst path in release 2.0 (+28.6 ps). In
+       synthesis the path from ``u_fifo_b.read_pointer`` to
+       ``u_issue.s0_seq_upper_less`` grows from 20 cells and 596 ps to 22
+       cells and 709 ps. Copied into the released layout it runs through
+       32 cells, partly through the released select tree, and sign-off
+       reads -322.5 ps at SS with 337 endpoints missing.
+     - high
+     - Open. The select path needs fewer levels in the RTL (the new terms
+       taken from a register a cycle earlier) or a patch placed and sized
+       for timing; sizing alone did not recover it.
+     - part-eco1-3, sign-off slack check

@@ -349,3 +349,13 @@ router's total, from a route of the placed database without a clock tree.
      - not finished
      - 1,477 gates and 11 registers added, 30 released nets redriven, 901 released cells swept, 72 repair cells
      - `part-eco1-2 <part_eco1_2.rst>`_
+   * - part-eco1-3
+     - ``abarb_part`` with ECO 1 (the repairs) on the released database (make part-eco1, five tries)
+     - GDS; routed with no violation after 24 passes; partial sign-off: lock, frozen and routing pass, slack and electrical fail
+     - -322.5 (sign-off)
+     - -38.7 ns over 337 endpoints
+     - +16.8 at SS, -2.0 at FF (sign-off, 2 endpoints)
+     - no overflow after the full global route
+     - 0 (router)
+     - 1,583 cells added, 901 removed, 2 resized, 0 moved (sign-off's frozen figures)
+     - `part-eco1-3 <part_eco1_3.rst>`_

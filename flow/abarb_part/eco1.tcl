@@ -8,8 +8,10 @@
 # fails. Fill comes last.
 package require json
 
-# ECO_RESUME names the database that the first routing wrote: the stage then
-# takes up its rounds from there, with the start state from ECO_DATABASE
+# The stage runs in two sessions. The first ends once the partition is
+# routed (ECO_STOP_AFTER_ROUTING) and writes its database and lists, and the
+# second (ECO_RESUME, that database) runs the rounds on the extraction, with
+# the start state from ECO_DATABASE.
 set resume [info exists ::env(ECO_RESUME)]
 read_db [expr {$resume ? $::env(ECO_RESUME) : $::env(ECO_DATABASE)}]
 define_corners slow fast
@@ -797,7 +799,7 @@ legalize_new
 # partition again from a full global route with the flow's layers and
 # adjustments. Two other ways failed on this patch: the global router's
 # incremental round over the released wires, started with the patch's edits
-# (3,177 changed nets), was still in its maze routing after 15 minutes, and
+# (3,177 changed nets), was still in its maze routing after seven minutes, and
 # without a first global route in the session it crashed in
 # updateDirtyRoutes. Later rounds start from that global route: a net whose
 # pins changed, that is new, or that reaches a cell whose master or place
@@ -950,8 +952,12 @@ proc size_new_drivers {} {
         incr buffered
       }
     }
-    if {$buffered} {
-      legalize_new
+    # A sized or buffered net's parasitics are stale, and the resizer
+    # refuses to start on stale parasitics (EST-0104)
+    if {$sized || $buffered} {
+      if {$buffered} {
+        legalize_new
+      }
       estimate_parasitics -placement
       if {$::spef ne ""} {
         foreach corner {slow fast} {
@@ -1065,7 +1071,9 @@ if {!$resume} {
 # patch met setup by 23.6 ps before routing and missed by 273 ps after. The
 # estimate reads the released partition 40 ps better than sign-off, so
 # setup is repaired with ECO_PREROUTE_SETUP_MARGIN_PS and hold with
-# ECO_PREROUTE_HOLD_MARGIN_PS to spare.
+# ECO_PREROUTE_HOLD_MARGIN_PS to spare. On the patch it read 379 ps better
+# than sign-off after routing (+56.6 against -322.5 ps), which these margins
+# do not cover.
 set spef ""
 estimate_parasitics -placement
 figures "before routing"
@@ -1099,6 +1107,9 @@ puts $file [list set removed $removed]
 puts $file [list set hold_cells $hold_cells]
 puts $file [list set slew_buffers $slew_buffers]
 close $file
+if {[info exists ::env(ECO_STOP_AFTER_ROUTING)]} {
+  exit
+}
 } else {
   source [file rootname $::env(ECO_RESUME)]_state.tcl
   set created {}
