@@ -77,6 +77,12 @@ The table gives release 2.0's figures; ECO 1's are in its run record.
 - ECO 1 at the top (`abarb_top_eco1`): the top's ECO stage (`make top-eco1`)
   and its sign-off have not been run.
 - The pipeline model holds one trailing visit a run (protocol models page).
+- ECO 1's `scenarios` run replays the protocol models' scenarios in `make
+  eco1-bench` and CI only: sign-off's bench takes twelve runs, all taken.
+  Neither scenario file holds `merge_ready` low, and `revisit_busy_unit`
+  passes on release 2.0's RTL too, so it does not tell the releases apart.
+- The bench's `corner` run skips a trace line of fewer than five words
+  without an error.
 - The capacitance correlation at both levels, in `signoff/pending` with its
   figures and cause (`doc/parasitics.rst`); three estimates measured at each
   level.
