@@ -425,6 +425,16 @@ test or run has not been run on the ECO.
        patch the estimate still read 379 ps better than sign-off after
        routing, so this is not a fix yet.
      - part-eco1-3 (open)
+   * - The session that makes the edits times the redriven nets with their
+       released drivers. After one repair it read +21.4 ps where a new
+       session read -264.0 ps on the same database, so the repair before
+       routing worked on paths that were not there.
+     - high
+     - The stage runs in three sessions (edits, repair and routing, rounds).
+       Repair before routing starts from the edited database in a new
+       session: -416.7 ps before repair, +39.5 ps after with a 50 ps
+       margin, and a further new session read the same +39.5 ps.
+     - part-eco1-3 (tries 6 and 7)
    * - The repair's eligibility terms lengthen the issue arbiter's select
        path, the partition's worst path in release 2.0 (+28.6 ps). In
        synthesis the path from ``u_fifo_b.read_pointer`` to

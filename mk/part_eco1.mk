@@ -64,26 +64,32 @@ ECO1_PART_ENV := ECO_DATABASE=$(PART_WORK)/6_final.odb ECO_PATCH=$(ECO1_PART_WOR
   LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_RCX_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
   ECO_SCAN_CHAINS=$(PART_WORK)/scan_chains.json ECO_SCAN_CHAINS_OUT=$(ECO1_PART_WORK)/scan_chains.json \
   ECO_SPEF=$(PART_WORK)/6_final.spef ECO_FASTROUTE_TCL=$(PART_ROOT)/flow/abarb_part/fastroute.tcl \
-  $(foreach layer,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(layer)=$(shell sed -n 's/^export $(layer) = //p' $(PART_CONFIG))) ECO_PREROUTE_SETUP_MARGIN_PS=50 ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_NEW_CELL_PADDING=1 ECO_PLACE_DENSITY=0.70 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
+  $(foreach layer,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(layer)=$(shell sed -n 's/^export $(layer) = //p' $(PART_CONFIG))) ECO_PREROUTE_SETUP_MARGIN_PS=90 ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_NEW_CELL_PADDING=1 ECO_PLACE_DENSITY=0.70 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
 
-# The stage's first session ends with the partition routed, and its second
-# runs the rounds on the extraction from that database. The routed database
-# is remade only when the patch, the released database or the stage's
-# editing and routing part change: its stamp holds the stage's text up to
-# the routed database's write.
+# The stage's first session makes the edits and places the new cells, its
+# second repairs and routes from that database, and its third runs the
+# rounds on the extraction from the routed one. The routed database is
+# remade only when the patch, the released database or the stage's editing
+# and routing part change: its stamp holds the stage's text up to the
+# routed database's write.
 ECO1_ROUTED := $(ECO1_PART_REPORTS)/eco1_routed.odb
 ECO1_ROUTING_PART := $(ECO1_PART_WORK)/eco1_routing.sum
 $(ECO1_ROUTING_PART): $(PART_ROOT)/flow/abarb_part/eco1.tcl PART_FORCE
 	@mkdir -p $(@D)
-	@tmp=$@.new.$$$$; { sed '/^# The routed database and the stage/q' $< | sha256sum; echo '$(ECO1_PART_ENV)'; } > "$$tmp"; \
+	@tmp=$@.new.$$$$; { sed '/^write_state routed/q' $< | sha256sum; echo '$(ECO1_PART_ENV)'; } > "$$tmp"; \
 	if cmp -s "$$tmp" $@; then rm "$$tmp"; else mv "$$tmp" $@; echo "part-eco1: the stage's routing part changed"; fi
 
 $(ECO1_ROUTED): $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(ECO1_ROUTING_PART)
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)
-	$(ECO1_PART_ENV) ECO_STOP_AFTER_ROUTING=1 openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit \
+	$(ECO1_PART_ENV) ECO_STOP_AFTER_EDITS=1 openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit \
+	  $(PART_ROOT)/flow/abarb_part/eco1.tcl > $(ECO1_PART_LOGS)/6_eco1_edit.log 2>&1 \
+	  || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1_edit.log; exit 1; }
+	grep -E 'FLW-07(1[1-3]|2[0-9])' $(ECO1_PART_LOGS)/6_eco1_edit.log
+	$(ECO1_PART_ENV) ECO_RESUME=$(ECO1_PART_REPORTS)/eco1_edited.odb ECO_STOP_AFTER_ROUTING=1 \
+	  openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit \
 	  $(PART_ROOT)/flow/abarb_part/eco1.tcl > $(ECO1_PART_LOGS)/6_eco1_route.log 2>&1 \
 	  || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1_route.log; exit 1; }
-	grep -E 'FLW-07(1[1-9]|2[0-9])' $(ECO1_PART_LOGS)/6_eco1_route.log
+	grep -E 'FLW-07(1[4-9]|2[0-9]|30)' $(ECO1_PART_LOGS)/6_eco1_route.log
 
 $(ECO1_PART_WORK)/6_final.odb: $(ECO1_ROUTED) $(PART_ROOT)/flow/abarb_part/eco1.tcl
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)

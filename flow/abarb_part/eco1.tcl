@@ -8,11 +8,15 @@
 # fails. Fill comes last.
 package require json
 
-# The stage runs in two sessions. The first ends once the partition is
-# routed (ECO_STOP_AFTER_ROUTING) and writes its database and lists, and the
-# second (ECO_RESUME, that database) runs the rounds on the extraction, with
-# the start state from ECO_DATABASE.
+# The stage runs in three sessions, each ending with its database and the
+# stage's lists: the edits and the new cells' placement (ECO_STOP_AFTER_EDITS),
+# repair and routing (ECO_STOP_AFTER_ROUTING), and the rounds on the
+# extraction. ECO_RESUME names the database that a session starts from; the
+# start state comes from ECO_DATABASE. The timing graph of the session that
+# made the edits kept the released drivers of redriven nets: it read
+# +21.4 ps after repair where a new session read -264.0 ps.
 set resume [info exists ::env(ECO_RESUME)]
+set resume_stage none
 read_db [expr {$resume ? $::env(ECO_RESUME) : $::env(ECO_DATABASE)}]
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIB_FILES) {
@@ -1065,15 +1069,44 @@ proc repair {setup_margin hold_margin} {
   return $added
 }
 
+proc write_state {stage} {
+  write_db $::env(ECO_REPORT_DIR)/eco1_$stage.odb
+  set file [open $::env(ECO_REPORT_DIR)/eco1_${stage}_state.tcl w]
+  set names {}
+  foreach inst $::created {
+    lappend names [$inst getName]
+  }
+  puts $file [list set resume_stage $stage]
+  puts $file [list set created_names $names]
+  puts $file [list set removed $::removed]
+  puts $file [list set hold_cells $::hold_cells]
+  puts $file [list set slew_buffers $::slew_buffers]
+  close $file
+}
 if {!$resume} {
+  drop_empty_nets
+  write_state edited
+  if {[info exists ::env(ECO_STOP_AFTER_EDITS)]} {
+    exit
+  }
+} else {
+  source [file rootname $::env(ECO_RESUME)]_state.tcl
+  set created {}
+  foreach name $created_names {
+    lappend created [$block findInst $name]
+  }
+  set empty_nets {}
+  utl::info FLW 730 "eco1: resumed from $::env(ECO_RESUME) ($resume_stage), [llength $created] new cells"
+}
+
+if {$resume_stage ne "routed"} {
 # Before routing: every net on the placement estimate. The released
 # extraction keeps the old pins of each changed net, and read with it the
 # patch met setup by 23.6 ps before routing and missed by 273 ps after. The
 # estimate reads the released partition 40 ps better than sign-off, so
 # setup is repaired with ECO_PREROUTE_SETUP_MARGIN_PS and hold with
-# ECO_PREROUTE_HOLD_MARGIN_PS to spare. On the patch it read 379 ps better
-# than sign-off after routing (+56.6 against -322.5 ps), which these margins
-# do not cover.
+# ECO_PREROUTE_HOLD_MARGIN_PS to spare. On the routed patch it read 58 ps
+# better than sign-off (-264.0 against -322.5 ps).
 set spef ""
 estimate_parasitics -placement
 figures "before routing"
@@ -1083,9 +1116,17 @@ set slew_text [sta::redirect_string_end]
 set file [open $::env(ECO_REPORT_DIR)/eco1_slew_before_routing.rpt w]
 puts $file $slew_text
 close $file
-set added [repair $::env(ECO_PREROUTE_SETUP_MARGIN_PS) $::env(ECO_PREROUTE_HOLD_MARGIN_PS)]
-utl::info FLW 716 "eco1: [llength $added] cells added before routing"
-legalize_new
+# Legalizing moves the repair's cells, and the resizer's view goes stale
+# with them (+56.6 ps read after one repair, -264.0 ps in a new session), so
+# each repair is followed by a fresh estimate, up to four times
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set added [repair $::env(ECO_PREROUTE_SETUP_MARGIN_PS) $::env(ECO_PREROUTE_HOLD_MARGIN_PS)]
+  utl::info FLW 716 "eco1: [llength $added] cells added before routing"
+  legalize_new
+  estimate_parasitics -placement
+  lassign [figures "before routing, repair $pass"] setup hold electrical
+  if {$setup >= 0 && $hold >= 0 && !$electrical} break
+}
 figures "before routing, repaired"
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} -digits 1 \
   > $::env(ECO_REPORT_DIR)/eco1_setup_before_routing.rpt
@@ -1095,34 +1136,16 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTING)]} {
 }
 reroute
 
-# The routed database and the stage's lists, from which ECO_RESUME starts
-write_db $::env(ECO_REPORT_DIR)/eco1_routed.odb
-set file [open $::env(ECO_REPORT_DIR)/eco1_routed_state.tcl w]
-set names {}
-foreach inst $created {
-  lappend names [$inst getName]
-}
-puts $file [list set created_names $names]
-puts $file [list set removed $removed]
-puts $file [list set hold_cells $hold_cells]
-puts $file [list set slew_buffers $slew_buffers]
-close $file
+write_state routed
 if {[info exists ::env(ECO_STOP_AFTER_ROUTING)]} {
   exit
 }
 } else {
-  source [file rootname $::env(ECO_RESUME)]_state.tcl
-  set created {}
-  foreach name $created_names {
-    lappend created [$block findInst $name]
-  }
   set routed_once 1
-  set empty_nets {}
   snapshot
   # The incremental global route needs a global route of the session first;
   # over the routed wires it routes no net
   global_route -congestion_iterations 30
-  utl::info FLW 730 "eco1: resumed from $::env(ECO_RESUME), [llength $created] new cells"
 }
 
 # Rounds on the extraction until nothing fails
