@@ -327,7 +327,8 @@ Partition registers (node ``p+1``)
      - ``PASSED``
      - read, read and clear
      - 0
-     - Records passed in sequence on arrival, resynchronizing records included
+     - Records passed on arrival, the first record of a unit and resynchronizing
+       records included
    * - 0x04
      - ``RELEASED``
      - read, read and clear

@@ -776,8 +776,11 @@ Both credit loops take four edges from using a credit to using it again.
 
 With four entries (``LINE_FIFO_DEPTH``) one line can send a record to one
 partition in every cycle. While the other line is idle, the issue arbiter
-takes 14 of them in every 15 cycles, because the timeout scanner goes first
-after 14 cycles without a visit. A merge buffer needs two entries for one
+takes 14 of them in every 15 cycles, since the timeout scanner goes first
+after 14 cycles without a visit, and one fewer each time the scanner visits
+the unit whose record is next: that record cannot follow the visit, and the
+scanner takes the free cycle for its next unit (1,398 in 1,500 cycles in
+every run of one-line-rate-1). A merge buffer needs two entries for one
 record every second cycle from one partition, which is the single-unit rate.
 We use four (``MERGE_DEPTH``), so that one partition alone fills the stream
 for the length of one action, a pass and the up to four held records that it

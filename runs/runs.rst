@@ -359,3 +359,11 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router)
      - 1,583 cells added, 901 removed, 2 resized, 0 moved (sign-off's frozen figures)
      - `part-eco1-3 <part_eco1_3.rst>`_
+
+Measurements outside the flow
+-----------------------------
+
+- `one-line-rate-1 <one_line_rate_1.rst>`_: line A alone into one
+  partition, 1,398 records in 1,500 cycles on release 2.1's RTL and 1,399 on
+  release 2.0's, in each of 18 runs (the specification, Credits and buffer
+  depths).
