@@ -66,6 +66,31 @@ next try ran with that change.
        the first extraction.
      - The repair stopped with RSZ-0074, and the incremental detailed route
        with DRT-1231 (a pin without an access point). Not run again.
+   * - 6 (about 08:00)
+     - Before routing only, in a session of its own from the edited
+       database: -416.7 ps, +39.5 ps after repair with 50 ps to spare, the
+       same when read again in a further session.
+     - The session that made the edits had read +21.4 ps after repair where
+       a new session read -264.0 ps: its timing graph kept the released
+       drivers of redriven nets. The stage now runs in three sessions
+       (edits and placement, repair and routing, rounds), and setup is
+       repaired before routing with 90 ps to spare.
+   * - 7 (08:06)
+     - Before routing: -416.7 ps, +25.1 ps after repair (hold +17.2 ps at
+       SS, +3.7 ps at FF; 110 cells added). Full reroute, clean after 8,396
+       violations at pass 0 (08:37). Round 1 on the extraction, in the
+       third session: setup -74.8 ps (worst path from ``u_regs.timeout[1]``
+       to a state bank's ``wdata_in[51]``, through the copied expiry logic
+       and two released hold buffers), hold -15.5 ps at FF, 4 slew and 1
+       capacitance pins. Its repair read +15.9 ps and 54 hold buffers (55
+       cells added); 490 nets changed.
+     - Detailed routing over the kept wires stopped with DRT-1231 on
+       ``u_issue.s0_payload[4]``/SE, whose net and neighbours the round had
+       not changed (08:42). In a reproduction of the round (same routed
+       database and stage, 15:10), a second detailed route in the same
+       session, after removing that net's wires, crashed (signal 11). Later rounds
+       now keep the global route of unchanged nets and route every net
+       again in detail. Continued as part-eco1-4.
 
 Sign-off of try 4
 -----------------
@@ -113,14 +138,12 @@ RTL adds about 110 ps there before any placement.
 What is open
 ------------
 
-- Setup on the select path. It needs fewer logic levels in the RTL or a
-  patch placed and sized for timing. The stage's repairs after routing stop
-  (EST-0104, RSZ-0074) and its incremental detailed route stops with
-  DRT-1231, which the closing notes answer by removing the wires of the nets
-  named too.
-- The placement estimate read try 4 379 ps better than sign-off after
-  routing, and the stage's in-session reading of its own round (-80.6 ps)
-  was not sign-off's (-322.5 ps). Why the two differ was not read.
+- Setup on the select path, as read on try 4. Try 7's repair before
+  routing in a session of its own took the path off the top of the list
+  (-74.8 ps on the extraction, on another path).
+- Try 4's in-session reading of its own round (-80.6 ps) was not
+  sign-off's (-322.5 ps); that session had made the edits, and its timing
+  graph kept the released drivers of redriven nets (try 6).
 - Electrical: two new drivers over the capacitance limit and one released
   buffer over the fanout limit.
 - The rest of the partition's sign-off (drc, lvs, equiv, power and the

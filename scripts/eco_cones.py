@@ -481,11 +481,30 @@ def main():
     # Released gate outputs by signature, with the redrives in place: a cone
     # stops at a net that the released netlist already computes, and takes
     # the database's net of that name. A redriven net is never reused: its
-    # new driver is being built.
+    # new driver is being built. Nor is a net that a redriven net reaches
+    # through gates: its value follows the new driver, and reused in the new
+    # driver's own cone it closed a combinational loop (a released NAND2 read
+    # by the copied cone of the redriven select that feeds it).
+    downstream = set()
+    stack = list(redrive)
+    while stack:
+        bit = stack.pop()
+        for name, _, _ in old.loads.get(bit, []):
+            if old.is_sequential(name):
+                continue
+            cell = old.cells[name]
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] == "output":
+                    for out in bits:
+                        if isinstance(out, int) and out not in downstream:
+                            downstream.add(out)
+                            stack.append(out)
+    if downstream:
+        print(f"eco_cones: {len(downstream)} released nets follow a redriven one and are not reused")
     released = {}
     for bit, source in old.driver.items():
         if source[0] == "cell" and not old.is_sequential(source[1]) and bit in old.names \
-                and bit not in redrive and not old.suspect(bit):
+                and bit not in redrive and bit not in downstream and not old.suspect(bit):
             if available is None or old.names[bit] in available:
                 released.setdefault(old.signature(bit), old.names[bit])
 

@@ -156,6 +156,18 @@ proc common_start {first second} {
   }
   return $index
 }
+if {![string is integer -strict $::env(ECO_MAX_FANOUT)]} {
+  utl::error FLW 734 "eco1: ECO_MAX_FANOUT is not a number: '$::env(ECO_MAX_FANOUT)'"
+}
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
 proc nearest_net {nets x y clock {name ""}} {
   set best ""
   set best_key {}
@@ -597,6 +609,88 @@ while {$sweeping} {
 }
 utl::info FLW 712 "eco1: [llength $removed] released cells swept"
 
+# Fanout: a released driver that the patch's loads take over the
+# constraints' maximum fanout gives them up (a released buffer with 31 loads
+# took a 32nd). Two or more new loads move behind a new buffer at their
+# centre. A single one moves to the nearest net of the same buffer tree with
+# room: the net before the driving buffer, or a net after a buffer on either.
+# Taking every new load from the nearest net with room instead sent loads to
+# far branches and their registers' outputs (-1,358.1 ps before repair
+# against -416.7).
+proc tree_neighbours {net} {
+  set nets {}
+  set driver [$net getFirstOutput]
+  set parents {}
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      lappend parents [$input getNet]
+      lappend nets [$input getNet]
+    }
+  }
+  foreach level [concat [list $net] $parents] {
+    foreach iterm [$level getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+set fanout_buffers 0
+set fanout_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [net_loads $net] <= $::env(ECO_MAX_FANOUT)} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $position [[$driver getInst] getId]]} continue
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $position [[$iterm getInst] getId]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] >= 2} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "${prefix}fanout_$fanout_buffers"]
+    set buffered [odb::dbNet_create $block "${prefix}fanout_net_$fanout_buffers"]
+    incr fanout_buffers
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_loads {
+      lassign [dict get $position [[$iterm getInst] getId]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    lappend created $buffer
+    dict set position [$buffer getId] [list [expr {$sum_x / [llength $new_loads]}] [expr {$sum_y / [llength $new_loads]}]]
+  } elseif {[llength $new_loads] == 1} {
+    set iterm [lindex $new_loads 0]
+    lassign [dict get $position [[$iterm getInst] getId]] x y
+    set room {}
+    foreach other [tree_neighbours $net] {
+      if {[net_loads $other] < $::env(ECO_MAX_FANOUT)} {
+        lappend room $other
+      }
+    }
+    if {![llength $room]} {
+      utl::warn FLW 736 "eco1: [$net getName] is over the maximum fanout and its tree has no net with room"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [nearest_net $room $x $y 0]
+    incr fanout_moved
+  }
+  if {[net_loads $net] > $::env(ECO_MAX_FANOUT)} {
+    utl::warn FLW 736 "eco1: [$net getName] keeps [net_loads $net] loads"
+  }
+}
+utl::info FLW 735 "eco1: fanout, $fanout_buffers new buffers and $fanout_moved loads moved to another net of their tree"
+
 # Scan: the new flops go into the core chain element nearest to their centre,
 # in nearest-neighbour order, each SI from the element before it
 set scan_flops {}
@@ -807,9 +901,12 @@ legalize_new
 # without a first global route in the session it crashed in
 # updateDirtyRoutes. Later rounds start from that global route: a net whose
 # pins changed, that is new, or that reaches a cell whose master or place
-# changed loses its wires, the global router's incremental round routes it,
-# and the detailed router routes it and mends what it breaks, keeping the
-# other wires.
+# changed gets a new global route from the router's incremental round, the
+# other nets keep theirs, and the detailed router routes every net again
+# from those guides. A detailed route over the kept wires stopped with
+# DRT-1231 on a released pin whose kept wire met it outside this session's
+# access points, and a second detailed route in the same session after that
+# stop crashed.
 proc reroute {} {
   if {!$::routed_once} {
     set destroyed 0
@@ -845,7 +942,6 @@ proc drop_empty_nets {} {
   utl::info FLW 726 "eco1: $emptied empty nets removed"
 }
 proc reroute_changed {} {
-  set destroyed 0
   set touched 0
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -862,17 +958,20 @@ proc reroute_changed {} {
         }
       }
     }
-    if {!$changed} continue
-    incr touched
+    if {$changed} {
+      incr touched
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/eco1_congestion.rpt
+  drop_empty_nets
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr destroyed
     }
   }
-  utl::info FLW 721 "eco1: $touched nets changed, wires of $destroyed removed"
-  global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/eco1_congestion.rpt
-  drop_empty_nets
+  utl::info FLW 721 "eco1: $touched nets changed and routed again globally; every net's wires removed for detailed routing"
 }
 
 proc figures {stage} {
@@ -894,8 +993,8 @@ proc figures {stage} {
   }
   return [list $setup_slack $worst_hold [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
-# Slew: a new driver of a net over the libraries' limit takes the next
-# size of its family, up to three times. Released drivers keep their size,
+# Slew and capacitance: a new driver of a net over the libraries' limit
+# takes the next size of its family, up to three times. Released drivers keep their size,
 # and the resizer's repair_design is not used because it sizes any driver
 # and cannot buffer a net whose loads are marked untouchable (RSZ-3006).
 proc size_new_drivers {} {
@@ -905,7 +1004,7 @@ proc size_new_drivers {} {
   }
   for {set pass 0} {$pass < 3} {incr pass} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators
+    report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set drivers [dict create]
     foreach line [split $text "\n"] {
@@ -970,7 +1069,7 @@ proc size_new_drivers {} {
       }
     }
     set sized [expr {$sized + $buffered}]
-    utl::info FLW 722 "eco1: slew pass [expr {$pass + 1}], [llength [dict values $drivers]] new drivers over the limit, [expr {$sized - $buffered}] sized, $buffered buffered"
+    utl::info FLW 722 "eco1: slew and capacitance pass [expr {$pass + 1}], [llength [dict values $drivers]] new drivers over the limit, [expr {$sized - $buffered}] sized, $buffered buffered"
     if {!$sized} break
   }
 }
