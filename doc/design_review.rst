@@ -400,9 +400,11 @@ test or run has not been run on the ECO.
        3,177 changed nets.
      - medium
      - Every wire is removed and the partition is routed again from a full
-       global route with the flow's layers. Later rounds remove only the
-       wires of changed nets and route them incrementally.
-     - part-eco1-3
+       global route with the flow's layers. Later rounds give the changed
+       nets a new global route and route every net again in detail, since a
+       detailed route over the kept wires stopped with DRT-1231 on a
+       released pin that the round had not touched.
+     - part-eco1-3 (try 7), part-eco1-4
    * - New cells packed into the gaps of one 10 um tile took it from 68% to
        85% of its area, and detailed routing stalled there (500 of 830
        violations at pass 5, 153 left for five passes in part-eco1-2).
@@ -421,10 +423,11 @@ test or run has not been run on the ECO.
      - high
      - Before routing every net takes the placement estimate, which reads
        the released partition 40 ps better than sign-off, and setup is
-       repaired there with 50 ps to spare (-190.8 to +56.6 ps). On the
-       patch the estimate still read 379 ps better than sign-off after
-       routing, so this is not a fix yet.
-     - part-eco1-3 (open)
+       repaired there with 90 ps to spare, in a session that did not make
+       the edits. After routing, the stage's rounds read the extraction:
+       on part-eco1-4's second try its last round and sign-off both read
+       setup +7.4 ps and hold +0.8 ps.
+     - part-eco1-3, part-eco1-4
    * - The session that makes the edits times the redriven nets with their
        released drivers. After one repair it read +21.4 ps where a new
        session read -264.0 ps on the same database, so the repair before
@@ -443,7 +446,35 @@ test or run has not been run on the ECO.
        32 cells, partly through the released select tree, and sign-off
        reads -322.5 ps at SS with 337 endpoints missing.
      - high
-     - Open. The select path needs fewer levels in the RTL (the new terms
-       taken from a register a cycle earlier) or a patch placed and sized
-       for timing; sizing alone did not recover it.
-     - part-eco1-3, sign-off slack check
+     - Repaired before routing in a new session, with 90 ps to spare. The
+       select path no longer leads: sign-off passed slack on part-eco1-4's
+       second try (+7.4 ps), and the stage read +24.8 ps on its third, whose
+       sign-off was not run.
+     - part-eco1-3, part-eco1-4, sign-off slack check
+   * - A released net that a redriven net reaches through gates computes
+       the new value once the redrive is in place, and the cone comparison
+       reused one inside the redriven select's own new cone: a combinational
+       loop of ten cells through the released NAND2 ``_33472_``. Sign-off's
+       structure check found it; equivalence, the RTL comparison and every
+       gate-level bench run failed on it, while slack passed.
+     - high
+     - Nets that a redriven net reaches are never reused (848 on this
+       patch, 79 more gates copied).
+     - ``eco1-cones-cases`` (loop case, which the previous comparison fails),
+       part-eco1-4, sign-off structure and equiv checks
+   * - The stage's extraction drops the detailed router's patches, and the
+       stage wrote its output after the last round's extraction: sign-off
+       read 7,578 Min_Area violations on M2 and 8,982 V1 enclosures.
+     - high
+     - The output is the last routed database, written before any
+       extraction and filled in a session of its own
+       (``flow/abarb_part/eco1_finish.tcl``).
+     - part-eco1-4, sign-off routing and drc checks
+   * - A new load on a released buffer that already drove 31 loads broke
+       the maximum fanout (32).
+     - medium
+     - A released net over the limit gives up its new loads: two or more
+       move behind a new buffer, a single one to the nearest net of the same
+       buffer tree with room. Taking every load from the nearest net with
+       room instead sent loads to far branches (-1,358.1 ps before repair).
+     - part-eco1-4, sign-off electrical check

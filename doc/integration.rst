@@ -855,7 +855,9 @@ An integrator swaps these partition views for release 2.1:
      - written again by ``make top-eco1`` with the new partition GDS and the
        longer segments; the top's netlist is unchanged
 
-Release 2.1 is not released. Its partition routes with no violation but
-misses setup at SS by 322.5 ps on the issue arbiter's select path
-(part-eco1-3), so none of these views is fit for integration yet. What has
-been run is in ``runs/part_eco1_2.rst`` and ``runs/part_eco1_3.rst``.
+Release 2.1 is not released. Its partition routes with no violation, and
+the ECO stage's last round reads setup +24.8 ps at SS but hold -1.6 ps at
+FF on four endpoints (part-eco1-4); sign-off has not been run on that
+database, so none of these views is fit for integration yet. What has been
+run is in ``runs/part_eco1_2.rst``, ``runs/part_eco1_3.rst`` and
+``runs/part_eco1_4.rst``.

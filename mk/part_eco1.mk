@@ -91,13 +91,18 @@ $(ECO1_ROUTED): $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(ECO1_ROU
 	  || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1_route.log; exit 1; }
 	grep -E 'FLW-07(1[4-9]|2[0-9]|30)' $(ECO1_PART_LOGS)/6_eco1_route.log
 
-$(ECO1_PART_WORK)/6_final.odb: $(ECO1_ROUTED) $(PART_ROOT)/flow/abarb_part/eco1.tcl
+$(ECO1_PART_WORK)/6_final.odb: $(ECO1_ROUTED) $(PART_ROOT)/flow/abarb_part/eco1.tcl $(PART_ROOT)/flow/abarb_part/eco1_finish.tcl
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)
 	cp $(PART_RESULTS)/5_route.sdc $(ECO1_PART_RESULTS)/6_1_fill.sdc
 	$(ECO1_PART_ENV) ECO_RESUME=$(ECO1_ROUTED) openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit \
 	  $(PART_ROOT)/flow/abarb_part/eco1.tcl > $(ECO1_PART_LOGS)/6_eco1.log 2>&1 \
 	  || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1.log; exit 1; }
 	grep -E 'FLW-07(1[1-9]|2[0-9]|3[0-9])' $(ECO1_PART_LOGS)/6_eco1.log
+	$(ECO1_PART_ENV) ECO_FINISH_DATABASE=$$(cat $(ECO1_PART_REPORTS)/eco1_last_route.txt) \
+	  openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit \
+	  $(PART_ROOT)/flow/abarb_part/eco1_finish.tcl > $(ECO1_PART_LOGS)/6_eco1_finish.log 2>&1 \
+	  || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1_finish.log; exit 1; }
+	grep -E 'FLW-07(39)' $(ECO1_PART_LOGS)/6_eco1_finish.log
 	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report
 	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
 	for suffix in gds v sdc spef; do cp $(ECO1_PART_RESULTS)/6_final.$$suffix $(ECO1_PART_WORK)/6_final.$$suffix; done

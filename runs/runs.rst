@@ -359,6 +359,16 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router)
      - 1,583 cells added, 901 removed, 2 resized, 0 moved (sign-off's frozen figures)
      - `part-eco1-3 <part_eco1_3.rst>`_
+   * - part-eco1-4
+     - ``abarb_part`` with ECO 1 (the repairs) on the released database (make part-eco1, three tries)
+     - GDS (try 3); sign-off of try 2 only: slack, electrical and frozen pass, a combinational loop fails structure, equivalence and every gate-level run, lost router patches fail routing and DRC (both mended in try 3)
+     - +24.8 (the stage's last round, try 3); +7.4 (sign-off, try 2)
+     - not read
+     - +16.2 at SS, -1.6 at FF (the stage's last round, try 3, 4 endpoints)
+     - no overflow after the full global route
+     - 0 (router)
+     - 1,720 cells added, 907 removed, 19 resized, 0 moved (try 3)
+     - `part-eco1-4 <part_eco1_4.rst>`_
 
 Measurements outside the flow
 -----------------------------

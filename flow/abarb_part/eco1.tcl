@@ -1242,6 +1242,7 @@ if {[info exists ::env(ECO_STOP_AFTER_ROUTING)]} {
 } else {
   set routed_once 1
   snapshot
+  set last_route $::env(ECO_RESUME)
   # The incremental global route needs a global route of the session first;
   # over the routed wires it routes no net
   global_route -congestion_iterations 30
@@ -1293,6 +1294,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   legalize_new
   reroute
+  # The database as the detailed router left it: the extraction of the next
+  # round drops the router's patches (sign-off then read 7,578 Min_Area
+  # violations on M2 and 8,982 via enclosures)
+  set last_route $::env(ECO_REPORT_DIR)/eco1_round_${round}_routed.odb
+  write_db $last_route
   if {$stopped} break
 }
 
@@ -1317,7 +1323,11 @@ set file [open $::env(ECO_REPORT_DIR)/eco1_removed.txt w]
 puts $file [join $removed "\n"]
 close $file
 
-filler_placement [dict keys $fill_masters]
-global_connect
-check_placement
-write_db $::env(ECO_OUTPUT)
+
+# Fill and the output come from the last routed database, in a session of
+# its own (flow/abarb_part/eco1_finish.tcl): this session's database has
+# been extracted since, and has lost the router's patches
+set file [open $::env(ECO_REPORT_DIR)/eco1_last_route.txt w]
+puts $file $last_route
+close $file
+utl::info FLW 737 "eco1: the output comes from $last_route"

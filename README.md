@@ -22,7 +22,7 @@ and their correlation in `doc/parasitics.rst`.
 | Release | What | Commit | State |
 |---|---|---|---|
 | 2.0 | partition part-route-5, top top-route-13 | 3bb59fe | signed off at both levels (`runs/release_2_0.rst`); its history is in `runs/history.rst` |
-| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | not released | RTL, model and bench patches in `eco/`, the bench passing on the patched copy; the partition's ECO routes with no violation but misses setup by 322.5 ps at SS (`runs/part_eco1_3.rst`); the top's ECO stage and sign-off not yet run |
+| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | not released | RTL, model and bench patches in `eco/`, the bench passing on the patched copy; the partition's ECO (part-eco1-4, `runs/part_eco1_4.rst`) routes with no violation and its last round reads setup +24.8 ps at SS but hold -1.6 ps at FF on four endpoints; its sign-off was last run on the previous try, which had a combinational loop (since mended); the top's ECO stage and sign-off not yet run |
 
 Scripts and patches that no build runs stay in `eco/unbuilt`. The release
 2.0.1 candidate's hold round (`release_2_0_1_hold_round.patch`) runs at
@@ -67,13 +67,15 @@ The table gives release 2.0's figures; ECO 1's are in its run record.
 
 ## Open
 
-- ECO 1's partition (`abarb_part_eco1`, part-eco1-3): sign-off reads setup
-  -322.5 ps at SS over 337 endpoints on the issue arbiter's select path,
-  hold -2.0 ps at FF, and two capacitance and one fanout pin over their
-  limits. The repair's eligibility terms add about 110 ps to that path in
-  synthesis, where release 2.0 had 28.6 ps to spare. Until it closes, the
-  ECO's steps of `make signoff` (part-eco1 and its sign-off, and the top's
-  ECO after them) fail, while release 2.0's steps are unchanged.
+- ECO 1's partition (`abarb_part_eco1`, part-eco1-4): the stage's last
+  round reads setup +24.8 ps at SS, hold -1.6 ps at FF on four endpoints
+  and one slew pin; sign-off was not run on that database. On the try
+  before it, sign-off failed structure, equivalence, the gate-level runs,
+  routing and DRC (a combinational loop from the cone comparison, and the
+  router's patches lost to the stage's extraction; both mended since) and
+  passed slack (+7.4 ps). Until it closes, the ECO's steps of `make
+  signoff` (part-eco1 and its sign-off, and the top's ECO after them)
+  fail, while release 2.0's steps are unchanged.
 - ECO 1 at the top (`abarb_top_eco1`): the top's ECO stage (`make top-eco1`)
   and its sign-off have not been run.
 - The pipeline model holds one trailing visit a run (protocol models page).
