@@ -64,7 +64,7 @@ ECO1_PART_ENV := ECO_DATABASE=$(PART_WORK)/6_final.odb ECO_PATCH=$(ECO1_PART_WOR
   LAYER_PARASITICS_FILE=$(PART_KIT_DIR)/layer_rc.tcl ECO_RCX_RULES=$(PART_PLATFORM_DIR)/rcx_patterns.rules \
   ECO_SCAN_CHAINS=$(PART_WORK)/scan_chains.json ECO_SCAN_CHAINS_OUT=$(ECO1_PART_WORK)/scan_chains.json \
   ECO_SPEF=$(PART_WORK)/6_final.spef ECO_FASTROUTE_TCL=$(PART_ROOT)/flow/abarb_part/fastroute.tcl \
-  $(foreach layer,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(layer)=$(shell sed -n 's/^export $(layer) = //p' $(PART_CONFIG))) ECO_MAX_FANOUT=$(shell sed -n 's/^set_max_fanout \([0-9]*\) .*/\1/p' $(PART_ROOT)/flow/abarb_part/func.sdc) ECO_PREROUTE_SETUP_MARGIN_PS=90 ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=0 ECO_NEW_CELL_PADDING=1 ECO_PLACE_DENSITY=0.70 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
+  $(foreach layer,MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(layer)=$(shell sed -n 's/^export $(layer) = //p' $(PART_CONFIG))) ECO_MAX_FANOUT=$(shell sed -n 's/^set_max_fanout \([0-9]*\) .*/\1/p' $(PART_ROOT)/flow/abarb_part/func.sdc) ECO_PREROUTE_SETUP_MARGIN_PS=90 ECO_PREROUTE_HOLD_MARGIN_PS=3 ECO_HOLD_MARGIN_PS=5 ECO_ROUNDS=4 ECO_NEW_CELL_PADDING=1 ECO_PLACE_DENSITY=0.70 ECO_REPORT_DIR=$(ECO1_PART_REPORTS) ECO_OUTPUT=$(ECO1_PART_RESULTS)/6_1_fill.odb
 
 # The stage's first session makes the edits and places the new cells, its
 # second repairs and routes from that database, and its third runs the
@@ -125,7 +125,9 @@ part-eco1-frozen:
 
 # The cone comparison on small cases: a restructured cone compares equal and
 # a new register is found, a redriven select's new cone reads no released
-# net that follows the select, and a new port must stop it
+# net that follows the select, a cone that differs only in a case that
+# random values never set is found and no released net of that kind is
+# reused, and a new port must stop it
 ECO1_CASE_DIR := $(ECO1_PART_WORK)/cases
 .PHONY: eco1-cones-cases
 eco1-cones-cases:
@@ -157,6 +159,15 @@ eco1-cones-cases:
 	  || { echo "eco1-cones-cases: the loop case did not copy both gates"; exit 1; }
 	@if grep -q '"released_net"' $(ECO1_CASE_DIR)/loop_patch.json; then \
 	  echo "eco1-cones-cases: the select's new driver reads a released net that follows the select (a loop)"; exit 1; fi
+	@for case in rare_released rare_patched; do \
+	  yosys -q -p "$(ECO1_YOSYS_LIBS) read_verilog $(PART_ROOT)/tests/cases/eco_cones_$$case.v; hierarchy -top eco_case; write_json $(ECO1_CASE_DIR)/$$case.json" || exit 1; \
+	done
+	python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/rare_released.json $(ECO1_CASE_DIR)/rare_patched.json \
+	  $(ECO1_CASE_DIR)/rare_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) | tee $(ECO1_CASE_DIR)/rare.log
+	@grep -q "2 changed (2 on released registers)" $(ECO1_CASE_DIR)/rare.log \
+	  || { echo "eco1-cones-cases: a register whose cone differs only where k is all ones was read as unchanged"; exit 1; }
+	@if grep -q '"released_net"' $(ECO1_CASE_DIR)/rare_patch.json; then \
+	  echo "eco1-cones-cases: the patch reuses a released net that differs from its copy where k is all ones"; exit 1; fi
 	@if python3 $(PART_ROOT)/scripts/eco_cones.py $(ECO1_CASE_DIR)/released.json $(ECO1_CASE_DIR)/port_added.json \
 	  $(ECO1_CASE_DIR)/port_added_patch.json $(addprefix --liberty ,$(ECO1_LIBERTY)) > $(ECO1_CASE_DIR)/port_added.log 2>&1; then \
 	  echo "eco1-cones-cases: a new port passed"; exit 1; fi

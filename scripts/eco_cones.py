@@ -6,8 +6,13 @@ compares, endpoint by endpoint, the logic cone in front of every register
 input, clock-gate input, macro input and output port. A cone is compared by
 its value under random values of its leaves (register and macro outputs,
 input ports and constants), which synthesis restructuring does not change.
-Sign-off's equivalence check then proves the patched database against the
-patched synthesis. Where an endpoint differs, both cones are walked back
+Random values miss a difference that only a rare case makes (a count at
+zero, one unit's decode), so every decision that rests on two cones being
+equal (an endpoint left alone, an endpoint that a redrive mends, a released
+net reused) is also proved by ABC's SAT sweep (yosys-abc), and one that is
+not proved is taken as a difference. Sign-off's equivalence check then
+proves the patched database against the patched synthesis. Where an
+endpoint differs, both cones are walked back
 together through gates of the same cell type, and a released net whose new
 function is all that differs there takes a new driver (a redrive), so the
 released gates behind it stay. Every other endpoint that differs, and every
@@ -21,8 +26,11 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 # Lanes of the random simulation: a decode of one 8-bit address value is
 # hit in about 16 of them
@@ -142,8 +150,8 @@ class Netlist:
         """The cone's value under random leaf values in every lane: equal
         functions give equal values. Two different functions that differ
         only on a rare input can share one, so a cone that reaches a new
-        register counts as changed in any case, and sign-off's equivalence
-        check proves the result."""
+        register counts as changed in any case, and equal values are
+        proved (prove) before the patch relies on them."""
         key = bit if isinstance(bit, int) else ("c", bit)
         if key in self.memo:
             return self.memo[key]
@@ -227,6 +235,105 @@ class Netlist:
                 for index, bit in enumerate(entry["bits"]):
                     found[("port", port, index)] = bit
         return found
+
+
+# Conflicts that the proof may spend on one pair of nodes; a pair left
+# undecided counts as differing
+PROOF_CONFLICTS = 100000
+TABLES = {}
+
+
+def truth_table(cell_type, pin, inputs):
+    """On-set rows of a cell output over its input pins, for BLIF"""
+    key = (cell_type, pin, tuple(inputs))
+    if key not in TABLES:
+        rows = []
+        for value in range(1 << len(inputs)):
+            values = {name: MASK if value >> (len(inputs) - 1 - index) & 1 else 0
+                      for index, name in enumerate(inputs)}
+            if FUNCTIONS[(cell_type, pin)](values) & 1:
+                rows.append(format(value, f"0{len(inputs)}b") if inputs else "")
+        TABLES[key] = rows
+    return TABLES[key]
+
+
+def prove(old, new, pairs, substitute=None):
+    """Indices of the pairs (old bit, new bit) whose functions of the shared
+    leaves are proved equal by ABC's SAT sweep. The released side may take
+    new drivers (substitute: released bit to patched bit). Random values
+    cannot tell functions apart that differ only in a rare case, so every
+    decision that rests on equal functions is proved here; a pair that is
+    not proved counts as differing."""
+    if not pairs:
+        return set()
+    substitute = substitute or {}
+    lines = []
+    inputs = {}
+    done = set()
+
+    def node(side, bit):
+        netlist = old if side == "o" else new
+        if side == "o" and bit in substitute:
+            return node("n", substitute[bit])
+        leaf = netlist.leaf(bit)
+        if leaf is not None:
+            if leaf[0] == "const" and leaf[1] in ("0", "1"):
+                return "const" + leaf[1]
+            if leaf[0] in ("const", "undriven"):
+                leaf = (leaf[0], side, bit)
+            name = "i" + hashlib.sha1(repr(leaf).encode()).hexdigest()[:16]
+            inputs[name] = 1
+            return name
+        return f"{side}{bit}"
+
+    stack = [("o", pair[0]) for pair in pairs] + [("n", pair[1]) for pair in pairs]
+    while stack:
+        side, current = stack.pop()
+        if not isinstance(current, int):
+            continue
+        if side == "o" and current in substitute:
+            stack.append(("n", substitute[current]))
+            continue
+        netlist = old if side == "o" else new
+        if (side, current) in done or netlist.leaf(current) is not None:
+            continue
+        done.add((side, current))
+        _, name, out_pin, _ = netlist.driver[current]
+        cell = netlist.cells[name]
+        pins = sorted(pin for pin in cell["connections"] if cell["port_directions"][pin] == "input")
+        fanin = [cell["connections"][pin][0] for pin in pins]
+        lines.append(".names " + " ".join([node(side, b) for b in fanin] + [f"{side}{current}"]))
+        lines.extend(f"{row} 1" if pins else "1" for row in truth_table(cell["type"], out_pin, pins))
+        stack.extend((side, b) for b in fanin)
+    outputs = []
+    for index, (old_bit, new_bit) in enumerate(pairs):
+        outputs.append(f"m{index}")
+        first, second = node("o", old_bit), node("n", new_bit)
+        if first == second:
+            lines.append(f".names m{index}")
+        else:
+            lines.append(f".names {first} {second} m{index}")
+            lines.extend(["10 1", "01 1"])
+    with tempfile.TemporaryDirectory() as folder:
+        blif = os.path.join(folder, "miter.blif")
+        aig = os.path.join(folder, "swept.aig")
+        with open(blif, "w") as handle:
+            handle.write(".model miter\n.inputs " + " ".join(sorted(inputs)) + "\n")
+            handle.write(".outputs " + " ".join(outputs) + "\n")
+            handle.write(".names const0\n.names const1\n1\n")
+            handle.write("\n".join(lines) + "\n.end\n")
+        result = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; &get; &fraig -x -C {PROOF_CONFLICTS}; "
+                                 f"&st; &w {aig}"], capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(aig):
+            sys.exit(f"eco_cones: the proof did not run: {result.stdout[-500:]} {result.stderr[-500:]}")
+        with open(aig, "rb") as handle:
+            header = handle.readline().split()
+            if header[0] != b"aig" or int(header[4]) != len(pairs):
+                sys.exit(f"eco_cones: the proof's result has {header[4:5]} outputs for {len(pairs)} pairs")
+            for _ in range(int(header[3])):
+                handle.readline()
+            literals = [int(handle.readline()) for _ in range(len(pairs))]
+    return {index for index, literal in enumerate(literals) if literal == 0}
 
 
 def main():
@@ -327,6 +434,14 @@ def main():
             sys.exit(f"eco_cones: endpoint {key} has no released counterpart")
         if new.signature(bit) != old.signature(old_ends[key]) or reaches_new(bit):
             changed.append(key)
+    # Endpoints that read the same under random values are proved equal;
+    # the rest change (a register whose new function differs only where a
+    # unit's count is zero read the same in every lane)
+    alike = [key for key in sorted(new_ends, key=repr) if key not in changed and key in old_ends]
+    proved = prove(old, new, [(old_ends[key], new_ends[key]) for key in alike])
+    unproved = [key for index, key in enumerate(alike) if index not in proved]
+    print(f"eco_cones: {len(alike)} endpoints read alike, {len(proved)} proved equal, {len(unproved)} not")
+    changed = sorted(changed + unproved, key=repr)
     changed_ports = [key for key in changed if key[0] == "port"]
     if changed_ports:
         sys.exit(f"eco_cones: output ports change behaviour: {changed_ports[:5]}")
@@ -431,6 +546,24 @@ def main():
                         stack.extend(bits)
         return nets
 
+    def follow(bits):
+        """Released nets that the given nets reach through gates"""
+        reached = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            for name, _, _ in old.loads.get(bit, []):
+                if old.is_sequential(name):
+                    continue
+                cell = old.cells[name]
+                for pin, outs in cell["connections"].items():
+                    if cell["port_directions"][pin] == "output":
+                        for out in outs:
+                            if isinstance(out, int) and out not in reached:
+                                reached.add(out)
+                                stack.append(out)
+        return reached
+
     plain_memo = old.memo
     plain_signatures = {key: old.signature(bit) for key, bit in old_ends.items()}
     while True:
@@ -456,8 +589,18 @@ def main():
                         and not old.suspect(other):
                     redrive[other] = source
         old.memo = {bit: new.signature(source) for bit, source in redrive.items()}
+        # An endpoint that the patch leaves alone is broken where its value
+        # changes under random values, or where a redriven net reaches it
+        # and its released cone with the new drivers in place is not proved
+        # equal, since random values miss a difference that only a rare case
+        # makes
+        reached = set(redrive) | follow(redrive)
         broken = [key for key, bit in old_ends.items()
                   if key not in changed and key in new_ends and old.signature(bit) != plain_signatures[key]]
+        behind = [key for key, bit in old_ends.items()
+                  if key not in changed and key in new_ends and key not in broken and bit in reached]
+        proved = prove(old, new, [(old_ends[key], new_ends[key]) for key in behind], redrive)
+        broken += [key for index, key in enumerate(behind) if index not in proved]
         if not broken:
             break
         barred = set()
@@ -466,12 +609,16 @@ def main():
         if not barred - forbidden:
             sys.exit(f"eco_cones: redrives break {broken[:3]} and none of them can be barred")
         forbidden |= barred
-    still_changed = []
-    for key in changed:
-        if key[0] == "register" and key[1] not in added_registers and redrive and \
-                old.signature(old_ends[key]) == new.signature(new_ends[key]):
-            continue
-        still_changed.append(key)
+    # A changed endpoint follows from the redrives where the released cone
+    # with the new drivers in place is proved equal to the patched one
+    follows = [key for key in changed
+               if key[0] == "register" and key[1] not in added_registers and redrive and
+               old.signature(old_ends[key]) == new.signature(new_ends[key])]
+    proved = prove(old, new, [(old_ends[key], new_ends[key]) for key in follows], redrive)
+    if len(proved) != len(follows):
+        print(f"eco_cones: {len(follows) - len(proved)} endpoints read alike with the redrives but are not proved")
+    following = {key for index, key in enumerate(follows) if index in proved}
+    still_changed = [key for key in changed if key not in following]
     if redrive:
         print(f"eco_cones: {len(redrive)} released nets redriven, "
               f"{len(changed) - len(still_changed)} changed endpoints follow from them")
@@ -485,28 +632,23 @@ def main():
     # through gates: its value follows the new driver, and reused in the new
     # driver's own cone it closed a combinational loop (a released NAND2 read
     # by the copied cone of the redriven select that feeds it).
-    downstream = set()
-    stack = list(redrive)
-    while stack:
-        bit = stack.pop()
-        for name, _, _ in old.loads.get(bit, []):
-            if old.is_sequential(name):
-                continue
-            cell = old.cells[name]
-            for pin, bits in cell["connections"].items():
-                if cell["port_directions"][pin] == "output":
-                    for out in bits:
-                        if isinstance(out, int) and out not in downstream:
-                            downstream.add(out)
-                            stack.append(out)
+    downstream = follow(redrive)
     if downstream:
         print(f"eco_cones: {len(downstream)} released nets follow a redriven one and are not reused")
     released = {}
+    released_bits = {}
     for bit, source in old.driver.items():
         if source[0] == "cell" and not old.is_sequential(source[1]) and bit in old.names \
                 and bit not in redrive and bit not in downstream and not old.suspect(bit):
             if available is None or old.names[bit] in available:
                 released.setdefault(old.signature(bit), old.names[bit])
+                released_bits.setdefault(old.signature(bit), bit)
+    # Patched nets whose released namesake by signature is not proved equal
+    unreusable = set()
+
+    def reusable(bit):
+        return isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released \
+            and bit not in redrive_sources and bit not in unreusable and not new.suspect(bit)
 
     # Copy the cones: every gate between a changed endpoint and its leaves
     gates = {}
@@ -514,8 +656,7 @@ def main():
     net_names = {}
 
     def net_of(bit):
-        if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released \
-                and bit not in redrive_sources and not new.suspect(bit):
+        if reusable(bit):
             return {"released_net": released[new.signature(bit)]}
         leaf = new.leaf(bit)
         if leaf is not None:
@@ -543,42 +684,56 @@ def main():
     # A released net takes few new loads: one that a copied cone would load
     # more heavily (a shared decode term, say) is copied instead, since its
     # driver is sized and placed for its released loads
+    def copy_cones():
+        """The copied gates in order, and the nets that they and the
+        endpoints read"""
+        while True:
+            gates.clear()
+            order.clear()
+            stack = [new_ends[key] for key in changed] + sorted(redrive_sources)
+            seen = set()
+            while stack:
+                bit = stack.pop()
+                if not isinstance(bit, int) or bit in seen or new.leaf(bit) is not None:
+                    continue
+                if reusable(bit):
+                    continue
+                seen.add(bit)
+                _, name, _, _ = new.driver[bit]
+                if name in gates:
+                    continue
+                gates[name] = f"{args.prefix}{len(gates)}"
+                order.append(name)
+                cell = new.cells[name]
+                for pin, bits in cell["connections"].items():
+                    if cell["port_directions"][pin] == "input":
+                        stack.extend(bits)
+            reuse = {}
+            inputs = [new_ends[key] for key in changed] + [b for b in redrive_sources if new.leaf(b) is not None]
+            for name in order + [new.registers[register] for register in added_registers]:
+                cell = new.cells[name]
+                inputs += [b for pin, bits in cell["connections"].items()
+                           if cell["port_directions"][pin] == "input" for b in bits]
+            for bit in inputs:
+                if reusable(bit):
+                    reuse[new.signature(bit)] = reuse.get(new.signature(bit), 0) + 1
+            crowded = [signature for signature, loads in reuse.items() if loads > MAX_REUSE_LOADS]
+            if not crowded:
+                return inputs
+            for signature in crowded:
+                del released[signature]
+
+    # Every reuse is proved; a net that is not is copied, and the cones are
+    # walked again
     while True:
-        gates.clear()
-        order.clear()
-        stack = [new_ends[key] for key in changed] + sorted(redrive_sources)
-        seen = set()
-        while stack:
-            bit = stack.pop()
-            if not isinstance(bit, int) or bit in seen or new.leaf(bit) is not None:
-                continue
-            if new.signature(bit) in released and bit not in redrive_sources and not new.suspect(bit):
-                continue
-            seen.add(bit)
-            _, name, _, _ = new.driver[bit]
-            if name in gates:
-                continue
-            gates[name] = f"{args.prefix}{len(gates)}"
-            order.append(name)
-            cell = new.cells[name]
-            for pin, bits in cell["connections"].items():
-                if cell["port_directions"][pin] == "input":
-                    stack.extend(bits)
-        reuse = {}
-        inputs = [new_ends[key] for key in changed] + [b for b in redrive_sources if new.leaf(b) is not None]
-        for name in order + [new.registers[register] for register in added_registers]:
-            cell = new.cells[name]
-            inputs += [b for pin, bits in cell["connections"].items()
-                       if cell["port_directions"][pin] == "input" for b in bits]
-        for bit in inputs:
-            if isinstance(bit, int) and new.leaf(bit) is None and new.signature(bit) in released \
-                    and not new.suspect(bit):
-                reuse[new.signature(bit)] = reuse.get(new.signature(bit), 0) + 1
-        crowded = [signature for signature, loads in reuse.items() if loads > MAX_REUSE_LOADS]
-        if not crowded:
+        inputs = copy_cones()
+        used = sorted({bit for bit in inputs if reusable(bit)})
+        proved = prove(old, new, [(released_bits[new.signature(bit)], bit) for bit in used])
+        refused = [bit for index, bit in enumerate(used) if index not in proved]
+        print(f"eco_cones: {len(used)} released nets reused, {len(refused)} of them not proved equal")
+        if not refused:
             break
-        for signature in crowded:
-            del released[signature]
+        unreusable.update(refused)
 
     instances = []
     for name in order:

@@ -994,8 +994,10 @@ proc figures {stage} {
   return [list $setup_slack $worst_hold [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 # Slew and capacitance: a new driver of a net over the libraries' limit
-# takes the next size of its family, up to three times. Released drivers keep their size,
-# and the resizer's repair_design is not used because it sizes any driver
+# takes the next size of its family, up to three times. Released drivers keep their size
+# and place, and may only take their faster twin of the same width (an LVT
+# INVx1 read 0.8 ps over the slew limit at a released output buffer after a
+# full detailed route). The resizer's repair_design is not used because it sizes any driver
 # and cannot buffer a net whose loads are marked untouchable (RSZ-3006).
 proc size_new_drivers {} {
   set new_ids [dict create]
@@ -1007,14 +1009,24 @@ proc size_new_drivers {} {
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set drivers [dict create]
+    set swapped 0
     foreach line [split $text "\n"] {
       if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
       set pin [get_pins -quiet $name]
       if {![llength $pin]} continue
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
         set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
-        if {$inst ne "NULL" && [dict exists $new_ids [$inst getId]]} {
+        if {$inst eq "NULL"} continue
+        if {[dict exists $new_ids [$inst getId]]} {
           dict set drivers [$inst getId] $inst
+          continue
+        }
+        set master [$inst getMaster]
+        if {![regexp {^(.+)_ASAP7_75t_L$} [$master getName] -> stem]} continue
+        set twin [$::db findMaster ${stem}_ASAP7_75t_SL]
+        if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
+          replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${stem}_ASAP7_75t_SL] 0]
+          incr swapped
         }
       }
     }
@@ -1057,7 +1069,7 @@ proc size_new_drivers {} {
     }
     # A sized or buffered net's parasitics are stale, and the resizer
     # refuses to start on stale parasitics (EST-0104)
-    if {$sized || $buffered} {
+    if {$sized || $buffered || $swapped} {
       if {$buffered} {
         legalize_new
       }
@@ -1068,8 +1080,8 @@ proc size_new_drivers {} {
         }
       }
     }
-    set sized [expr {$sized + $buffered}]
-    utl::info FLW 722 "eco1: slew and capacitance pass [expr {$pass + 1}], [llength [dict values $drivers]] new drivers over the limit, [expr {$sized - $buffered}] sized, $buffered buffered"
+    set sized [expr {$sized + $buffered + $swapped}]
+    utl::info FLW 722 "eco1: slew and capacitance pass [expr {$pass + 1}], [llength [dict values $drivers]] new drivers over the limit, [expr {$sized - $buffered - $swapped}] sized, $buffered buffered, $swapped released drivers swapped to SLVT"
     if {!$sized} break
   }
 }
@@ -1248,10 +1260,16 @@ if {[info exists ::env(ECO_STOP_AFTER_ROUTING)]} {
   global_route -congestion_iterations 30
 }
 
-# Rounds on the extraction until nothing fails
+# Rounds on the extraction until nothing fails, up to ECO_ROUNDS extractions
+# with a repair and a route after each but the last. Each round routes every
+# net again in detail, which moved hold by a few ps at endpoints that the
+# round had left alone (try 3 of part-eco1-4: -1.1 ps mended, -1.6 ps after
+# the route at others, with 45 endpoints at FF within 6 ps), so hold is
+# repaired to ECO_HOLD_MARGIN_PS and the rounds stop once nothing fails.
 define_process_corner -ext_model_index 0 X
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
-for {set round 1} {$round <= 3} {incr round} {
+set rounds $::env(ECO_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $::env(ECO_REPORT_DIR)/eco1_round.spef
   set spef $::env(ECO_REPORT_DIR)/eco1_round.spef
@@ -1262,8 +1280,8 @@ for {set round 1} {$round <= 3} {incr round} {
     > $::env(ECO_REPORT_DIR)/eco1_setup_round_$round.rpt
   report_checks -path_delay min -corner fast -group_path_count 5 -format full -fields {fanout cap slew} -digits 1 \
     > $::env(ECO_REPORT_DIR)/eco1_hold_round_$round.rpt
-  if {$setup >= 0 && $hold >= $hold_margin && !$electrical} break
-  if {$round == 3} {
+  if {$setup >= 0 && $hold >= 0 && !$electrical} break
+  if {$round == $rounds} {
     utl::warn FLW 715 "eco1: violations remain after the last round"
     break
   }

@@ -94,7 +94,8 @@ The table gives release 2.0's figures; ECO 1's are in its run record.
 
 The project needs the installed `signoff` command (sign-off of every level),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog and, for
+read_slang and its ABC (`yosys-abc`, which ECO 1's cone comparison runs to
+prove cones equal), OpenROAD, OpenSTA, Verilator, Icarus Verilog and, for
 `make model` only, the Debian package `rumur`. The scan shift simulation runs
 the final netlists in Verilator with cell models that Yosys writes from the
 kit's Liberty at run time.
