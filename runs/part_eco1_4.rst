@@ -1,5 +1,5 @@
-part-eco1-4: ECO 1 with three-session rounds, loop found and mended, hold short by 1.6 ps
-======================================================================================
+part-eco1-4: ECO 1 with three-session rounds, loop found and mended, hold short by 1.6 ps, patch not equivalent
+===============================================================================================================
 
 part-eco1-4 is ``make part-eco1`` (``ECO1_PART_THREADS=8``) on release 2.0's
 partition (6_final.odb ea186f90..., as part-eco1-3) on the AMD EPYC machine
@@ -62,15 +62,40 @@ Tries
        clock 77 ps after the launch), and one slew pin. Sign-off was not
        run on this database.
 
+Sign-off of try 3
+-----------------
+
+``signoff run signoff/abarb_part_eco1.toml -j 4`` on try 3's database,
+2026-12-30 21:32 to 21:51, on the same machine: SIGNOFF FAIL, 22 checks
+passed, routing (no Min_Area left), drc and lvs among them, so the finish
+session mended try 2's layout failures; structure found no loop. Failed:
+
+- slack: hold at FF -1.586 ps, 5 of 11,925 endpoints (the stage's reading);
+  electrical: ``output1013/A`` at 0.3208 ns against 0.32 ns, driven by a
+  released LVT ``INVx1``.
+- equiv and rtl: 115 registers (``u_issue.b_first``,
+  ``u_issue.s0_seq_upper_less[24..29]``, ``u_seq_pipe.unit_valid`` of
+  most units, ``u_seq_pipe.forward_state[13,20,24]``) and 6 register-file
+  write pins differ. The same 115 and 6 differ on the database that the
+  stage's edits alone wrote, so the patch was wrong, not the repair or the
+  route. Cause: the cone comparison judges cones equal by random values,
+  and missed differences that only rare cases make. 112 of the endpoints
+  were taken as mended by the redrives. Three of the reused released nets
+  (behind ``forward_state[13,20,24]``) were not equal to their copies.
+- gatesim (workload, loss, overflow: wrong or missing records on the final
+  netlist), power and ir (their workload run fails the same way), record
+  (no row, since this was not a ``--record`` run).
+
+The comparison now proves each of those decisions with ABC and takes any
+that it cannot prove as a difference. Its next database is part-eco1-5.
+
 What is open
 ------------
 
-- Hold at FF on try 3 (-1.6 ps at the stage's reading) and one slew pin;
-  a scripted hold ECO on the routed database (delay cells at the four
-  endpoints, their nets routed again) was not written.
-- Sign-off of try 3's database was not run, so its equivalence, gate-level
-  runs, routing and DRC, which failed on try 2, are not known.
-- The top's ECO stage and its sign-off were not run.
+- This run is superseded by part-eco1-5, which has a new patch. Try 3's
+  hold and slew misses are mended there by the rounds (hold repaired to
+  5 ps, up to four extractions) and by the faster twin of a released
+  driver.
 - Each round's full detailed reroute moves every wire, so a round's repair
   is judged again on new wires (try 3's third round read hold worse than
   the second). Three rounds were not enough on try 3.

@@ -361,8 +361,8 @@ router's total, from a route of the placed database without a clock tree.
      - `part-eco1-3 <part_eco1_3.rst>`_
    * - part-eco1-4
      - ``abarb_part`` with ECO 1 (the repairs) on the released database (make part-eco1, three tries)
-     - GDS (try 3); sign-off of try 2 only: slack, electrical and frozen pass, a combinational loop fails structure, equivalence and every gate-level run, lost router patches fail routing and DRC (both mended in try 3)
-     - +24.8 (the stage's last round, try 3); +7.4 (sign-off, try 2)
+     - GDS (try 3); sign-off of try 2: slack, electrical and frozen pass, a combinational loop fails structure, equivalence and every gate-level run, lost router patches fail routing and DRC (both mended in try 3); sign-off of try 3: 22 checks pass, routing, drc, lvs and structure among them; the patch fails equivalence (115 registers, 6 macro inputs; mended for part-eco1-5), hold at FF -1.586 ps, one slew pin
+     - +24.8 (the stage's last round and sign-off, try 3); +7.4 (sign-off, try 2)
      - not read
      - +16.2 at SS, -1.6 at FF (the stage's last round, try 3, 4 endpoints)
      - no overflow after the full global route

@@ -1093,7 +1093,10 @@ proc size_new_drivers {} {
 # cell costs them about 30 ps of setup.
 set hold_cells 0
 set slew_buffers 0
-proc pad_hold {} {
+# With a setup floor (before routing), an endpoint whose setup slack is
+# under the floor plus a delay cell's worst delay at SS (150 ps, read at a
+# register file's write pin) is left to the rounds.
+proc pad_hold {{setup_floor ""}} {
   set master [$::db findMaster HB4xp67_ASAP7_75t_L]
   for {set pass 0} {$pass < 3} {incr pass} {
     set pins [dict create]
@@ -1104,6 +1107,13 @@ proc pad_hold {} {
         # Output ports have no cell to pad
         if {[string first / [get_full_name $pin]] < 0} continue
         dict set pins [get_full_name $pin] $pin
+      }
+    }
+    if {$setup_floor ne ""} {
+      foreach name [dict keys $pins] {
+        if {[get_property [dict get $pins $name] slack_max] < $setup_floor + 150} {
+          dict unset pins $name
+        }
       }
     }
     if {![dict size $pins]} return
@@ -1139,7 +1149,7 @@ proc pad_hold {} {
 
 # Repair with new cells alone: the new drivers are sized for slew, and hold
 # is repaired by buffers, which the resizer inserts on the endpoints' nets
-proc repair {setup_margin hold_margin} {
+proc repair {setup_margin hold_margin {hold_setup_margin 0}} {
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] 1
@@ -1154,7 +1164,7 @@ proc repair {setup_margin hold_margin} {
   for {set pass 0} {$pass < 3} {incr pass} {
     repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_gate_cloning -skip_buffer_removal \
       -skip_pin_swap -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
     set reverted 0
     foreach inst [$::block getInsts] {
       set name [$inst getName]
@@ -1169,7 +1179,7 @@ proc repair {setup_margin hold_margin} {
     utl::info FLW 729 "eco1: repair pass [expr {$pass + 1}], $reverted released cells back to their released width"
     if {!$reverted} break
   }
-  pad_hold
+  pad_hold [expr {$hold_setup_margin > 0 ? $hold_setup_margin : ""}]
   set added {}
   foreach inst [$::block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -1229,14 +1239,19 @@ puts $file $slew_text
 close $file
 # Legalizing moves the repair's cells, and the resizer's view goes stale
 # with them (+56.6 ps read after one repair, -264.0 ps in a new session), so
-# each repair is followed by a fresh estimate, up to four times
+# each repair is followed by a fresh estimate, up to four times, until setup
+# keeps half its margin. Hold repair may not take setup below that half: with
+# no floor, buffers at the register files' write pins, whose new cones are
+# also the longest paths, took setup from +90.8 to +7.7 ps (part-eco1-5),
+# where routing had cost try 3 of part-eco1-4 167 ps.
+set keep [expr {$::env(ECO_PREROUTE_SETUP_MARGIN_PS) / 2.0}]
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set added [repair $::env(ECO_PREROUTE_SETUP_MARGIN_PS) $::env(ECO_PREROUTE_HOLD_MARGIN_PS)]
+  set added [repair $::env(ECO_PREROUTE_SETUP_MARGIN_PS) $::env(ECO_PREROUTE_HOLD_MARGIN_PS) $keep]
   utl::info FLW 716 "eco1: [llength $added] cells added before routing"
   legalize_new
   estimate_parasitics -placement
   lassign [figures "before routing, repair $pass"] setup hold electrical
-  if {$setup >= 0 && $hold >= 0 && !$electrical} break
+  if {$setup >= $keep && $hold >= 0 && !$electrical} break
 }
 figures "before routing, repaired"
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} -digits 1 \
