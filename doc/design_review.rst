@@ -462,6 +462,24 @@ test or run has not been run on the ECO.
        patch, 79 more gates copied).
      - ``eco1-cones-cases`` (loop case, which the previous comparison fails),
        part-eco1-4, sign-off structure and equiv checks
+   * - The cone comparison judges two cones equal when they agree under
+       4,096 random values of their leaves, and random values miss a
+       difference that only a rare case makes. On part-eco1-4's third try
+       sign-off's equivalence check found 115 registers and 6 register-file
+       write pins differing from the patched synthesis, and the database of
+       the edits alone differed the same way: 112 endpoints taken as mended
+       by the redrives were not, and three reused released nets were not
+       equal to their copies. The gate-level runs then lost or misordered
+       records.
+     - high
+     - Every decision that rests on equal cones (an endpoint left alone, an
+       endpoint mended by the redrives, an untouched endpoint behind a
+       redrive, a released net reused) is proved by ABC's SAT sweep, and one
+       that is not proved counts as a difference: 466 changed endpoints and
+       1,822 gates copied, and the edited database passes sign-off's
+       equivalence check.
+     - ``eco1-cones-cases`` (rare case, which the previous comparison
+       fails), part-eco1-5, sign-off equiv and rtl checks
    * - The stage's extraction drops the detailed router's patches, and the
        stage wrote its output after the last round's extraction: sign-off
        read 7,578 Min_Area violations on M2 and 8,982 V1 enclosures.

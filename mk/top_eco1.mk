@@ -79,7 +79,9 @@ $(ECO1_TOP_RESULTS)/6_final.odb: $(ECO1_TOP_WORK)/stamps/top.sum
 	cp $(ECO1_TOP_START)/6_final.sdc $(ECO1_TOP_RESULTS)/6_1_fill.sdc
 	cp $(ECO1_TOP_START)/6_final.sdc $(ECO1_TOP_RESULTS)/6_final.sdc
 	$(ECO1_TOP_ORFS) do-6_report
-	@grep -E '^(tns|worst slack)' $(ECO1_TOP_WORK)/reports/6_finish.rpt
+	@# The top's flow sets SKIP_REPORT_METRICS, so the report writes no slack
+	@# figures (sign-off times the top); its cell count is shown
+	@grep -E '^  Total ' $(ECO1_TOP_WORK)/logs/6_report.log
 	@if cmp -s $(ECO1_TOP_RESULTS)/6_final.odb $(ECO1_TOP_START)/6_final.odb; then \
 	  echo "top-eco1: the final report wrote the released database back unchanged"; \
 	else echo "top-eco1: the final report rewrote the database; the released one is kept"; fi
