@@ -91,7 +91,15 @@ $(ECO1_ROUTED): $(ECO1_PART_WORK)/patch.json $(PART_WORK)/6_final.odb $(ECO1_ROU
 	  || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1_route.log; exit 1; }
 	grep -E 'FLW-07(1[4-9]|2[0-9]|30)' $(ECO1_PART_LOGS)/6_eco1_route.log
 
-$(ECO1_PART_WORK)/6_final.odb: $(ECO1_ROUTED) $(PART_ROOT)/flow/abarb_part/eco1.tcl $(PART_ROOT)/flow/abarb_part/eco1_finish.tcl
+# The rounds and the finish are remade when the stage's scripts change in
+# content, not in date (a new checkout dates every file anew)
+ECO1_ROUNDS_PART := $(ECO1_PART_WORK)/eco1_rounds.sum
+$(ECO1_ROUNDS_PART): $(PART_ROOT)/flow/abarb_part/eco1.tcl $(PART_ROOT)/flow/abarb_part/eco1_finish.tcl PART_FORCE
+	@mkdir -p $(@D)
+	@tmp=$@.new.$$$$; { cat $(filter %.tcl,$^) | sha256sum; echo '$(ECO1_PART_ENV)'; } > "$$tmp"; \
+	if cmp -s "$$tmp" $@; then rm "$$tmp"; else mv "$$tmp" $@; echo "part-eco1: the stage's rounds or finish changed"; fi
+
+$(ECO1_PART_WORK)/6_final.odb: $(ECO1_ROUTED) $(ECO1_ROUNDS_PART)
 	@mkdir -p $(ECO1_PART_RESULTS) $(ECO1_PART_LOGS) $(ECO1_PART_REPORTS)
 	cp $(PART_RESULTS)/5_route.sdc $(ECO1_PART_RESULTS)/6_1_fill.sdc
 	$(ECO1_PART_ENV) ECO_RESUME=$(ECO1_ROUTED) openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit \
@@ -105,7 +113,10 @@ $(ECO1_PART_WORK)/6_final.odb: $(ECO1_ROUTED) $(PART_ROOT)/flow/abarb_part/eco1.
 	grep -E 'FLW-07(39)' $(ECO1_PART_LOGS)/6_eco1_finish.log
 	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report
 	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
-	for suffix in gds v sdc spef; do cp $(ECO1_PART_RESULTS)/6_final.$$suffix $(ECO1_PART_WORK)/6_final.$$suffix; done
+	@# The stage's database keeps the released constraints; the report step
+	@# writes no 6_final.sdc, so the fill's copy stands as the final one
+	cp $(ECO1_PART_RESULTS)/6_1_fill.sdc $(ECO1_PART_RESULTS)/6_final.sdc
+	cp $(addprefix $(ECO1_PART_RESULTS)/6_final.,gds v sdc spef) $(ECO1_PART_WORK)/
 	cp $(ECO1_PART_RESULTS)/6_final.odb $@
 
 part-eco1: $(ECO1_PART_WORK)/6_final.odb
