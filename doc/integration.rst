@@ -833,8 +833,10 @@ software sees in the register map:
 
 The change is made as an ECO on release 2.0's routed partition database
 (``make part-eco1``, ``flow/abarb_part/eco1.tcl``). The partition's ports,
-pins, pin order and outline do not change, so its LEF stays the same and the
-top's netlist, placement, clock tree and wires stay those of top-route-13.
+pins, pin order and outline do not change, and the ECO routes only inside the
+extent of release 2.0's shapes, which release 2.0's LEF obstructs on M1 to M5.
+The top's netlist, placement, clock tree and wires therefore stay those of
+top-route-13.
 An integrator swaps these partition views for release 2.1:
 
 .. list-table::
@@ -847,7 +849,9 @@ An integrator swaps these partition views for release 2.1:
    * - Liberty at each corner, and the early views
      - new, written from the ECO database (``make part-eco1-views``)
    * - LEF
-     - unchanged, compared with release 2.0's by ``make part-eco1-views``
+     - the same pins, size and properties as release 2.0's, with each
+       obstruction within release 2.0's (``make part-eco1-views`` checks
+       both), so release 2.0's LEF still covers the partition
    * - Chain report
      - core chain 2 is 11 flops longer (1,444 to 1,455), and its inversion
        parity changes with the odd count

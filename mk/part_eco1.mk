@@ -110,7 +110,7 @@ $(ECO1_PART_WORK)/6_final.odb: $(ECO1_ROUTED) $(ECO1_ROUNDS_PART)
 	  openroad -no_init -no_splash -threads $(ECO1_PART_THREADS) -exit \
 	  $(PART_ROOT)/flow/abarb_part/eco1_finish.tcl > $(ECO1_PART_LOGS)/6_eco1_finish.log 2>&1 \
 	  || { tail -n 20 $(ECO1_PART_LOGS)/6_eco1_finish.log; exit 1; }
-	grep -E 'FLW-07(39)' $(ECO1_PART_LOGS)/6_eco1_finish.log
+	grep -E 'FLW-07(39|4[01])' $(ECO1_PART_LOGS)/6_eco1_finish.log
 	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report
 	$(ECO1_PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-gds
 	@# The stage's database keeps the released constraints; the report step

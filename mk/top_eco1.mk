@@ -35,17 +35,19 @@ ECO1_VIEWS_MAKE := $(MAKE) --no-print-directory TOP_BUILD=$(ECO1_VIEWS_WORK) PAR
   PART_DATABASE=$(ECO1_PART_WORK)/6_final.odb PART_SPEF=$(ECO1_PART_WORK)/6_final.spef NUM_CORES=$(ECO1_CORES) \
   -o $(ECO1_PART_WORK)/6_final.odb
 
-# The top reads the views' LEF for its outline, pins and blockages, so the
-# ECO's LEF must equal the released one byte for byte.
+# The top reads the views' LEF for its outline, pins and blockages, and was
+# routed against the released one. The ECO's LEF must match it in all but
+# its obstructions, and each obstruction must lie within the released one,
+# which then still covers every shape of the ECO's layout.
 part-eco1-views:
 	@$(call eco1_inputs,part-eco1-views,$(ECO1_PART_FILES) $(ECO1_LEF_REFERENCE))
 	$(ECO1_VIEWS_MAKE) part-abstract
 	@grep -h 'mean insertion' $(ECO1_VIEWS_WORK)/logs/part_views_*.log
-	@if cmp $(ECO1_PART_VIEWS)/abarb_part.lef $(ECO1_LEF_REFERENCE); then \
+	@if cmp -s $(ECO1_PART_VIEWS)/abarb_part.lef $(ECO1_LEF_REFERENCE); then \
 	  echo "part-eco1-views: the ECO's LEF equals $(ECO1_LEF_REFERENCE)"; \
 	else \
-	  echo "FAIL part-eco1-views: the ECO's LEF differs from $(ECO1_LEF_REFERENCE)"; \
-	  diff $(ECO1_PART_VIEWS)/abarb_part.lef $(ECO1_LEF_REFERENCE) | head -n 20; exit 1; \
+	  python3 $(PROJECT_ROOT)/scripts/lef_within.py $(ECO1_PART_VIEWS)/abarb_part.lef $(ECO1_LEF_REFERENCE) \
+	  || { echo "FAIL part-eco1-views: the ECO's LEF is not covered by $(ECO1_LEF_REFERENCE)"; exit 1; }; \
 	fi
 
 # Top
@@ -97,7 +99,8 @@ $(ECO1_TOP_RESULTS)/6_final.odb: $(ECO1_TOP_WORK)/stamps/top.sum
 top-eco1: part-eco1-views
 	@$(MAKE) --no-print-directory $(ECO1_TOP_RESULTS)/6_final.odb
 
-# Bad cases: a released LEF with one pin shape moved, a partition report
+# Bad cases: a released LEF with one pin shape moved, one with its
+# obstructions lowered by 1 um below the ECO's shapes, a partition report
 # whose ring chain ends on another port, and the ECO's report given as the
 # released one, which the released top's segments no longer match. The GDS
 # check must refuse the released top's GDS, which holds the released
@@ -116,7 +119,10 @@ endef
 top-eco1-cases:
 	@mkdir -p $(ECO1_CASES)
 	@sed '0,/^ *RECT /s/RECT /RECT 1/' $(ECO1_LEF_REFERENCE) > $(ECO1_CASES)/moved_pin.lef
-	$(call eco1_case,lef_moved_pin,$(MAKE) --no-print-directory part-eco1-views ECO1_LEF_REFERENCE=$(ECO1_CASES)/moved_pin.lef,the ECO's LEF differs)
+	$(call eco1_case,lef_moved_pin,$(MAKE) --no-print-directory part-eco1-views ECO1_LEF_REFERENCE=$(ECO1_CASES)/moved_pin.lef,differs from .* outside the obstructions)
+	@awk '/^ *OBS$$/ {obs = 1} /^ *END$$/ {obs = 0} obs && $$1 == "RECT" {$$5 = $$5 - 1; print "     " $$0; next} {print}' \
+	  $(ECO1_LEF_REFERENCE) > $(ECO1_CASES)/lowered_obstruction.lef
+	$(call eco1_case,lef_lowered_obstruction,$(MAKE) --no-print-directory part-eco1-views ECO1_LEF_REFERENCE=$(ECO1_CASES)/lowered_obstruction.lef,reaches outside the released)
 	@sed '0,/"scan_out": "scan_out\[4\]"/s//"scan_out": "scan_out[5]"/' $(ECO1_PART_WORK)/scan_chains.json > $(ECO1_CASES)/moved_port.json
 	$(call eco1_case,segments_moved_port,$(ECO1_SEGMENTS) --block-before $(ECO1_PART_CHAINS_BEFORE) --block $(ECO1_CASES)/moved_port.json,chains differ in their ports)
 	$(call eco1_case,segments_stale_before,$(ECO1_SEGMENTS) --block-before $(ECO1_PART_WORK)/scan_chains.json --block $(ECO1_PART_WORK)/scan_chains.json,where .* gives)

@@ -369,6 +369,16 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router)
      - 1,720 cells added, 907 removed, 19 resized, 0 moved (try 3)
      - `part-eco1-4 <part_eco1_4.rst>`_
+   * - part-eco1-5
+     - ``abarb_part`` with ECO 1 (the repairs, the proved patch) on the released database (make part-eco1)
+     - GDS; **SIGNOFF PASS** (29 passed, recorded); one new net's wire runs outside the released abstract's obstructions, so the views stop (part-eco1-6)
+     - +7.6 (sign-off)
+     - 0
+     - +2.4 at FF (sign-off), +15.9 at SS (the stage's last round)
+     - no overflow after the full global route
+     - 0 (router and sign-off drc)
+     - 2,011 cells added, 1,121 removed, 7 resized, 0 moved
+     - `part-eco1-5 <part_eco1_5.rst>`_
 
 Measurements outside the flow
 -----------------------------

@@ -16,7 +16,7 @@ gds = "build/eco1/top/results/6_final.gds"
 start = "build/top/results/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
-reason = "ECO 1 changes only the inside of the partition, whose LEF is the released one byte for byte (make part-eco1-views), so the top's final database is the released one: every cell, connection, place, clock tree cell, wire and pin stays as it was"
+reason = "ECO 1 changes only the inside of the partition, whose LEF keeps the released pins and outline with its obstructions within the released ones (make part-eco1-views), so the top's final database is the released one: every cell, connection, place, clock tree cell, wire and pin stays as it was"
 
 [[mode]]
 name = "func"

@@ -48,6 +48,11 @@ set start [dict create]
 foreach inst [$start_block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# The released shapes' extent, from which the views' LEF draws the
+# partition's obstructions on M1 to M5. The top was routed against those
+# obstructions, so the ECO's wires stay inside them (proc reroute).
+set released_box [$start_block getBBox]
+set keep_box [list [$released_box xMin] [$released_box yMin] [$released_box xMax] [$released_box yMax]]
 set unread_at_start [dict create]
 foreach inst [$start_block getInsts] {
   set read 0
@@ -907,7 +912,35 @@ legalize_new
 # DRT-1231 on a released pin whose kept wire met it outside this session's
 # access points, and a second detailed route in the same session after that
 # stop crashed.
+# While the partition routes, blockages on every routing layer cover the die
+# outside the released shapes' extent; they are removed before anything is
+# written. A new net had run over the top row on M2 to 179.447 um, where the
+# released shapes end at 179.411 um, so the ECO's views' LEF reached beyond
+# the released one.
+proc outline_blockages {} {
+  set die [$::block getDieArea]
+  lassign $::keep_box x0 y0 x1 y1
+  set strips {}
+  foreach {ax0 ay0 ax1 ay1} [list [$die xMin] [$die yMin] $x0 [$die yMax] \
+                                  $x1 [$die yMin] [$die xMax] [$die yMax] \
+                                  $x0 [$die yMin] $x1 $y0 \
+                                  $x0 $y1 $x1 [$die yMax]] {
+    if {$ax1 > $ax0 && $ay1 > $ay0} {
+      lappend strips [list $ax0 $ay0 $ax1 $ay1]
+    }
+  }
+  set top_level [[[$::db getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set blockages {}
+  foreach layer [[$::db getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+    foreach strip $strips {
+      lappend blockages [odb::dbObstruction_create $::block $layer {*}$strip]
+    }
+  }
+  return $blockages
+}
 proc reroute {} {
+  set blockages [outline_blockages]
   if {!$::routed_once} {
     set destroyed 0
     foreach net [$::block getNets] {
@@ -927,6 +960,11 @@ proc reroute {} {
   }
   detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco1_route_drc.rpt -verbose 1 -droute_end_iter 64 \
     -drc_report_iter_step 5
+  # The session's bounding box keeps the blockages once they are gone; a
+  # database read anew has the shapes' own, which the finish session checks
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   snapshot
 }
 proc drop_empty_nets {} {
