@@ -480,6 +480,18 @@ test or run has not been run on the ECO.
        equivalence check.
      - ``eco1-cones-cases`` (rare case, which the previous comparison
        fails), part-eco1-5, sign-off equiv and rtl checks
+   * - The partition's LEF draws its obstructions on M1 to M5 from the
+       extent of its shapes, and the top was routed against release 2.0's.
+       A full reroute may use any free track inside the outline: on
+       part-eco1-5 a hold delay net ran on M2 at 179.433 um over the top
+       row, and the obstructions grew from 179.411 um to 179.447 um.
+     - medium
+     - While the stage routes, blockages on every routing layer cover the
+       die outside release 2.0's shapes' extent. The finish session stops on
+       shapes outside it, and ``make part-eco1-views`` requires the same
+       pins, size and properties and obstructions within release 2.0's.
+     - part-eco1-6, ``make part-eco1-views``, ``top-eco1-cases`` (moved
+       pin, lowered obstructions)
    * - The stage's extraction drops the detailed router's patches, and the
        stage wrote its output after the last round's extraction: sign-off
        read 7,578 Min_Area violations on M2 and 8,982 V1 enclosures.

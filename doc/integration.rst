@@ -849,9 +849,10 @@ An integrator swaps these partition views for release 2.1:
    * - Liberty at each corner, and the early views
      - new, written from the ECO database (``make part-eco1-views``)
    * - LEF
-     - the same pins, size and properties as release 2.0's, with each
-       obstruction within release 2.0's (``make part-eco1-views`` checks
-       both), so release 2.0's LEF still covers the partition
+     - release 2.0's, which the top's layout was made with and which the
+       top's sign-off reads. ``make part-eco1-views`` compares the LEF
+       written from the ECO's database with it: the same pins, size and
+       properties, and each obstruction within release 2.0's
    * - Chain report
      - core chain 2 is 11 flops longer (1,444 to 1,455), and its inversion
        parity changes with the odd count

@@ -80,7 +80,7 @@ signoff-top-all:
 
 # The project's own checks on ECO 1's databases
 signoff-own-eco1:
-	$(call signoff_steps,checks-eco1 timing-eco1 scan-shift-eco1 scan-shift-eco1-cases top-eco1-cases handoff-eco1 abstract-check-eco1)
+	$(call signoff_steps,top-eco1-unchanged checks-eco1 timing-eco1 scan-shift-eco1 scan-shift-eco1-cases top-eco1-cases handoff-eco1 abstract-check-eco1)
 
 # The project's own checks on the final databases, each with its bad cases.
 # The hand-off views are built before the abstract check, which judges them.

@@ -19,7 +19,7 @@ ECO1_PART_CHAINS_BEFORE ?= $(PART_WORK)/scan_chains.json
 # The ECO's partition, from make part-eco1
 ECO1_PART_FILES := $(addprefix $(ECO1_PART_WORK)/,6_final.odb 6_final.spef 6_final.gds 6_final.v scan_chains.json)
 
-.PHONY: part-eco1-views top-eco1 top-eco1-cases scan-shift-eco1 scan-shift-eco1-cases timing-eco1 checks-eco1 \
+.PHONY: part-eco1-views top-eco1 top-eco1-unchanged top-eco1-cases scan-shift-eco1 scan-shift-eco1-cases timing-eco1 checks-eco1 \
   abstract-check-eco1 handoff-eco1 ECO1_TOP_FORCE
 
 # $(call eco1_inputs,TARGET,FILES): stop when a file is missing
@@ -99,10 +99,21 @@ $(ECO1_TOP_RESULTS)/6_final.odb: $(ECO1_TOP_WORK)/stamps/top.sum
 top-eco1: part-eco1-views
 	@$(MAKE) --no-print-directory $(ECO1_TOP_RESULTS)/6_final.odb
 
+# The top's final database must be the released one exactly. Sign-off's
+# frozen check refuses a final layout that equals its start, so this stands
+# in for it (signoff/pending).
+ECO1_TOP_REFERENCE ?= $(ECO1_TOP_START)/6_final.odb
+top-eco1-unchanged:
+	@$(call eco1_inputs,top-eco1-unchanged,$(ECO1_TOP_RESULTS)/6_final.odb $(ECO1_TOP_REFERENCE))
+	@if cmp -s $(ECO1_TOP_RESULTS)/6_final.odb $(ECO1_TOP_REFERENCE); then \
+	  echo "top-eco1-unchanged: $(ECO1_TOP_RESULTS)/6_final.odb equals $(ECO1_TOP_REFERENCE)"; \
+	else echo "FAIL top-eco1-unchanged: $(ECO1_TOP_RESULTS)/6_final.odb differs from $(ECO1_TOP_REFERENCE)"; exit 1; fi
+
 # Bad cases: a released LEF with one pin shape moved, one with its
 # obstructions lowered by 1 um below the ECO's shapes, a partition report
 # whose ring chain ends on another port, and the ECO's report given as the
-# released one, which the released top's segments no longer match. The GDS
+# released one, which the released top's segments no longer match, and the
+# top's routed database given as the released final one. The GDS
 # check must refuse the released top's GDS, which holds the released
 # partition.
 ECO1_CASES := $(ECO1_DIR)/cases
@@ -126,6 +137,7 @@ top-eco1-cases:
 	@sed '0,/"scan_out": "scan_out\[4\]"/s//"scan_out": "scan_out[5]"/' $(ECO1_PART_WORK)/scan_chains.json > $(ECO1_CASES)/moved_port.json
 	$(call eco1_case,segments_moved_port,$(ECO1_SEGMENTS) --block-before $(ECO1_PART_CHAINS_BEFORE) --block $(ECO1_CASES)/moved_port.json,chains differ in their ports)
 	$(call eco1_case,segments_stale_before,$(ECO1_SEGMENTS) --block-before $(ECO1_PART_WORK)/scan_chains.json --block $(ECO1_PART_WORK)/scan_chains.json,where .* gives)
+	$(call eco1_case,top_routed_reference,$(MAKE) --no-print-directory top-eco1-unchanged ECO1_TOP_REFERENCE=$(ECO1_TOP_START)/5_route.odb,differs from)
 	$(call eco1_case,gds_released,python3 $(PROJECT_ROOT)/scripts/gds_block.py --top $(ECO1_TOP_START)/6_final.gds --block $(ECO1_PART_WORK)/6_final.gds --cell abarb_part --copies $(HANDOFF_PARTITIONS),differs from the block)
 
 # Scan shift on both levels' ECO netlists

@@ -26,10 +26,12 @@ sdc = ["flow/abarb_top/func.sdc"]
 name = "shift"
 sdc = ["flow/abarb_top/shift.sdc"]
 
-# The ECO's partition, placed six times
+# The ECO's partition, placed six times. The top's layout was made with the
+# released LEF, which stays the partition's abstract: the ECO's shapes lie
+# within its obstructions (make part-eco1-views compares the ECO's own LEF).
 [[macro]]
 name = "abarb_part"
-lef = "$part_views/abarb_part.lef"
+lef = "build/part_views/abarb_part.lef"
 gds = "build/eco1/part/6_final.gds"
 lib = { slow = "$part_views/abarb_part_slow.lib", typical = "$part_views/abarb_part_typical.lib", fast = "$part_views/abarb_part_fast.lib" }
 report = "build/signoff/abarb_part_eco1/report.json"
