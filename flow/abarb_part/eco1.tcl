@@ -1012,6 +1012,24 @@ proc reroute_changed {} {
   utl::info FLW 721 "eco1: $touched nets changed and routed again globally; every net's wires removed for detailed routing"
 }
 
+# Pins over their slew or capacitance limit, or within 1% of it, at either
+# corner. The listing of violators left out a pin whose capacitance range
+# began under the limit (part-eco1-6: eco1_998/Y, 23.02 to 23.13 fF at FF
+# against 23.04 fF, which sign-off failed), so the worst pins are listed
+# and judged here.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 1000
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value slack]
+        && $slack < 0.01 * $limit} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
 proc figures {stage} {
   set hold_figures {}
   foreach corner {slow fast} {
@@ -1020,8 +1038,9 @@ proc figures {stage} {
   }
   set setup [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
   set setup_slack [expr {$setup eq {} ? 1e9 : [get_property $setup slack]}]
+  set electrical [llength [electrical_violators]]
   utl::info FLW 714 "eco1: $stage, setup WNS [format %.1f $setup_slack] ps, hold WNS [join $hold_figures {, }] ps,\
-    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    $electrical slew or capacitance pins over or within 1% of their limit"
   set worst_hold 1e9
   foreach figure $hold_figures {
     set value [lindex $figure 1]
@@ -1029,7 +1048,7 @@ proc figures {stage} {
       set worst_hold [expr {min($worst_hold, $value)}]
     }
   }
-  return [list $setup_slack $worst_hold [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  return [list $setup_slack $worst_hold $electrical]
 }
 # Slew and capacitance: a new driver of a net over the libraries' limit
 # takes the next size of its family, up to three times. Released drivers keep their size
@@ -1043,13 +1062,9 @@ proc size_new_drivers {} {
     dict set new_ids [$inst getId] 1
   }
   for {set pass 0} {$pass < 3} {incr pass} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
     set drivers [dict create]
     set swapped 0
-    foreach line [split $text "\n"] {
-      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    foreach name [electrical_violators] {
       set pin [get_pins -quiet $name]
       if {![llength $pin]} continue
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
