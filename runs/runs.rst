@@ -379,6 +379,16 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and sign-off drc)
      - 2,011 cells added, 1,121 removed, 7 resized, 0 moved
      - `part-eco1-5 <part_eco1_5.rst>`_
+   * - part-eco1-6
+     - ``abarb_part`` with ECO 1 on the released database, routed inside the released shapes' extent (make part-eco1)
+     - GDS; sign-off: 28 checks pass, electrical fails on one new driver's capacitance at TT and FF (23.13 fF against 23.04 fF, mended in the stage for part-eco1-7)
+     - +3.8 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off), +16.2 at SS (the stage's last round)
+     - no overflow after the full global route
+     - 0 (router and sign-off drc)
+     - 2,008 cells added, 1,121 removed, 6 resized, 0 moved
+     - `part-eco1-6 <part_eco1_6.rst>`_
 
 Measurements outside the flow
 -----------------------------
