@@ -392,7 +392,8 @@ test or run has not been run on the ECO.
      - medium
      - The partition's ECO stage writes its own chain report, and the top's
        ECO stage builds its report from it.
-     - ``make scan-shift-eco1`` on both ECO netlists (not yet run)
+     - ``make scan-shift-eco1`` on both ECO netlists (part-eco1-6: 5
+       partition chains and 9 top chains pass)
    * - The routes cannot be updated in place. The incremental global route
        crashes in ``updateDirtyRoutes`` when the session has no global route
        of its own, and started after a global route over the released wires
@@ -446,11 +447,10 @@ test or run has not been run on the ECO.
        32 cells, partly through the released select tree, and sign-off
        reads -322.5 ps at SS with 337 endpoints missing.
      - high
-     - Repaired before routing in a new session, with 90 ps to spare. The
-       select path no longer leads: sign-off passed slack on part-eco1-4's
-       second try (+7.4 ps), and the stage read +24.8 ps on its third, whose
-       sign-off was not run.
-     - part-eco1-3, part-eco1-4, sign-off slack check
+     - Repaired before routing in a new session, with 90 ps to spare, and
+       in the rounds after routing. Sign-off passed slack on part-eco1-5
+       (+7.6 ps) and part-eco1-6 (+3.8 ps), a thin margin.
+     - part-eco1-3 to part-eco1-6, sign-off slack check
    * - A released net that a redriven net reaches through gates computes
        the new value once the redrive is in place, and the cone comparison
        reused one inside the redriven select's own new cone: a combinational
@@ -492,6 +492,15 @@ test or run has not been run on the ECO.
        pins, size and properties and obstructions within release 2.0's.
      - part-eco1-6, ``make part-eco1-views``, ``top-eco1-cases`` (moved
        pin, lowered obstructions)
+   * - STA's listing of violators judges a pin's capacitance by the low end
+       of its range. On part-eco1-6 it left out ``eco1_998/Y`` at FF (23.02
+       to 23.13 fF against 23.04 fF), so the stage read no violation and
+       sign-off failed electrical at TT and FF.
+     - medium
+     - The stage judges the worst pins of STA's full listing at both
+       corners, and a pin within 1% of its slew or capacitance limit counts
+       as over.
+     - part-eco1-7, sign-off electrical check
    * - The stage's extraction drops the detailed router's patches, and the
        stage wrote its output after the last round's extraction: sign-off
        read 7,578 Min_Area violations on M2 and 8,982 V1 enclosures.
