@@ -860,9 +860,12 @@ An integrator swaps these partition views for release 2.1:
      - written again by ``make top-eco1`` with the new partition GDS and the
        longer segments; the top's netlist is unchanged
 
-Release 2.1 is not released. Its partition routes with no violation, and
-the ECO stage's last round reads setup +24.8 ps at SS but hold -1.6 ps at
-FF on four endpoints (part-eco1-4); sign-off has not been run on that
-database, so none of these views is fit for integration yet. What has been
-run is in ``runs/part_eco1_2.rst``, ``runs/part_eco1_3.rst`` and
-``runs/part_eco1_4.rst``.
+Release 2.1 is not released. Its partition (part-eco1-6) routes inside
+release 2.0's abstract and passes every sign-off check but electrical: one
+new driver, ``eco1_998/Y``, carries 23.13 fF at FF against its 23.04 fF
+limit. Setup slack is +3.8 ps at SS and hold +5.0 ps at FF. At the top, with
+that partition, the ECO's own checks pass (scan shift through all nine
+chains, flat timing with setup +6.2 ps at SS and hold +3.0 ps at FF, the
+hand-off views and their abstract check). None of these views is fit for
+integration until the partition passes. What has been run is in
+``runs/part_eco1_2.rst`` to ``runs/part_eco1_6.rst``.

@@ -22,7 +22,7 @@ and their correlation in `doc/parasitics.rst`.
 | Release | What | Commit | State |
 |---|---|---|---|
 | 2.0 | partition part-route-5, top top-route-13 | 3bb59fe | signed off at both levels (`runs/release_2_0.rst`); its history is in `runs/history.rst` |
-| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | not released | RTL, model and bench patches in `eco/`, the bench passing on the patched copy; the partition's ECO (part-eco1-4, `runs/part_eco1_4.rst`) routes with no violation and its last round reads setup +24.8 ps at SS but hold -1.6 ps at FF on four endpoints; its sign-off was last run on the previous try, which had a combinational loop (since mended); the top's ECO stage and sign-off not yet run |
+| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | not released | RTL, model and bench patches in `eco/`, the bench passing on the patched copy; the partition's ECO part-eco1-6 (`runs/part_eco1_6.rst`) routes inside the released abstract and passes 28 sign-off checks, with setup +3.8 ps and hold +5.0 ps, but fails electrical on one new driver (23.13 fF at FF against 23.04 fF); the stage now judges that limit at both corners, and its next run, part-eco1-7, had not finished; on part-eco1-6 the top's ECO reads every sign-off check but the partition's level as passed, frozen open on a `tool:` row, and the project's own ECO checks pass |
 
 Scripts and patches that no build runs stay in `eco/unbuilt`. The release
 2.0.1 candidate's hold round (`release_2_0_1_hold_round.patch`) runs at
@@ -67,17 +67,20 @@ The table gives release 2.0's figures; ECO 1's are in its run record.
 
 ## Open
 
-- ECO 1's partition (`abarb_part_eco1`, part-eco1-4): the stage's last
-  round reads setup +24.8 ps at SS, hold -1.6 ps at FF on four endpoints
-  and one slew pin; sign-off was not run on that database. On the try
-  before it, sign-off failed structure, equivalence, the gate-level runs,
-  routing and DRC (a combinational loop from the cone comparison, and the
-  router's patches lost to the stage's extraction; both mended since) and
-  passed slack (+7.4 ps). Until it closes, the ECO's steps of `make
-  signoff` (part-eco1 and its sign-off, and the top's ECO after them)
-  fail, while release 2.0's steps are unchanged.
-- ECO 1 at the top (`abarb_top_eco1`): the top's ECO stage (`make top-eco1`)
-  and its sign-off have not been run.
+- ECO 1's partition (`abarb_part_eco1`): part-eco1-6 fails sign-off's
+  electrical check on `eco1_998/Y` (23.06 fF at TT and 23.13 fF at FF against
+  23.04 fF); part-eco1-7 runs the stage again with the check at both corners.
+  Setup slack at sign-off is +3.8 ps, a thin margin for another machine.
+  Until it closes, the ECO's steps of `make signoff` fail, while release
+  2.0's steps are unchanged.
+- ECO 1 at the top (`abarb_top_eco1`): sign-off's frozen check stops on a
+  final database equal to its start, which the top's ECO leaves as released
+  (`signoff/pending`, a `tool:` row); `make top-eco1-unchanged` stands in
+  and requires the two files to be equal byte for byte. The top's sign-off
+  is open until the partition's passes.
+- Mutants of ECO 1's partition that survive sign-off's draw with no test
+  that catches them: 0, 105 and 107 (`runs/part_eco1_6.rst`); 20 and 98
+  cannot be shown at the ports.
 - The pipeline model holds one trailing visit a run (protocol models page).
 - ECO 1's `scenarios` run replays the protocol models' scenarios in `make
   eco1-bench` and CI only: sign-off's bench takes twelve runs, all taken.
@@ -102,7 +105,10 @@ kit's Liberty at run time.
 
 Where sign-off cannot express the design, the item stands in
 `signoff/pending` with a reason that starts with `tool:`, and the project's
-own check that stands in is named there. No such row is open: the
+own check that stands in is named there. One such row is open: sign-off's
+frozen check on ECO 1's top (`abarb_top_eco1:frozen`) stops with "frozen.start
+is the final layout itself", because the top's ECO leaves the top's final
+database exactly as released; `make top-eco1-unchanged` stands in. The
 partitions' `scan_in` pins that the top's chain stitching rewires after
 synthesis, once such a row, are held at the RTL's 0 in the top's
 `[[inserted]]` entry, since with `scan_en` at 0 they reach only scan inputs
