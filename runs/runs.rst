@@ -389,6 +389,16 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and sign-off drc)
      - 2,008 cells added, 1,121 removed, 6 resized, 0 moved
      - `part-eco1-6 <part_eco1_6.rst>`_
+   * - top-eco1-1
+     - ``abarb_top`` with part-eco1-6's partition (make top-eco1, signoff-top-eco1, signoff-own-eco1)
+     - released top database unchanged, GDS and chain report rebuilt; sign-off 28 passed, levels fails on the partition's report, frozen open (tool row); own ECO checks pass
+     - +26.8 (sign-off), +6.2 flat
+     - 0
+     - +3.0 at FF (sign-off and flat)
+     - as top-route-13
+     - 0 (sign-off drc)
+     - as top-route-13 (41,485 top cells)
+     - `top-eco1-1 <top_eco1_1.rst>`_
 
 Measurements outside the flow
 -----------------------------
