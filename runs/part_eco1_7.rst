@@ -43,3 +43,46 @@ The stage
      - The shapes end at 179.339 um, within the released extent on every
        side. Round 2's routed database filled with 14 masters; final report
        and GDS at 07:11.
+
+Sign-off
+--------
+
+``make signoff-part-eco1 SIGNOFF_PART_THREADS=8 SIGNOFF_FLAGS=--record``
+(``signoff run signoff/abarb_part_eco1.toml -j 8 --record``), 2026-12-31
+07:17 to 07:29: **SIGNOFF PASS**, 29 checks passed; antenna, rebuilt, levels
+and faults not applicable, record written (``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS
+     - +12.154 ps
+   * - Hold slack at FF
+     - +5.190 ps
+   * - Single unit, records in 2,000 cycles
+     - 1,000
+   * - Line rate, in-sequence latency, capture latency
+     - 1,000 per 1,000 cycles, 8 cycles, 3 cycles
+   * - Power
+     - 44.79 mW
+   * - Wire length
+     - 218,760 um
+   * - Mutants caught
+     - 28 of 30, 17 of 20 in control logic
+   * - Frozen exceptions
+     - 1,121 swept cells, 11 new clock sinks
+
+Electrical passes at every corner. The mutants drawn and their survivors
+are those of part-eco1-6 (0, 20, 98, 105 and 107, with the reasons given in
+``runs/part_eco1_6.rst``).
+
+What is open
+------------
+
+- The top's sign-off and the project's own ECO checks on this partition
+  (``runs/top_eco1_2.rst``).
+- Setup slack of +12.2 ps at SS and hold of +5.2 ps at FF leave little room
+  for a rebuild on another machine.
+- No test catches survivors 0, 105 or 107.

@@ -399,6 +399,16 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (sign-off drc)
      - as top-route-13 (41,485 top cells)
      - `top-eco1-1 <top_eco1_1.rst>`_
+   * - part-eco1-7
+     - ``abarb_part`` with ECO 1 on the released database, slew and capacitance judged at both corners (make part-eco1)
+     - GDS; **SIGNOFF PASS** (29 passed, recorded)
+     - +12.2 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off), +16.0 at SS (the stage's last round)
+     - no overflow after the full global route
+     - 0 (router and sign-off drc)
+     - 2,011 cells added, 1,121 removed, 6 resized, 0 moved
+     - `part-eco1-7 <part_eco1_7.rst>`_
 
 Measurements outside the flow
 -----------------------------

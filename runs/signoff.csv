@@ -19,19 +19,19 @@ abarb_part_eco1,bench_capture_latency_cycles,3
 abarb_part_eco1,bench_in_sequence_latency_cycles,8
 abarb_part_eco1,bench_line_rate_permille,1000
 abarb_part_eco1,bench_single_unit_records_per_2000_cycles,1000
-abarb_part_eco1,cell_area_um2,3896.53
+abarb_part_eco1,cell_area_um2,3896.72
 abarb_part_eco1,core_area_um2,17694.2
 abarb_part_eco1,die_area_um2,17995.2
 abarb_part_eco1,excepted_endpoints,1324
 abarb_part_eco1,exceptions,6
-abarb_part_eco1,hold_slack_ns,0.005044
+abarb_part_eco1,hold_slack_ns,0.00519
 abarb_part_eco1,max_delays_ns,1.176
 abarb_part_eco1,period_ns,1.176
-abarb_part_eco1,power_mw,44.7923
-abarb_part_eco1,setup_slack_ns,0.003828
+abarb_part_eco1,power_mw,44.7938
+abarb_part_eco1,setup_slack_ns,0.012154
 abarb_part_eco1,synth_cells,20975
 abarb_part_eco1,timed_endpoints,24566
-abarb_part_eco1,wire_length_um,218804
+abarb_part_eco1,wire_length_um,218763
 abarb_top,bench_capture_latency_cycles,3
 abarb_top,bench_in_sequence_latency_cycles,8
 abarb_top,bench_line_rate_permille,1000
