@@ -860,12 +860,13 @@ An integrator swaps these partition views for release 2.1:
      - written again by ``make top-eco1`` with the new partition GDS and the
        longer segments; the top's netlist is unchanged
 
-Release 2.1 is not released. Its partition (part-eco1-6) routes inside
-release 2.0's abstract and passes every sign-off check but electrical: one
-new driver, ``eco1_998/Y``, carries 23.13 fF at FF against its 23.04 fF
-limit. Setup slack is +3.8 ps at SS and hold +5.0 ps at FF. At the top, with
-that partition, the ECO's own checks pass (scan shift through all nine
-chains, flat timing with setup +6.2 ps at SS and hold +3.0 ps at FF, the
-hand-off views and their abstract check). None of these views is fit for
-integration until the partition passes. What has been run is in
-``runs/part_eco1_2.rst`` to ``runs/part_eco1_6.rst``.
+Release 2.1 is part-eco1-7 and top-eco1-2 at commit COMMIT21. The partition
+reads SIGNOFF PASS (setup +12.2 ps at SS, hold +5.2 ps at FF) and the top
+SIGNOFF OPEN: 29 checks pass, and the frozen check stays open on a ``tool:``
+row, since it stops on a final database equal to its start, with ``make
+top-eco1-unchanged`` in its place. The project's own checks pass on both
+ECO databases (scan shift through all nine chains, flat timing with setup
++14.6 ps at SS and hold +3.0 ps at FF, the hand-off views and their abstract
+check). ``make signoff`` has not been run from a clean checkout on this
+release. The runs are in ``runs/part_eco1_2.rst`` to
+``runs/part_eco1_7.rst`` and ``runs/top_eco1_2.rst``.

@@ -409,6 +409,16 @@ router's total, from a route of the placed database without a clock tree.
      - 0 (router and sign-off drc)
      - 2,011 cells added, 1,121 removed, 6 resized, 0 moved
      - `part-eco1-7 <part_eco1_7.rst>`_
+   * - top-eco1-2 (release 2.1)
+     - ``abarb_top`` with part-eco1-7's partition (make top-eco1, signoff-top-eco1, signoff-own-eco1)
+     - released top database unchanged, GDS and chain report rebuilt; **SIGNOFF OPEN** (29 passed, frozen open on its tool row, recorded); own ECO checks pass
+     - +26.8 (sign-off), +14.6 flat
+     - 0
+     - +3.0 at FF (sign-off and flat)
+     - as top-route-13
+     - 0 (sign-off drc)
+     - as top-route-13 (41,485 top cells)
+     - `top-eco1-2 <top_eco1_2.rst>`_
 
 Measurements outside the flow
 -----------------------------

@@ -48,3 +48,20 @@ abarb_top,setup_slack_ns,0.026773
 abarb_top,synth_cells,26551
 abarb_top,timed_endpoints,61294
 abarb_top,wire_length_um,1.21262e+06
+abarb_top_eco1,bench_capture_latency_cycles,3
+abarb_top_eco1,bench_in_sequence_latency_cycles,8
+abarb_top_eco1,bench_line_rate_permille,1000
+abarb_top_eco1,bench_single_unit_records_per_2000_cycles,1000
+abarb_top_eco1,cell_area_um2,8005.63
+abarb_top_eco1,core_area_um2,153080
+abarb_top_eco1,die_area_um2,154793
+abarb_top_eco1,excepted_endpoints,704
+abarb_top_eco1,exceptions,8
+abarb_top_eco1,hold_slack_ns,0.003003
+abarb_top_eco1,max_delays_ns,1.176
+abarb_top_eco1,period_ns,1.176
+abarb_top_eco1,power_mw,293.639
+abarb_top_eco1,setup_slack_ns,0.026773
+abarb_top_eco1,synth_cells,26551
+abarb_top_eco1,timed_endpoints,61294
+abarb_top_eco1,wire_length_um,1.21262e+06

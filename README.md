@@ -22,7 +22,7 @@ and their correlation in `doc/parasitics.rst`.
 | Release | What | Commit | State |
 |---|---|---|---|
 | 2.0 | partition part-route-5, top top-route-13 | 3bb59fe | signed off at both levels (`runs/release_2_0.rst`); its history is in `runs/history.rst` |
-| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | not released | RTL, model and bench patches in `eco/`, the bench passing on the patched copy; the partition's ECO part-eco1-6 (`runs/part_eco1_6.rst`) routes inside the released abstract and passes 28 sign-off checks, with setup +3.8 ps and hold +5.0 ps, but fails electrical on one new driver (23.13 fF at FF against 23.04 fF); the stage now judges that limit at both corners, and its next run, part-eco1-7, had not finished; on part-eco1-6 the top's ECO reads every sign-off check but the partition's level as passed, frozen open on a `tool:` row, and the project's own ECO checks pass |
+| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | COMMIT21 | partition part-eco1-7 SIGNOFF PASS (setup +12.2 ps, hold +5.2 ps; `runs/part_eco1_7.rst`); top top-eco1-2 SIGNOFF OPEN, 29 checks passed and frozen open on its `tool:` row, with `make top-eco1-unchanged` standing in; the project's own ECO checks pass (`runs/top_eco1_2.rst`); not yet rebuilt from a clean checkout |
 
 Scripts and patches that no build runs stay in `eco/unbuilt`. The release
 2.0.1 candidate's hold round (`release_2_0_1_hold_round.patch`) runs at
@@ -67,17 +67,13 @@ The table gives release 2.0's figures; ECO 1's are in its run record.
 
 ## Open
 
-- ECO 1's partition (`abarb_part_eco1`): part-eco1-6 fails sign-off's
-  electrical check on `eco1_998/Y` (23.06 fF at TT and 23.13 fF at FF against
-  23.04 fF); part-eco1-7 runs the stage again with the check at both corners.
-  Setup slack at sign-off is +3.8 ps, a thin margin for another machine.
-  Until it closes, the ECO's steps of `make signoff` fail, while release
-  2.0's steps are unchanged.
+- ECO 1's partition closes with +12.2 ps of setup and +5.2 ps of hold
+  (part-eco1-7), little room for a rebuild on another machine, and
+  `make signoff` has not been run from a clean checkout on release 2.1.
 - ECO 1 at the top (`abarb_top_eco1`): sign-off's frozen check stops on a
   final database equal to its start, which the top's ECO leaves as released
   (`signoff/pending`, a `tool:` row); `make top-eco1-unchanged` stands in
-  and requires the two files to be equal byte for byte. The top's sign-off
-  is open until the partition's passes.
+  and requires the two files to be equal byte for byte.
 - Mutants of ECO 1's partition that survive sign-off's draw with no test
   that catches them: 0, 105 and 107 (`runs/part_eco1_6.rst`); 20 and 98
   cannot be shown at the ports.
