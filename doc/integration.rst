@@ -860,7 +860,7 @@ An integrator swaps these partition views for release 2.1:
      - written again by ``make top-eco1`` with the new partition GDS and the
        longer segments; the top's netlist is unchanged
 
-Release 2.1 is part-eco1-7 and top-eco1-2 at commit COMMIT21. The partition
+Release 2.1 is part-eco1-7 and top-eco1-2 at commit ae93cf1. The partition
 reads SIGNOFF PASS (setup +12.2 ps at SS, hold +5.2 ps at FF) and the top
 SIGNOFF OPEN: 29 checks pass, and the frozen check stays open on a ``tool:``
 row, since it stops on a final database equal to its start, with ``make

@@ -22,7 +22,7 @@ and their correlation in `doc/parasitics.rst`.
 | Release | What | Commit | State |
 |---|---|---|---|
 | 2.0 | partition part-route-5, top top-route-13 | 3bb59fe | signed off at both levels (`runs/release_2_0.rst`); its history is in `runs/history.rst` |
-| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | COMMIT21 | partition part-eco1-7 SIGNOFF PASS (setup +12.2 ps, hold +5.2 ps; `runs/part_eco1_7.rst`); top top-eco1-2 SIGNOFF OPEN, 29 checks passed and frozen open on its `tool:` row, with `make top-eco1-unchanged` standing in; the project's own ECO checks pass (`runs/top_eco1_2.rst`); not yet rebuilt from a clean checkout |
+| 2.1 | ECO 1 on release 2.0's databases: a saturated overflow flag is cleared with its count, and a busy unit's scanner visit no longer costs it a record slot (`doc/integration.rst`, Release 2.1) | ae93cf1 | partition part-eco1-7 SIGNOFF PASS (setup +12.2 ps, hold +5.2 ps; `runs/part_eco1_7.rst`); top top-eco1-2 SIGNOFF OPEN, 29 checks passed and frozen open on its `tool:` row, with `make top-eco1-unchanged` standing in; the project's own ECO checks pass (`runs/top_eco1_2.rst`); not yet rebuilt from a clean checkout |
 
 Scripts and patches that no build runs stay in `eco/unbuilt`. The release
 2.0.1 candidate's hold round (`release_2_0_1_hold_round.patch`) runs at
